@@ -16,11 +16,11 @@ Clocks, resets and test
 Port            Dir   Width Description
 =============== ===== ===== ==========================================================
 clk             in    1     Core clock, 1.0 GHz, west edge
-rst_n           in    1     Core reset, active low, asserted asynchronously
+rst_n           in    1     Core reset, active low, asserted asynchronously, west edge
 apb_pclk        in    1     APB clock, 100 MHz, asynchronous to ``clk``, east edge
-apb_presetn     in    1     APB reset, active low, asserted asynchronously
-scan_en         in    1     Scan shift enable, 0 in functional mode
-test_mode       in    1     Bypasses the reset synchronizers, 0 in functional mode
+apb_presetn     in    1     APB reset, active low, asserted asynchronously, east edge
+scan_en         in    1     Scan shift enable, 0 in functional mode, east edge
+test_mode       in    1     Bypasses the reset synchronizers, 0 in functional mode, east edge
 scan_in         in    40    Scan chain inputs, east edge
 scan_out        out   40    Scan chain outputs, east edge
 =============== ===== ===== ==========================================================
@@ -241,7 +241,9 @@ commit, so a commit never waits for ring space.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With reads and write acknowledgements returned within 64 cycles, each slice
+With reads and write acknowledgements returned within 64 cycles (counted
+from the cycle after the request's last beat is taken to the cycle in which
+the second read beat, or the acknowledgement, is at the slice's pins), each slice
 sustains one repeat store every 2 cycles and one first store every
 6 x 24 / ``SB_ENTRIES`` cycles, and never better than 6. A repeat store's last
 data beat leaves on the DRAM request port at most 10 cycles after the slice
@@ -254,7 +256,9 @@ Slice ports
 
 ``ule_slice`` has one clock, ``clk``, and a synchronous reset ``rst_n``
 that the top has already synchronized. Its channel is the one that the top
-routes to it; the slice does not check the channel bits.
+routes to it; the slice does not check the channel bits. Its scan ports are
+``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, on the spine edge, with
+``scan_out`` at 0 in the RTL.
 
 Spine request
 ~~~~~~~~~~~~~
@@ -285,7 +289,10 @@ write and data write decided before it, repeat stores included, and writes a
 commit marker once all of them are acknowledged, unless the transaction was
 refused a store in this slice. An abort is a commit that writes no marker in
 any slice; the top sends it for a flagged transaction. Both release the
-transaction's reserved marker beat and are reported on ``cmt_``. A sweep
+transaction's reserved marker beat and are reported on ``cmt_``. When a
+commit's completion would wrap the TID's epoch to 0, the top sends a sweep to
+every slice after the four reports and returns the completion only once all
+four sweeps are reported done. A sweep
 invalidates all 256 filter sets (256 cycles) and is reported on ``cmt_``.
 Requests behind a commit, abort or sweep are decided after it.
 
@@ -307,7 +314,8 @@ rsp_credit      in    1     Returns one egress credit for each cycle it is 1
 A read answer is two beats on consecutive cycles, bytes 0 to 31 of the line
 first. A write error is one beat. Each answer needs one egress credit, which
 the slice holds before it issues the read or decides the refusal. The slice
-leaves reset with no egress credit, and the top grants two after reset.
+leaves reset with no egress credit, and the top grants two to each slice
+after reset.
 
 Commit report
 ~~~~~~~~~~~~~
@@ -447,10 +455,10 @@ of any other transaction is undone, newest first, by writing its old line
 back. Software then sets each tail to its head, increments the run number in
 persistent memory, writes RUN, and enables logging.
 
-Software may advance a ring's tail (and its persistent copy) past an entry
-only when every entry of the same transaction in every ring is retired, which
-is when the transaction is committed and every ring's tail may pass its
-records, or when it has been undone.
+No ring's tail, nor its persistent copy, may pass a transaction's marker
+until the tail of every ring has passed all of that transaction's records.
+Records of a transaction that recovery or software has undone may be passed
+at once.
 
 Resets
 ------

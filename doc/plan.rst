@@ -1,0 +1,477 @@
+Lumby-ULE design plan
+=====================
+
+Lumby-ULE is a write-ahead undo-log engine on the write path of a CXL
+memory-expansion controller. A store to persistent memory is released to its
+DDR5 channel only after the old contents of its line have been appended to a
+log ring in the same channel and acknowledged persistent. The design is built
+on the ASAP7 PDK for 1.0 GHz at the slow corner.
+
+The design has two levels. ``ule_slice`` is a hardened partition placed four
+times, one instance for each channel: ``u_slice0`` (north-west) and
+``u_slice1`` (north-east) serve channels 0 and 1, ``u_slice2`` (south-west)
+and ``u_slice3`` (south-east) channels 2 and 3. ``ule_top`` holds the shared
+ingress and egress, the transaction table, the commit sequencer and the APB
+register file. About 27,000 cells are expected in each slice and 18,000 in
+the top, with 38 SRAM macros in all. What is seen at the ports and registers
+is given in the Lumby-ULE interface specification.
+
+Operation
+---------
+
+The top registers each host request at the west edge and looks up its TID in
+the transaction table, which gives the TID's state and 16-bit epoch. A write
+or read is then broadcast on the spine with the epoch, and the slice that owns
+the channel (line address bits [1:0]) takes it. Flow control to each slice is
+by credits, so ``host_req_ready`` can come from a register.
+
+In the slice, the logged-line filter tells whether a write is its
+transaction's first store to the line. A repeat store is written in place at
+once. A first store parks its new line in the hold buffer, reads the old line
+and appends it to the ring as a three-beat undo record. Its data write is
+released when the record is acknowledged. A read is issued in decision order
+with the writes before it, except that a read of a line with a pending first
+store waits until that line's data write has been issued.
+
+A commit is broadcast to all four slices in the same request stream, so it
+stays behind every earlier write. Each slice writes a one-beat marker once
+every write that it decided before the commit is acknowledged, and reports it
+on ``cmt_``. When all four have reported, the top writes the TID's next epoch
+and returns the completion with the tag held in the completion-tag SRAM. A
+transaction is committed only when all four rings hold its marker. The log
+format, the ring overflow rule and the recovery procedure are given in the
+interface specification (Log format, Ring overflow, Recovery).
+
+The epoch keeps a reused TID from hitting filter entries of its earlier
+transactions. When a commit wraps a TID's epoch, the top sends a sweep to
+all four slices and returns the completion only after all four report the
+sweep done. The same sweep runs in each slice after a core reset, before it
+grants its first credit.
+
+Units
+-----
+
+===== ======================= ===========================================================
+Level Unit                    Function
+===== ======================= ===========================================================
+top   Ingress                 Input flops at the host pins, TID lookup, write errors 2 and
+                              3, broadcast with epoch and ``req_reserve``, four credits
+                              for each slice
+top   Transaction table       State, flag and epoch by TID, written through a write
+                              register that is forwarded to lookups of the same TID
+top   Egress                  Two lines for each slice, one per egress credit, which join
+                              two response beats into a host line
+top   Commit sequencer        Collects the four reports of each commit in order, fails it
+                              on status 1 or a flag, writes the epoch and returns the tag
+top   Register file, APB      Registers in the ``clk`` domain, APB crossing, ``cfg_`` out
+                              and ``sts_`` in
+slice Input buffer            Input register at the pins and four lines, which return
+                              credits as they are freed
+slice Logged-line filter      Two ways of 256 sets, by line address, TID and epoch
+slice Scoreboard              ``SB_ENTRIES`` pending first stores, each compared with
+                              each request in the decision cycle
+slice Hold buffer             32 line slots with per-slot byte strobes
+slice Read wait buffer        Four reads parked behind pending first stores
+slice Issue queue             Host reads, old-line reads and repeat-store data writes in
+                              decision order
+slice Staging and formatter   64 rows for returned old lines, and the record header with
+                              run number, sequence number and CRC-32
+slice Ring control            Head, admission, reserved marker beats, status
+slice Commit tracking         Tracks the writes outstanding before each commit, writes
+                              markers and reports on ``cmt_`` in order
+slice Arbiter                 Issue queue, records, data writes and markers onto the
+                              DRAM request port, one beat a cycle, with unique tags
+===== ======================= ===========================================================
+
+Slice pipeline
+--------------
+
+A request passes these stages in the slice.
+
+1. Input. The request is registered at the spine-edge pins and held in the
+   four-line input buffer. A write's line is written into a free hold slot,
+   one 256-bit half a cycle, in parallel with the next two stages. A write
+   waits at the input while no slot is free.
+
+2. Lookup. The filter set is read and its data registered.
+
+3. Decision. The scoreboard compares the line address with all pending
+   entries, and the request is decided by the first rule that applies. The
+   scoreboard takes precedence over the filter.
+
+   - A read that matches a pending entry is parked in the read wait buffer
+     and issued after that entry's data write. The input stalls only while the
+     wait buffer is full.
+   - A write that matches a pending entry of the same TID, whose data write
+     has not started its first hold-buffer read, merges its bytes into the
+     entry's hold slot with two masked writes and ORs its byte enables into the
+     slot's strobes. The entry's data write is held until both masked writes
+     are done, and the input stalls for them.
+   - A write that matches a pending entry of the same TID whose data write has
+     started its first hold-buffer read does not merge, because that beat has
+     already left with the old bytes. It waits at the input until the entry is
+     freed and is then looked up again, when it is a repeat store.
+   - A write that matches a pending entry of another TID is counted in
+     ``CONFLICT_COUNT``, waits at the input until that entry's data write has
+     been issued, and is then looked up again.
+   - A write that hits in the filter (valid, tag, TID and epoch equal) is a
+     repeat store. Its data write enters the issue queue at once.
+   - A write that misses is a first store. It is admitted when the ring's
+     admission rule holds, a scoreboard entry is free and three staging rows
+     can be reserved. An entry is then allocated, the LRU way is replaced with a
+     read-modify-write of the set, and the old-line read enters the issue
+     queue. A first store that fails the ring rule is refused with write
+     error 1, and the transaction is marked failed in this slice. A first
+     store that lacks an entry or staging rows waits at the input.
+   - A read that matches no pending entry enters the issue queue.
+   - A commit or abort snapshots the log writes and data writes decided before
+     it, repeat stores included. A sweep invalidates all 256 sets, one a cycle.
+
+   With logging off, a write skips the filter and is written in place like a
+   repeat store.
+
+4. Issue. The issue queue leaves in decision order, so no read passes an
+   older write to its line. A host read or a write error needs an egress
+   credit, which is taken before it is issued or decided.
+
+5. Record. The old line returns in two beats and is written into its reserved
+   staging rows. The beats are forwarded to the port as they arrive, and the
+   header (line address, TID, epoch, run number, sequence number, CRC-32)
+   follows as the third beat. The record is one three-beat write with one
+   acknowledgement. The staging rows keep the line until its beats have
+   left, for when the port is busy.
+
+6. Data write. The record's acknowledgement queues the entry's data write,
+   which reads the two halves from the hold slot with their strobes. The entry
+   is freed when its second beat is issued.
+
+7. Markers. A commit's marker is queued once all writes in its snapshot are
+   acknowledged, unless the transaction was refused a store here, and the
+   report is made when the marker is acknowledged.
+
+The arbiter serves the issue queue first, then records, then data writes and
+markers, and no source may wait indefinitely. At the full first-store rate the
+port is busy in every cycle, and this order keeps the waits for the port
+within the spare of the entry lifetime below. Reads must go ahead of records,
+because a read that waits behind a record delays the next entry by a whole
+record and the interval then drifts above 6 cycles.
+
+Memories
+--------
+
+All macros have a typical-only view (access 218 ps, setup and hold 50 ps),
+used at all corners. Timing through the macros carries a 10% derate, and
+figures that rest on them are estimates. A macro's read data is registered
+in the cycle in which it appears, with no logic before the register. Each
+macro stands behind a wrapper.
+
+=================== ===== ===================== ===== =======================================
+Use                 Level Macro                 Count Organisation
+=================== ===== ===================== ===== =======================================
+Logged-line filter  slice ``fakeram_256x128``   1     256 sets of two 55-bit ways (valid,
+                                                      30-bit tag, TID, epoch) and an LRU bit,
+                                                      single port, no write mask
+Hold buffer         slice ``fakeregfile_64x64`` 4     Width slices of one 64 x 256 array, 32
+                                                      line slots of two rows, bit write mask
+Log staging buffer  slice ``fakeregfile_64x64`` 4     Width slices of one 64 x 256 array,
+                                                      three rows reserved per record
+Transaction table   top   ``fakeram_256x64``    1     By TID: state, flag, epoch
+Completion tags     top   ``fakeram7_256x32``   1     By TID: the commit's completion tag
+=================== ===== ===================== ===== =======================================
+
+Each slice holds nine macros, eight of 8.36 x 28 um and one of 16.72 x 84 um,
+3,277 um2 in all. The design holds 4 x 9 + 2 = 38.
+
+The staging buffer does not limit the rate. A record holds its rows from its
+read's issue until its header leaves, about 70 cycles, so at one first store
+every 6 cycles about 12 records (36 rows) are in flight, and the 64 rows
+allow 21.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A repeat store puts two data beats on the DRAM request port, so each slice
+sustains one every 2 cycles. A first store puts six beats on it (one read
+beat, three log beats and two data beats), so the port is fully busy at one
+first store every 6 cycles.
+
+The DRAM latencies in these budgets count from the cycle after a request's
+last beat is on the port to the cycle in which its second read beat, or its
+acknowledgement, is on the slice's inputs. The testbenches' DRAM model
+answers at 64 cycles.
+
+First-store entry lifetime
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To start one first store every 6 cycles, each of the 24 entries must be free
+again within 24 x 6 = 144 cycles. The read and the acknowledgement take 128 of
+them, so the slice's own stages and all waits for the port must fit in 16.
+
+======================================================== ======
+Stage                                                    Cycles
+======================================================== ======
+Input register                                           1
+Lookup and decision                                      2
+Issue queue and arbiter                                  1
+Port register, read beat on the port                     1
+Read return                                              64
+Staging write of the second beat                         1
+Record streaming, three beats with the header last       3
+Acknowledgement                                          64
+Data write queue                                         1
+Hold read                                                1
+Registered read data                                     1
+Arbiter                                                  1
+Port register, first data beat on the port               1
+Second data beat                                         1
+Total                                                    143
+======================================================== ======
+
+The slice's own stages take 15 cycles, which leaves one spare cycle of the
+144 for waits for the port. The count starts at the input register, but the
+entry is allocated only in the decision cycle, so the input and lookup cycles
+are a further margin of two. Waits beyond these three cycles lower the rate.
+
+At other entry counts the interval is 6 x 24 / ``SB_ENTRIES`` cycles, and
+never below 6 because of the port: 9 cycles at 16 entries, 6 at 24 and 32.
+With 32 entries all hold slots can be held by first stores, and repeat
+stores then wait for a slot.
+
+Repeat-store latency
+~~~~~~~~~~~~~~~~~~~~
+
+A repeat store's last data beat must leave on the DRAM request port at most
+10 cycles after the slice takes it, with no other traffic.
+
+=============================================== ======
+Stage                                           Cycles
+=============================================== ======
+Input register                                  1
+Lookup and decision                             2
+Hold read (issue queue empty)                   1
+Registered read data                            1
+Arbiter                                         1
+Port register, first data beat on the port      1
+Second data beat                                1
+Spare                                           2
+Total                                           10
+=============================================== ======
+
+The hold slot's two halves are written in the lookup and decision cycles, so
+both are present when the hold reads start. The rebank to four macros adds no
+cycle, because the four width slices are read in parallel into one register.
+
+Host input
+~~~~~~~~~~
+
+Of the 1,000 ps period the host's input delay takes 650 ps and setup
+uncertainty 30 ps, which leaves 320 ps. The flop's setup (25 to 40 ps) and the
+30 ps window of the port registers about the mean clock arrival leave about
+250 ps from pin to flop. The host inputs therefore go straight into flops at
+the pins, and outputs are driven from flops at the pins.
+
+Spine crossing
+~~~~~~~~~~~~~~
+
+A request takes one full cycle from the top's west-end register to a slice's
+input register, over up to about 250 um of spine. That cycle is shared at the
+slice's spine edge. The slice takes its inputs straight into flops at the pins
+and drives its outputs from flops, so its side needs about 150 ps. The top's
+side (clock to output, the wire along the spine and the fan-out to four
+slices) needs up to about 700 ps. The slice's spine ports are therefore given
+0.70 ns at the pin, which leaves the slice 1,000 - 700 - 30 = 270 ps. The
+120 ps beyond its need cover the skew between the top's registers and the
+slice's.
+
+==================================================== ====== ============
+Slice ports                                          Dir    Delay at pin
+==================================================== ====== ============
+``req_*`` (except ``req_credit``), ``cfg_*``,         in     0.70 ns
+``rsp_credit``, ``rst_n``
+``rsp_*`` (except ``rsp_credit``), ``cmt_*``,         out    0.70 ns
+``sts_*``, ``req_credit``
+``dram_*``                                           in/out 0.45 ns
+==================================================== ====== ============
+
+The flat timing of the top checks each crossing as a whole.
+
+Credit loop
+~~~~~~~~~~~
+
+A credit returns about eight cycles after the top sends the request that used
+it. The spine crossing, the slice's input register, lookup and decision, the
+credit flop, the crossing back, the top's counter and its send register take
+1 + 1 + 2 + 1 + 1 + 1 + 1 = 8 cycles. A slice takes at most one request every
+2 cycles, which leaves the filter a cycle for its way write, so four credits
+cover the loop and the slice holds four input lines. A line holds 645 bits
+(valid, op, address, TID, epoch, byte enables, data and reserve), so the
+buffer is 4 x 645 = 2,580 flops, about 940 um2 as scan flops.
+
+Macro hold
+~~~~~~~~~~
+
+The macros need 50 ps of hold. At FF about 45 ps must be added on each macro
+input pin, and a slice has about 1,270 of them (142 on each of the eight
+register files and 138 on the filter). At roughly 15 ps per small delay cell
+this is about three cells a pin, about 3,800 cells and 220 um2, placed in the
+room kept beside each macro's pin edge. The slice's cell area estimate
+includes them.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is about 128 x 128 um. It holds 3,277 um2 of macros and about
+5,300 um2 of cells, including the input buffer and the macro hold cells, and
+(3,277 + 5,300) / 0.53 = 16,180 um2 gives the side. The size is corrected from
+the first synthesis.
+
+In its own frame the DRAM port is on the north edge and the spine edge is on
+the south. The filter macro stands near the spine edge beside the scoreboard,
+the hold buffer in the middle, and the staging buffer, formatter and arbiter
+near the north edge. The macros' pins are all on one long edge, on M4, so
+each macro is oriented with that edge toward the logic that it serves. The
+four width slices of a buffer stand as two back-to-back pairs beside their
+read register, so no pin edge faces another macro. A halo is kept along each
+pin edge for the hold cells.
+
+The spine edge carries about 1,140 pins (769 functional inputs, 351 outputs,
+the clock and 17 scan pins) and the DRAM edge 617. Both edges use the vertical
+layers M5 and M3.
+
+Top
+~~~
+
+The slices stand in a 2x2 array, the north pair in R0 and the south pair in
+MX, so each slice's DRAM edge lies on the die edge and its spine edge faces
+the spine. The west and east slices stand at most 10 um apart. The
+spine runs west to east between the rows, about 100 um high to start with,
+which gives a die of about 266 x 356 um.
+
+The spine's height is set by its wiring and by the host pins. Its widest
+section, at the west end, carries about 1,720 wires along it: 648 of the
+request broadcast and 4 x 269 of the responses and credits. M4 and M6 offer
+about 3,640 tracks in 100 um, so about half are used. The west end also
+carries the 1,154 host, clock and core reset pins, against about 1,820 places
+on every other track of M4 and M6.
+
+The ingress and egress registers, the transaction table and the completion
+tags are at the west end, the commit sequencer in the middle, and the APB
+interface, register file and scan ports at the east end. The top's DRAM ports
+lie on the north and south die edges in line with each slice's pins, so the
+top adds only a short wire to them.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M6, with their power pins on M6. The top routes on M1
+to M7, and only M7 crosses the slices. M8 and M9 carry power only. The top's
+grid runs on M7 to M9 over the whole die and drops onto the slices' M6 pins.
+The macros' power pins are on M4 and are strapped from the slice's grid.
+
+Static IR drop is at most 3% per rail (18.9 mV at 0.63 V). The drops of the
+two levels add, so 1% (6.3 mV) is allowed inside a slice and 2% (12.6 mV) in
+the top. The analysis uses 1.5 mW per ``fakeregfile_64x64``, 4 mW per
+``fakeram_256x128``, 3 mW per ``fakeram_256x64`` and 2 mW per
+``fakeram7_256x32``, so 16 mW of macros in each slice and 5 mW in the top.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and enters on the west edge at the spine. The top's
+tree drives its own registers and the four slice clock pins, balanced against
+the slices' insertion delay as their timing views give it. ``pclk`` (port
+``apb_pclk``) runs at 100 MHz, enters on the east edge, is asynchronous to
+``clk`` and clocks only the APB interface.
+
+The register file lies wholly in the ``clk`` domain, so each APB
+access crosses by a request and acknowledge handshake. The address, write
+data and direction are held stable while the request is high, and the read
+data while the acknowledge is high, so only the request and the acknowledge
+pass two-flop synchronizers. The held data paths are bounded at 1.0 ns,
+shorter than the synchronizer delay. The APB side also sees the core reset
+through a synchronizer. An access that meets a core reset ends with
+``apb_pslverr`` and zero data, never with data from registers being cleared.
+
+Both resets are asserted asynchronously and released through two-flop reset
+synchronizers, which ``test_mode`` bypasses. These are built from the
+library's asynchronous-reset flops and are left out of the scan chains. All
+other registers reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized core reset reaches the top's logic and
+the four slices through a pipelined tree, and the slices see it as a
+synchronous input. Its minimum length in the interface specification
+(Resets) covers the synchronizers, the tree and the 64-cycle DRAM response
+bound.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``SE`` driven by
+``scan_en``. The enable of each gate includes the reset, so that gated registers
+see their synchronous reset.
+
+Test
+----
+
+The design is full scan. Flops are swapped for ``SDFH`` scan flops after the
+floorplan and stitched by placement after the first global placement. Each
+slice has eight chains and the top eight, of which one holds the ``pclk``
+registers. The top brings all 40 out on its east edge (``scan_in[39:0]``,
+``scan_out[39:0]``), as listed in the interface specification (Clocks, resets
+and test). No chain mixes clocks, and no chain ends on a synchronizer's first
+stage, which may feed only its second.
+
+In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` and
+``test_mode`` are held at 1. In the ``func`` mode both are held at 0.
+
+Targets
+-------
+
+============================== ==============================================================
+Target                         Value
+============================== ==============================================================
+Core clock                     1.0 GHz at SS, 0.63 V, 100 C
+APB clock                      100 MHz, asynchronous to ``clk``
+Modes                          ``func``, and ``shift`` with both clocks at 100 MHz
+Uncertainty                    30 ps setup, 8 ps hold, hold closed at SS and FF
+Host ports                     650 ps in and out
+DRAM ports                     450 ps in and out
+APB ports                      4 ns in and out
+Scan ports in ``shift``        3 ns in and out
+Port driver and load           ``BUFx4_ASAP7_75t_R``, 5 fF
+Slice spine ports              0.70 ns in and out (Spine crossing)
+SLVT cells                     At most 32% of the cells at each level
+Slice utilization              53%
+Channels between slices        At most 10 um
+Routing layers                 Slice M1 to M6, top M1 to M7, M8 and M9 power only
+Static IR drop                 1% in a slice, 2% in the top, 3% in all
+Repeat store                   One every 2 cycles per slice
+First store                    One every 6 x 24 / ``SB_ENTRIES`` cycles per slice, never below 6
+Repeat-store latency           At most 10 cycles, no contention
+============================== ==============================================================
+
+The sustained workload of each testbench prints the figures
+``repeat_store_cycles``, ``first_store_cycles``,
+``repeat_store_latency_cycles`` and ``scoreboard_entries``, each the worst
+slice's. The first-store figure is taken over a phase of first stores alone
+to all four channels, the latency in a phase without contention. At the top
+the repeat-store rate is taken with traffic to at most two channels at a time,
+rotated over all four, because the host channel carries one line a cycle.
+
+Technology change
+-----------------
+
+The memory release withdrew ``fakeram7_64x256``, the 64 x 256 single-port
+macro that each slice's hold buffer and staging buffer were to use. Each
+buffer is now four ``fakeregfile_64x64`` width slices, read in parallel and
+registered at once, so the latency is unchanged. Their separate read and
+write ports let a line be parked while another is read out.
+
+A setup step builds a run-time copy of the platform without the withdrawn
+macro's views and configuration entries, and all flow steps read that copy.
+No netlist may contain the withdrawn macro, and each netlist is checked for
+it. The platform's simulation model of ``fakeregfile_64x64`` has other
+ports than its LEF and Liberty views, so the project keeps its own model,
+written from their pins.
