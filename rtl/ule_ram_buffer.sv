@@ -1,0 +1,56 @@
+module ule_ram_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         write_enable,
+  input  logic [5:0]   write_row,
+  input  logic [255:0] write_data,
+  input  logic [255:0] write_mask,
+  input  logic         read_enable,
+  input  logic [5:0]   read_row,
+  output logic [255:0] read_data
+);
+
+  logic [255:0] macro_data;
+  logic         read_pending;
+  logic         read_clk;
+
+  // four width slices side by side
+  for (genvar i = 0; i < 4; i++) begin : gen_slice
+    fakeregfile_64x64 u_macro (
+      .wclk      (clk),
+      .rclk      (clk),
+      .waddr_in  (write_row),
+      .raddr_in  (read_row),
+      .wen_in    (write_enable),
+      .ren_in    (read_enable),
+      .wdata_in  (write_data[64*i +: 64]),
+      .wmask_in  (write_mask[64*i +: 64]),
+      .rdata_out (macro_data[64*i +: 64])
+    );
+  end
+
+  // read register beside the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+    end
+  end
+
+  ule_icg u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
+  end
+
+  // the macro does not define a read of the row written at the same edge
+  assert property (@(posedge clk) disable iff (!rst_n) write_enable && read_enable |-> write_row != read_row);
+
+endmodule
