@@ -1,7 +1,7 @@
 package ule_pkg;
 
   // sizing
-  parameter int SB_ENTRIES = 24;
+  parameter int SB_ENTRIES = 16;
   parameter int HOLD_SLOTS = 32;
   parameter int STAGE_ROWS = 64;
   parameter int INPUT_LINES = 4;
