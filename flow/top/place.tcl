@@ -1,0 +1,37 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+open_stage $stage_stitch
+
+# legal places for the chain drivers and the scan_en tree, then repairs
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set report [open $build_dir/$stage_place.timing.rpt w]
+puts $report "worst slack [sta::format_time [sta::worst_slack_cmd max] 3] ps"
+puts $report "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 3] ps"
+close $report
+report_worst_slack -max
+report_tns
+report_design_area
+set worst [open $build_dir/$stage_place.worst.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 -sort_by_slack] {
+  puts $worst [format "%9.2f  %-12s %-60s %s" [get_property $path slack] [get_property [get_property $path endpoint_clock] full_name] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $worst
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} \
+  > $build_dir/$stage_place.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage_place.limits.rpt
+
+save_stage $stage_place
+write_verilog $build_dir/$stage_place.v
+exit
