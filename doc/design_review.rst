@@ -43,7 +43,8 @@ Findings
 6  The single-port table gives a stale epoch or  high     Table writes pass a write register that is   Top run ``tid_reuse`` with requests of one
    state when a TID is reused right after its             forwarded to lookups of the same TID. The    TID back to back at every spacing around
    commit, or commits right after its opening             ingress gives up a cycle for each write, and open, commit and completion
-   write.                                                 a completion leaves after its epoch write.
+   write.                                                 the epoch is written as its completion
+                                                          leaves.
 7  Two open transactions write one line, and     high     None in hardware, because undo records hold  Top run ``conflict`` checks
    undo of one erases the other's committed               whole lines. The host must not do it, and    ``CONFLICT_COUNT``, and the ``power_fail``
    bytes.                                                 the slice counts the case when it meets a    run keeps to the host rule

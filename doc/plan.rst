@@ -36,8 +36,10 @@ store waits until that line's data write has been issued.
 A commit is broadcast to all four slices in the same request stream, so it
 stays behind every earlier write. Each slice writes a one-beat marker once
 every write that it decided before the commit is acknowledged, and reports it
-on ``cmt_``. When all four have reported, the top writes the TID's next epoch
-and returns the completion with the tag held in the completion-tag SRAM. A
+on ``cmt_``. When all four have reported, the top returns the completion with
+the tag held in the completion-tag SRAM, and writes the TID's next epoch as the
+completion leaves, so that a write taken before then still finds the TID
+committing. A
 transaction is committed only when all four rings hold its marker. The log
 format, the ring overflow rule and the recovery procedure are given in the
 interface specification (Log format, Ring overflow, Recovery).
@@ -239,6 +241,14 @@ At other entry counts the interval is 6 x 24 / ``SB_ENTRIES`` cycles, and
 never below 6 because of the port: 9 cycles at 16 entries, 6 at 24 and 32.
 With 32 entries all hold slots can be held by first stores, and repeat
 stores then wait for a slot.
+
+``SB_ENTRIES`` is 16. The first synthesis of the slice at the slow corner gave
+36,067 cells at 16 entries, 38,331 at 24 and 40,081 at 32, all above the
+27,000-cell estimate, and 16 comes nearest to it. The slice therefore starts a
+first store every 9 cycles, and its entries live 16 x 9 = 144 cycles, the
+same lifetime as above. The estimate was exceeded mainly by the input buffer
+(about 3,200 flops), the hold slots' byte strobes (2,048 flops) and the DRAM
+port and response registers; no function was removed to meet it.
 
 Repeat-store latency
 ~~~~~~~~~~~~~~~~~~~~
