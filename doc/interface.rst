@@ -16,9 +16,9 @@ Clocks, resets and test
 Port            Dir   Width Description
 =============== ===== ===== ==========================================================
 clk             in    1     Core clock, 1.0 GHz, west edge
-rst_n           in    1     Core reset, active low, asserted asynchronously, west edge
+rst_n           in    1     Core reset, active low, asynchronous input, west edge
 apb_pclk        in    1     APB clock, 100 MHz, asynchronous to ``clk``, east edge
-apb_presetn     in    1     APB reset, active low, asserted asynchronously, east edge
+apb_presetn     in    1     APB reset, active low, asynchronous input, east edge
 scan_en         in    1     Scan shift enable, 0 in functional mode, east edge
 test_mode       in    1     Bypasses the reset synchronizers, 0 in functional mode, east edge
 scan_in         in    40    Scan chain inputs, east edge
@@ -374,16 +374,16 @@ dram_req_valid   out   1     Request beat valid
 dram_req_ready   in    1     Beat taken when valid and ready are both 1
 dram_req_op      out   1     0 read, 1 write; the same on every beat of a write
 dram_req_addr    out   41    Beat address of the first beat
-dram_req_tag     out   8     Tag, returned with the read data or acknowledgement
+dram_req_tag     out   7     Tag, returned with the read data or acknowledgement
 dram_req_data    out   256   Write data beat
 dram_req_strb    out   32    Byte strobes of the write beat
 dram_req_last    out   1     Last beat of the request
 dram_rd_valid    in    1     Read data beat valid
-dram_rd_tag      in    8     Tag of the read
+dram_rd_tag      in    7     Tag of the read
 dram_rd_data     in    256   Read data beat
 dram_rd_last     in    1     Second beat of the read
 dram_ack_valid   in    1     Write acknowledgement: the whole write is persistent
-dram_ack_tag     in    8     Tag of the write
+dram_ack_tag     in    7     Tag of the write
 dram_init_done   in    1     The controller's port is out of reset and holds nothing
                              from before it
 ================ ===== ===== ==========================================================

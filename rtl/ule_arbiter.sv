@@ -70,7 +70,7 @@ module ule_arbiter
   output logic                  beat_op,
   output logic                  beat_last,
   output logic                  beat_high,
-  output logic [DRAM_TAG_W-2:0] beat_tag,
+  output logic [DRAM_TAG_W-1:0] beat_tag,
   output logic [RING_W-1:0]     beat_offset,
   output logic [ADDR_W-1:0]     beat_line,
   output logic [4:0]            beat_slot,
@@ -91,7 +91,7 @@ module ule_arbiter
   localparam logic [1:0] BEAT_STAGE = 2'd2;
   localparam logic [1:0] BEAT_HEADER = 2'd3;
 
-  // tag ranges, all below 0x80, so the top tag bit is driven as 0 at the port
+  // tag ranges
   localparam logic [1:0] TAG_ENTRY = 2'b00;
   localparam logic [4:0] TAG_HOST = 5'b01000;
   localparam logic [4:0] TAG_MARKER = 5'b01010;
@@ -102,7 +102,7 @@ module ule_arbiter
   logic                  more_record;
   logic                  more_first;
   logic [1:0]            more_beat;
-  logic [DRAM_TAG_W-2:0] more_tag;
+  logic [DRAM_TAG_W-1:0] more_tag;
   logic [RING_W-1:0]     more_offset;
   logic [ADDR_W-1:0]     more_line;
   logic [4:0]            more_slot;
@@ -128,7 +128,7 @@ module ule_arbiter
   logic                  next_op;
   logic                  next_last;
   logic                  next_high;
-  logic [DRAM_TAG_W-2:0] next_tag;
+  logic [DRAM_TAG_W-1:0] next_tag;
   logic [RING_W-1:0]     next_offset;
   logic [ADDR_W-1:0]     next_line;
   logic [4:0]            next_slot;

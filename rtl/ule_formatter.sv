@@ -12,7 +12,7 @@ module ule_formatter
   input  logic                   beat_op,
   input  logic                   beat_last,
   input  logic                   beat_high,
-  input  logic [DRAM_TAG_W-2:0]  beat_tag,
+  input  logic [DRAM_TAG_W-1:0]  beat_tag,
   input  logic [RING_W-1:0]      beat_offset,
   input  logic [ADDR_W-1:0]      beat_line,
   input  logic [4:0]             beat_slot,
@@ -33,7 +33,7 @@ module ule_formatter
   output logic                   push,
   output logic                   push_op,
   output logic [BEAT_ADDR_W-1:0] push_addr,
-  output logic [DRAM_TAG_W-2:0]  push_tag,
+  output logic [DRAM_TAG_W-1:0]  push_tag,
   output logic [BEAT_W-1:0]      push_data,
   output logic [31:0]            push_strb,
   output logic                   push_last
@@ -49,7 +49,7 @@ module ule_formatter
   logic                   out_op;
   logic                   out_last;
   logic                   out_high;
-  logic [DRAM_TAG_W-2:0]  out_tag;
+  logic [DRAM_TAG_W-1:0]  out_tag;
   logic [BEAT_ADDR_W-1:0] out_addr;
   logic [31:0]            out_strb;
   logic                   out_marker;

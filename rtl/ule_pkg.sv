@@ -18,7 +18,7 @@ package ule_pkg;
   parameter int RING_W = 32;
   parameter int LINE_W = 512;
   parameter int BEAT_W = 256;
-  parameter int DRAM_TAG_W = 8;
+  parameter int DRAM_TAG_W = 7;
   parameter int COUNT_W = 16;
 
   // host request op

@@ -213,7 +213,7 @@ module ule_slice
   logic                   beat_op;
   logic                   beat_last;
   logic                   beat_high;
-  logic [DRAM_TAG_W-2:0]  beat_tag;
+  logic [DRAM_TAG_W-1:0]  beat_tag;
   logic [RING_W-1:0]      beat_offset;
   logic [ADDR_W-1:0]      beat_line;
   logic [4:0]             beat_slot;
@@ -224,7 +224,7 @@ module ule_slice
   logic                   push;
   logic                   push_op;
   logic [BEAT_ADDR_W-1:0] push_addr;
-  logic [DRAM_TAG_W-2:0]  push_tag;
+  logic [DRAM_TAG_W-1:0]  push_tag;
   logic [BEAT_W-1:0]      push_data;
   logic [31:0]            push_strb;
   logic                   push_last;

@@ -11,7 +11,7 @@ module ule_slice_port
   input  logic                   push,
   input  logic                   push_op,
   input  logic [BEAT_ADDR_W-1:0] push_addr,
-  input  logic [DRAM_TAG_W-2:0]  push_tag,
+  input  logic [DRAM_TAG_W-1:0]  push_tag,
   input  logic [BEAT_W-1:0]      push_data,
   input  logic [31:0]            push_strb,
   input  logic                   push_last,
@@ -29,7 +29,7 @@ module ule_slice_port
   // Entry 0 is the port register and the others shift down into it. The entries load
   // through enables, not clock gates, because dram_req_ready takes part in the load.
   localparam int DEPTH = 4;
-  localparam int CONTROL_W = 1 + BEAT_ADDR_W + DRAM_TAG_W - 1 + 1;
+  localparam int CONTROL_W = 1 + BEAT_ADDR_W + DRAM_TAG_W + 1;
   localparam int PAYLOAD_W = BEAT_W + 32;
 
   logic [DEPTH-1:0]     valid;
@@ -111,8 +111,7 @@ module ule_slice_port
   end
 
   assign dram_req_valid = valid[0];
-  assign {dram_req_op, dram_req_addr, dram_req_tag[DRAM_TAG_W-2:0], dram_req_last} = control[0];
-  assign dram_req_tag[DRAM_TAG_W-1] = 1'b0;
+  assign {dram_req_op, dram_req_addr, dram_req_tag, dram_req_last} = control[0];
   assign {dram_req_data, dram_req_strb} = payload[0];
 
   assert property (@(posedge clk) disable iff (!rst_n) push |-> !valid[DEPTH-1] || pop);

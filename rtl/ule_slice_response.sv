@@ -94,22 +94,22 @@ module ule_slice_response
   end
 
   // old-line reads, tagged by entry
-  assign stage_write = read_valid && read_tag[7:5] == 3'b000;
+  assign stage_write = read_valid && read_tag[6:5] == 2'b00;
   assign stage_write_row = {read_tag[4:0], read_last};
   assign stage_write_data = read_data;
   assign line_done = stage_write && read_last;
   assign line_index = read_tag[4:0];
 
   // acknowledgements: records by entry, data writes by tag, markers by group
-  assign record_ack = ack_valid && ack_tag[7:5] == 3'b000;
+  assign record_ack = ack_valid && ack_tag[6:5] == 2'b00;
   assign record_ack_index = ack_tag[4:0];
-  assign data_ack = ack_valid && ack_tag[7:6] == 2'b01;
+  assign data_ack = ack_valid && ack_tag[6];
   assign data_ack_tag = ack_tag[5:0];
-  assign marker_ack = ack_valid && ack_tag[7:2] == 6'b001010;
+  assign marker_ack = ack_valid && ack_tag[6:2] == 5'b01010;
   assign marker_ack_group = ack_tag[1:0];
 
   // host reads leave as two beats on consecutive cycles once both have arrived
-  assign host_beat = read_valid && read_tag[7:2] == 6'b001000;
+  assign host_beat = read_valid && read_tag[6:2] == 5'b01000;
   assign pair_start = host_beat && read_last;
   assign error_send = error_busy && !pair_start && !second_due;
   assign rsp_load = pair_start || second_due || error_send;
