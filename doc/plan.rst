@@ -408,11 +408,12 @@ shorter than the synchronizer delay. The APB side also sees the core reset
 through a synchronizer. An access that meets a core reset ends with
 ``apb_pslverr`` and zero data, never with data from registers being cleared.
 
-Both resets are asserted asynchronously and released through two-flop reset
-synchronizers, which ``test_mode`` bypasses. These are built from the
-library's asynchronous-reset flops and are left out of the scan chains. All
-other registers reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The synchronized core reset reaches the top's logic and
+Both resets are asynchronous inputs. Each is sampled by a plain two-flop
+synchronizer in its own clock domain, which ``test_mode`` bypasses, so the
+internal reset is asserted and released on clock edges, two cycles after the
+pin. Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset, so nothing is gained by an asynchronous clear in the
+synchronizer, and the raw reset then reaches only the first stage. The synchronized core reset reaches the top's logic and
 the four slices through a pipelined tree, and the slices see it as a
 synchronous input. Its minimum length in the interface specification
 (Resets) covers the synchronizers, the tree and the 64-cycle DRAM response

@@ -8,15 +8,12 @@ module ule_reset_sync (
   logic stage1;
   logic stage2;
 
-  // asserted asynchronously, released after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Sampled as data by a plain two-flop chain, because every register behind it
+  // resets synchronously and scan flops have no asynchronous clear. Assertion
+  // therefore takes two edges, which the minimum reset length covers.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   assign rst_out_n = test_mode ? rst_in_n : stage2;

@@ -1,0 +1,82 @@
+include = "signoff/ule_top.limits.toml"
+design = "designs/ule_top.json"
+
+[vars]
+layout = "build/ule_top"
+slice = "build/ule_slice"
+slice_views = "build/ule_slice/views"
+
+[files]
+synth = "build/syn/ule_top/ule_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# the hardened slice, placed four times
+[[macro]]
+name = "ule_slice"
+lef = "$slice_views/ule_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice_views/ule_slice_SS.lib", typical = "$slice_views/ule_slice_TT.lib", fast = "$slice_views/ule_slice_FF.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ule_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ule_top.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement, and the slices' chains are brought out through the top"
+
+# crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "u_reset.crossing_rst_n"]
+reason = "the APB request, its acknowledge and the core reset seen by the APB side each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_addr", "u_apb.access_wdata", "u_apb.access_write", "u_regs.read_data", "u_regs.error"]
+reason = "address, write data and direction are held while the request is up, and read data and error while the acknowledge is up, and each is read only once the synchronized handshake shows it"
+
+# pins of the slice that never change
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.sts_entries"]
+reason = "the slice ties sts_entries to SB_ENTRIES, so its timing view gives these pins no arc"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets are outside pins, each sampled by a plain two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers while shifting, so both resets act directly on the registers"
