@@ -209,7 +209,7 @@ Not checked
 
 Routing, hold at the fast corner, the tree's skew and the ``shift`` mode's
 timing are outside these runs. The placed, stitched netlist was proved equal
-to the RTL with ``scan_en`` at 0 (``make eqcheck-slice-placed``), and the
+to the RTL with ``scan_en`` at 0 (``make equiv-slice-placed``), and the
 early sign-off run passed on the placed DEF, but the chains were not shifted
 in simulation. The hold room in front of the pin edges is an estimate from
 buffer counts, not a result of hold repair.
