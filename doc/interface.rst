@@ -331,7 +331,8 @@ cmt_status      out   2     0 marker persistent, 1 no marker (failed), 2 sweep d
 =============== ===== ===== ===========================================================
 
 Reports leave in the order of the commits, aborts and sweeps. A commit
-reports 0 when its marker is acknowledged, 1 when the transaction was refused
+reports 0 when its marker and every earlier entry of the ring are
+acknowledged, 1 when the transaction was refused
 a store here, and 3 when logging is off; the last two come once every write
 decided before the commit is acknowledged. An abort reports 1 at the same
 point. The top fails a commit on status 1 from any slice.
@@ -455,6 +456,12 @@ numbers follow one another, and stops at the first break. A transaction
 of any other transaction is undone, newest first, by writing its old line
 back. Software then sets each tail to its head, increments the run number in
 persistent memory, writes RUN, and enables logging.
+
+Because recovery stops at the first entry that did not persist, an entry
+counts as persistent only when it and every earlier entry of its ring are
+acknowledged. A first store's data write is released only then, and a
+marker is reported only then. Acknowledgements can come in any order, so a
+slice keeps the acknowledged prefix of its ring.
 
 No ring's tail, nor its persistent copy, may pass a transaction's marker
 until the tail of every ring has passed all of that transaction's records.
