@@ -193,7 +193,7 @@ commit, open TID          Completes when every write taken before it in every sl
                           persistent and every slice's marker is persistent: kind 2, or
                           kind 3 when the transaction was flagged or a store was refused.
 commit, idle TID          Completes at once with kind 2, or kind 3 if the TID is flagged.
-                          It writes no marker.
+                          It writes no marker and leaves the epoch unchanged.
 commit, committing TID    Completes at once with kind 3. The pending commit goes on.
 ========================= =================================================================
 
@@ -455,7 +455,16 @@ numbers follow one another, and stops at the first break. A transaction
 (TID and epoch) is committed when all four rings hold its marker. Every record
 of any other transaction is undone, newest first, by writing its old line
 back. Software then sets each tail to its head, increments the run number in
-persistent memory, writes RUN, and enables logging.
+persistent memory, writes RUN, and enables logging. The same steps follow
+every core reset, since the reset restarts sequence numbers and epochs.
+
+The persistent copy of each tail holds the sequence number expected there,
+and the scan accepts its first entry only with that number, because once a
+tail has caught up with its head the previous lap's entries still carry the
+current run number and consecutive sequence numbers. No ring may hold
+entries of two transactions with the same TID and epoch, so software retires
+or undoes a transaction's entries before its TID can come round to the same
+epoch again (65,536 commits of that TID).
 
 Because recovery stops at the first entry that did not persist, an entry
 counts as persistent only when it and every earlier entry of its ring are

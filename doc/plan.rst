@@ -112,15 +112,17 @@ A request passes these stages in the slice.
    - A write that matches a pending entry of the same TID whose data write has
      started its first hold-buffer read does not merge, because that beat has
      already left with the old bytes. It waits at the input until the entry is
-     freed and is then looked up again, when it is a repeat store.
+     freed and is then looked up again, when it is a repeat store. A write
+     that matches an entry with a parked read waits in the same way, because
+     the read must return the line as it was when the read was taken.
    - A write that matches a pending entry of another TID is counted in
      ``CONFLICT_COUNT``, waits at the input until that entry's data write has
      been issued, and is then looked up again.
    - A write that hits in the filter (valid, tag, TID and epoch equal) is a
      repeat store. Its data write enters the issue queue at once.
    - A write that misses is a first store. It is admitted when the ring's
-     admission rule holds, a scoreboard entry is free and three staging rows
-     can be reserved. An entry is then allocated, the LRU way is replaced with a
+     admission rule holds, a scoreboard entry is free and its two staging
+     rows are free (each entry owns two fixed rows of the staging buffer). An entry is then allocated, the LRU way is replaced with a
      read-modify-write of the set, and the old-line read enters the issue
      queue. A first store that fails the ring rule is refused with write
      error 1, and the transaction is marked failed in this slice. A first

@@ -2511,6 +2511,13 @@ module ule_slice_tb;
     bench.wait_cycles(cycles);
   endtask
 
+  // stands in for the commits that would bring an idle TID to this epoch
+  task automatic set_epoch(input logic [7:0] tid, input logic [15:0] epoch);
+    bench.wait_idle_or_open(tid);
+    bench.wait_quiet();
+    bench.tid_epoch[tid] = epoch;
+  endtask
+
   task automatic dram_hold_acks(input bit on);
     u_dram.hold_acks(on);
   endtask
