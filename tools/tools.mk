@@ -30,3 +30,8 @@ EQ_TOP='$(EQ_TOP)' EQ_NETLIST='$(EQ_NETLIST)' EQ_FILES='$(EQ_FILES)' EQ_INCLUDES
 EQ_LIBS='$(EQ_LIBS)' EQ_STAGES='$(EQ_STAGES)' EQ_SCAN='$(EQ_SCAN)' \
 bash $(EQ_SCRIPT) $(EQ_DIR)
 endef
+
+# simulation of a file list and top, for the four-state runs and the scan flush
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
+SIM_NETLIST_OPTIONS := -nospecify
+SIM_LINT_OPTIONS := --verilator-lints
