@@ -88,6 +88,8 @@ SLICE_LIB ?=
 SLICE_LEF ?=
 
 -include flow/flow.mk
+-include flow/top.mk
+-include flow/checks.mk
 -include model/model.mk
 
 # synthesis
