@@ -46,8 +46,9 @@ host_req_data    in    512   Line of a write, byte ``i`` in bits [8i+7:8i];
                              for a commit, bits [31:0] hold the completion tag
 ================ ===== ===== =========================================================
 
-``host_req_ready`` comes straight from a register. It is 0 from the first
-``clk`` edge after ``rst_n`` is asserted until the transaction table has been cleared after reset
+``host_req_ready`` comes straight from a register. It is 0 from the third
+``clk`` edge after ``rst_n`` is asserted (two for the reset synchronizer, one
+for the register) until the transaction table has been cleared after reset
 (256 cycles). Once taken, a request is never lost. A request with op 3 is
 taken and discarded without a response. A write with no byte enable set is
 handled like any other write.
@@ -86,9 +87,10 @@ Reason       Cause
              commit will fail.
 ============ ==============================================================================
 
-Writes that succeed have no response. ``host_rsp_valid`` is 0 from the first
+Writes that succeed have no response. ``host_rsp_valid`` is 0 from the third
 ``clk`` edge after ``rst_n`` is asserted, and responses owed at the reset are
-discarded.
+discarded. Before that edge the outputs of a level that has just powered up
+are undefined.
 
 DRAM-controller ports
 ~~~~~~~~~~~~~~~~~~~~~

@@ -145,20 +145,23 @@ A request passes these stages in the slice.
    acknowledgement. The staging rows keep the line until its beats have
    left, for when the port is busy.
 
-6. Data write. The record's acknowledgement queues the entry's data write,
-   which reads the two halves from the hold slot with their strobes. The entry
-   is freed when its second beat is issued.
+6. Data write. The ring keeps its entries in order of issue, and an entry
+   persists when it and every earlier entry are acknowledged, because
+   recovery stops at the first entry that did not persist. The record's
+   persistence queues the entry's data write, which reads the two halves from
+   the hold slot with their strobes. The entry is freed when its second beat
+   is issued. With acknowledgements in order, persistence comes in the cycle
+   of the acknowledgement.
 
 7. Markers. A commit's marker is queued once all writes in its snapshot are
    acknowledged, unless the transaction was refused a store here, and the
-   report is made when the marker is acknowledged.
+   report is made when the marker persists.
 
-The arbiter serves the issue queue first, then records, then data writes and
-markers, and no source may wait indefinitely. At the full first-store rate the
+The arbiter's order is free as long as no source waits indefinitely. The
+slice serves markers first, then first-store data writes, then records, then
+the issue queue, which frees entries soonest. At the full first-store rate the
 port is busy in every cycle, and this order keeps the waits for the port
-within the spare of the entry lifetime below. Reads must go ahead of records,
-because a read that waits behind a record delays the next entry by a whole
-record and the interval then drifts above 6 cycles.
+within the spare of the entry lifetime below.
 
 Memories
 --------

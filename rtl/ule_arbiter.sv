@@ -3,6 +3,7 @@ module ule_arbiter
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  port_space,
 
   // commit markers
@@ -331,6 +332,6 @@ module ule_arbiter
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({grant_marker, grant_data, grant_record, grant_queue}));
+  assert property (@(posedge clk) disable iff (!check_enable) $onehot0({grant_marker, grant_data, grant_record, grant_queue}));
 
 endmodule

@@ -3,6 +3,7 @@ module ule_commit
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_enable,
 
   // writes decided into the open group
   input  logic               count_one,
@@ -21,8 +22,8 @@ module ule_commit
   input  logic [1:0]         record_ack_group,
   input  logic               data_ack,
   input  logic [5:0]         data_ack_tag,
-  input  logic               marker_ack,
-  input  logic [1:0]         marker_ack_group,
+  input  logic               marker_persist,
+  input  logic [1:0]         marker_persist_group,
 
   // data write tags
   output logic               data_tag_free,
@@ -123,8 +124,9 @@ module ule_commit
         mark_ptr <= mark_ptr + 2'd1;
       end
 
-      if (marker_ack) begin
-        state[marker_ack_group] <= GROUP_DONE;
+      // a marker is reported once it and every earlier ring entry are acknowledged
+      if (marker_persist) begin
+        state[marker_persist_group] <= GROUP_DONE;
       end
 
       // the fields are loaded every cycle, so that each pin flop drives only its pin
@@ -184,10 +186,11 @@ module ule_commit
   end
 
   // a marker issues only when its group has no unacknowledged write
-  assert property (@(posedge clk) disable iff (!rst_n) marker_issue |-> marker_want && mark_empty);
-  assert property (@(posedge clk) disable iff (!rst_n) close |-> group_free);
-  assert property (@(posedge clk) disable iff (!rst_n) data_ack |-> tag_busy[data_ack_tag]);
-  assert property (@(posedge clk) disable iff (!rst_n) data_tag_take |-> data_tag_free);
-  assert property (@(posedge clk) disable iff (!rst_n) ack_valid |-> count[ack_group] != 8'd0);
+  assert property (@(posedge clk) disable iff (!check_enable) marker_issue |-> marker_want && mark_empty);
+  assert property (@(posedge clk) disable iff (!check_enable) close |-> group_free);
+  assert property (@(posedge clk) disable iff (!check_enable) data_ack |-> tag_busy[data_ack_tag]);
+  assert property (@(posedge clk) disable iff (!check_enable) data_tag_take |-> data_tag_free);
+  assert property (@(posedge clk) disable iff (!check_enable) ack_valid |-> count[ack_group] != 8'd0);
+  assert property (@(posedge clk) disable iff (!check_enable) marker_persist |-> state[marker_persist_group] == GROUP_WRITTEN);
 
 endmodule

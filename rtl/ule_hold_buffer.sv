@@ -3,6 +3,7 @@ module ule_hold_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_enable,
   input  logic              scan_en,
 
   // free slots
@@ -103,6 +104,7 @@ module ule_hold_buffer
   ule_ram_buffer u_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .check_enable (check_enable),
     .scan_en      (scan_en),
     .write_enable (write),
     .write_row    ({write_slot, write_high}),
@@ -114,7 +116,7 @@ module ule_hold_buffer
   );
 
   // a slot is taken only when free, and released only when held
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> free_any);
-  assert property (@(posedge clk) disable iff (!rst_n) release_issue |-> busy[release_issue_slot]);
+  assert property (@(posedge clk) disable iff (!check_enable) alloc |-> free_any);
+  assert property (@(posedge clk) disable iff (!check_enable) release_issue |-> busy[release_issue_slot]);
 
 endmodule

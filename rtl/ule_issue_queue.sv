@@ -5,6 +5,7 @@ module ule_issue_queue
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_enable,
 
   input  logic              push,
   input  logic [1:0]        push_kind,
@@ -57,7 +58,7 @@ module ule_issue_queue
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> space);
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!check_enable) push |-> space);
+  assert property (@(posedge clk) disable iff (!check_enable) pop |-> head_valid);
 
 endmodule

@@ -1,6 +1,7 @@
 module ule_ram_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic         write_enable,
   input  logic [5:0]   write_row,
@@ -51,6 +52,6 @@ module ule_ram_buffer (
   end
 
   // the macro does not define a read of the row written at the same edge
-  assert property (@(posedge clk) disable iff (!rst_n) write_enable && read_enable |-> write_row != read_row);
+  assert property (@(posedge clk) disable iff (!check_enable) write_enable && read_enable |-> write_row != read_row);
 
 endmodule

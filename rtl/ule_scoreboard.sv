@@ -3,6 +3,7 @@ module ule_scoreboard
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  scan_en,
 
   // compare in the lookup cycle
@@ -39,9 +40,9 @@ module ule_scoreboard
   output logic [SB_ENTRIES-1:0] record_ready,
   input  logic                  record_start,
   input  logic [4:0]            record_index,
-  input  logic                  record_ack,
   input  logic [4:0]            record_ack_index,
   output logic [1:0]            record_ack_group,
+  input  logic [SB_ENTRIES-1:0] record_persist,
 
   // data write
   output logic [SB_ENTRIES-1:0] data_ready,
@@ -82,7 +83,6 @@ module ule_scoreboard
   logic [E-1:0] alloc_one;
   logic [E-1:0] line_one;
   logic [E-1:0] record_one;
-  logic [E-1:0] ack_one;
   logic [E-1:0] start_one;
   logic [E-1:0] free_one;
 
@@ -145,14 +145,14 @@ module ule_scoreboard
     assign alloc_one[e] = alloc & (free_index == 5'(e));
     assign line_one[e] = line_done & (line_index == 5'(e));
     assign record_one[e] = record_start & (record_index == 5'(e));
-    assign ack_one[e] = record_ack & (record_ack_index == 5'(e));
     assign start_one[e] = data_start & (data_start_index == 5'(e));
     assign free_one[e] = data_free & (data_free_index == 5'(e));
   end
 
   // the cycle that sets a ready bit may already start its request
+  // a data write waits for its record and every earlier ring entry to persist
   assign record_ready = line_ready | line_one;
-  assign data_ready = (acked | ack_one) & ~merge_busy & ~(hazard_seen & {E{deciding}});
+  assign data_ready = (acked | record_persist) & ~merge_busy & ~(hazard_seen & {E{deciding}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,7 +189,7 @@ module ule_scoreboard
             merge_busy[e] <= 1'b0;
           end
           line_ready[e] <= (line_ready[e] | line_one[e]) & !record_one[e];
-          acked[e] <= (acked[e] | ack_one[e]) & !start_one[e];
+          acked[e] <= (acked[e] | record_persist[e]) & !start_one[e];
         end
       end
     end
@@ -249,9 +249,12 @@ module ule_scoreboard
   end
 
   // no two entries pending on one line
-  assert property (@(posedge clk) disable iff (!rst_n) alloc |-> !(|addr_equal));
+  assert property (@(posedge clk) disable iff (!check_enable) alloc |-> !(|addr_equal));
 
   // a merge never meets a data write that has begun
-  assert property (@(posedge clk) disable iff (!rst_n) merge_start |-> !match_locked);
+  assert property (@(posedge clk) disable iff (!check_enable) merge_start |-> !match_locked);
+
+  // only a valid entry whose record has been written persists
+  assert property (@(posedge clk) disable iff (!check_enable) (record_persist & ~valid) == '0);
 
 endmodule

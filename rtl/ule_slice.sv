@@ -70,6 +70,7 @@ module ule_slice
 
   // configuration and spine inputs, registered at the pins
   logic                   reset_n;
+  logic                   check_enable;
   logic                   enable;
   logic [RUN_W-1:0]       run;
   logic [BEAT_ADDR_W-1:0] ring_base;
@@ -241,6 +242,9 @@ module ule_slice
   logic [5:0]             data_ack_tag;
   logic                   marker_ack;
   logic [1:0]             marker_ack_group;
+  logic [SB_ENTRIES-1:0]  record_persist;
+  logic                   marker_persist;
+  logic [1:0]             marker_persist_group;
   logic                   error_busy;
   logic                   error_push;
 
@@ -252,6 +256,11 @@ module ule_slice
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
+
+  // Assertions wait until the state they read has been reset. Before the first edge
+  // every register, this copy of the reset included, may hold anything, so the pin
+  // itself keeps them off until then.
+  assign check_enable = rst_n && reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -301,6 +310,7 @@ module ule_slice
   ule_slice_control u_control (
     .clk                (clk),
     .rst_n              (reset_n),
+    .check_enable       (check_enable),
     .cfg_enable         (enable),
     .init_done          (init_done),
     .egress_credit      (egress_credit),
@@ -377,6 +387,7 @@ module ule_slice
   ule_scoreboard u_scoreboard (
     .clk              (clk),
     .rst_n            (reset_n),
+    .check_enable     (check_enable),
     .scan_en          (scan_en),
     .compare          (sb_compare),
     .head_is_write    (head_is_write),
@@ -403,9 +414,9 @@ module ule_slice
     .record_ready     (record_ready),
     .record_start     (record_start),
     .record_index     (record_index),
-    .record_ack       (record_ack),
     .record_ack_index (record_ack_index),
     .record_ack_group (record_ack_group),
+    .record_persist   (record_persist),
     .data_ready       (data_ready),
     .data_start       (data_start),
     .data_start_index (data_start_index),
@@ -422,6 +433,7 @@ module ule_slice
   ule_hold_buffer u_hold_buffer (
     .clk                (clk),
     .rst_n              (reset_n),
+    .check_enable       (check_enable),
     .scan_en            (scan_en),
     .free_any           (hold_free_any),
     .free_index         (hold_free_index),
@@ -454,96 +466,110 @@ module ule_slice
   assign queue_push_index = decision_kind == 2'd1 ? sb_free_index : head_slot;
 
   ule_issue_queue u_issue_queue (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .push       (queue_push),
-    .push_kind  (queue_push_kind),
-    .push_addr  (queue_push_addr),
-    .push_tid   (queue_push_tid),
-    .push_index (queue_push_index),
-    .push_group (open_group),
-    .space      (queue_space),
-    .head_valid (queue_valid),
-    .head_kind  (queue_kind),
-    .head_addr  (queue_addr),
-    .head_tid   (queue_tid),
-    .head_index (queue_index),
-    .head_group (queue_group),
-    .pop        (queue_pop)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .check_enable (check_enable),
+    .push         (queue_push),
+    .push_kind    (queue_push_kind),
+    .push_addr    (queue_push_addr),
+    .push_tid     (queue_push_tid),
+    .push_index   (queue_push_index),
+    .push_group   (open_group),
+    .space        (queue_space),
+    .head_valid   (queue_valid),
+    .head_kind    (queue_kind),
+    .head_addr    (queue_addr),
+    .head_tid     (queue_tid),
+    .head_index   (queue_index),
+    .head_group   (queue_group),
+    .pop          (queue_pop)
   );
 
   ule_wait_buffer u_wait_buffer (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .push       (wait_push),
-    .push_tid   (head_tid),
-    .push_addr  (head_addr),
-    .push_entry (sb_match_index),
-    .full       (wait_full),
-    .free_event (data_free),
-    .free_index (data_free_index),
-    .ready      (wait_ready),
-    .pop        (wait_pop),
-    .pop_tid    (wait_tid),
-    .pop_addr   (wait_addr)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .check_enable (check_enable),
+    .push         (wait_push),
+    .push_tid     (head_tid),
+    .push_addr    (head_addr),
+    .push_entry   (sb_match_index),
+    .full         (wait_full),
+    .free_event   (data_free),
+    .free_index   (data_free_index),
+    .ready        (wait_ready),
+    .pop          (wait_pop),
+    .pop_tid      (wait_tid),
+    .pop_addr     (wait_addr)
   );
 
   ule_ring u_ring (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .cfg_enable      (enable),
-    .cfg_ring_size   (ring_size),
-    .cfg_ring_tail   (ring_tail),
-    .reserve         (reserve),
-    .release_reserve (ring_release),
-    .admit_record    (ring_admit_record),
-    .admit_marker    (ring_admit_marker),
-    .record_start    (record_start),
-    .marker_start    (marker_issue),
-    .ring_ready      (ring_ready),
-    .record_offset   (record_offset),
-    .marker_offset   (marker_offset),
-    .sequence_number        (sequence_number),
-    .room_record     (ring_room),
-    .sts_ring_head   (sts_ring_head),
-    .sts_ring_full   (sts_ring_full),
-    .sts_open_room   (sts_open_room)
+    .clk                  (clk),
+    .rst_n                (reset_n),
+    .check_enable         (check_enable),
+    .cfg_enable           (enable),
+    .cfg_ring_size        (ring_size),
+    .cfg_ring_tail        (ring_tail),
+    .reserve              (reserve),
+    .release_reserve      (ring_release),
+    .admit_record         (ring_admit_record),
+    .admit_marker         (ring_admit_marker),
+    .record_start         (record_start),
+    .record_index         (record_index),
+    .marker_start         (marker_issue),
+    .marker_group         (marker_group),
+    .ring_ready           (ring_ready),
+    .record_offset        (record_offset),
+    .marker_offset        (marker_offset),
+    .sequence_number      (sequence_number),
+    .record_ack           (record_ack),
+    .record_ack_index     (record_ack_index),
+    .marker_ack           (marker_ack),
+    .marker_ack_group     (marker_ack_group),
+    .record_persist       (record_persist),
+    .marker_persist       (marker_persist),
+    .marker_persist_group (marker_persist_group),
+    .room_record          (ring_room),
+    .sts_ring_head        (sts_ring_head),
+    .sts_ring_full        (sts_ring_full),
+    .sts_open_room        (sts_open_room)
   );
 
   ule_commit u_commit (
-    .clk              (clk),
-    .rst_n            (reset_n),
-    .count_one        (count_one),
-    .count_two        (count_two),
-    .open_group       (open_group),
-    .group_free       (group_free),
-    .close            (close),
-    .close_tid        (head_tid),
-    .close_epoch      (head_epoch),
-    .close_status     (close_status),
-    .record_ack       (record_ack),
-    .record_ack_group (record_ack_group),
-    .data_ack         (data_ack),
-    .data_ack_tag     (data_ack_tag),
-    .marker_ack       (marker_ack),
-    .marker_ack_group (marker_ack_group),
-    .data_tag_free    (data_tag_free),
-    .data_tag         (data_tag),
-    .data_tag_take    (data_tag_take),
-    .data_tag_group   (data_tag_group),
-    .marker_want      (marker_want),
-    .marker_tid       (marker_tid),
-    .marker_epoch     (marker_epoch),
-    .marker_group     (marker_group),
-    .marker_issue     (marker_issue),
-    .cmt_valid        (cmt_valid),
-    .cmt_tid          (cmt_tid),
-    .cmt_status       (cmt_status)
+    .clk                  (clk),
+    .rst_n                (reset_n),
+    .check_enable         (check_enable),
+    .count_one            (count_one),
+    .count_two            (count_two),
+    .open_group           (open_group),
+    .group_free           (group_free),
+    .close                (close),
+    .close_tid            (head_tid),
+    .close_epoch          (head_epoch),
+    .close_status         (close_status),
+    .record_ack           (record_ack),
+    .record_ack_group     (record_ack_group),
+    .data_ack             (data_ack),
+    .data_ack_tag         (data_ack_tag),
+    .marker_persist       (marker_persist),
+    .marker_persist_group (marker_persist_group),
+    .data_tag_free        (data_tag_free),
+    .data_tag             (data_tag),
+    .data_tag_take        (data_tag_take),
+    .data_tag_group       (data_tag_group),
+    .marker_want          (marker_want),
+    .marker_tid           (marker_tid),
+    .marker_epoch         (marker_epoch),
+    .marker_group         (marker_group),
+    .marker_issue         (marker_issue),
+    .cmt_valid            (cmt_valid),
+    .cmt_tid              (cmt_tid),
+    .cmt_status           (cmt_status)
   );
 
   ule_arbiter u_arbiter (
     .clk                (clk),
     .rst_n              (reset_n),
+    .check_enable       (check_enable),
     .port_space         (port_space),
     .marker_want        (marker_want),
     .marker_tid         (marker_tid),
@@ -582,7 +608,7 @@ module ule_slice
     .ring_ready         (ring_ready),
     .record_offset      (record_offset),
     .marker_offset      (marker_offset),
-    .sequence_number           (sequence_number),
+    .sequence_number    (sequence_number),
     .slot_release       (slot_release),
     .slot_release_index (slot_release_index),
     .hold_read          (hold_read),
@@ -609,6 +635,7 @@ module ule_slice
   ule_ram_buffer u_stage_buffer (
     .clk          (clk),
     .rst_n        (reset_n),
+    .check_enable (check_enable),
     .scan_en      (scan_en),
     .write_enable (stage_write),
     .write_row    (stage_write_row),
@@ -653,6 +680,7 @@ module ule_slice
   ule_slice_port u_port (
     .clk            (clk),
     .rst_n          (reset_n),
+    .check_enable   (check_enable),
     .beat_issue     (beat_issue),
     .space          (port_space),
     .push           (push),
@@ -675,6 +703,7 @@ module ule_slice
   ule_slice_response u_response (
     .clk              (clk),
     .rst_n            (reset_n),
+    .check_enable     (check_enable),
     .scan_en          (scan_en),
     .dram_rd_valid    (dram_rd_valid),
     .dram_rd_tag      (dram_rd_tag),

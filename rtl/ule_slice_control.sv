@@ -3,6 +3,7 @@ module ule_slice_control
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_enable,
   input  logic               cfg_enable,
   input  logic               init_done,
   input  logic               egress_credit,
@@ -373,6 +374,6 @@ module ule_slice_control
   end
 
   // the top grants no more egress credits than it has lines
-  assert property (@(posedge clk) disable iff (!rst_n) egress <= 3'(EGRESS_LINES));
+  assert property (@(posedge clk) disable iff (!check_enable) egress <= 3'(EGRESS_LINES));
 
 endmodule

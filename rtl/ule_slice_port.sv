@@ -3,6 +3,7 @@ module ule_slice_port
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   check_enable,
 
   // a place is reserved when the beat is issued, three cycles before it arrives
   input  logic                   beat_issue,
@@ -114,7 +115,7 @@ module ule_slice_port
   assign {dram_req_op, dram_req_addr, dram_req_tag, dram_req_last} = control[0];
   assign {dram_req_data, dram_req_strb} = payload[0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !valid[DEPTH-1] || pop);
-  assert property (@(posedge clk) disable iff (!rst_n) beat_issue |-> space);
+  assert property (@(posedge clk) disable iff (!check_enable) push |-> !valid[DEPTH-1] || pop);
+  assert property (@(posedge clk) disable iff (!check_enable) beat_issue |-> space);
 
 endmodule

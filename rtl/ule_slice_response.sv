@@ -3,6 +3,7 @@ module ule_slice_response
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  scan_en,
 
   // DRAM read data and acknowledgements
@@ -239,7 +240,7 @@ module ule_slice_response
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) error_push |-> !error_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) pair_start |-> tag_busy[read_tag[1:0]]);
+  assert property (@(posedge clk) disable iff (!check_enable) error_push |-> !error_busy);
+  assert property (@(posedge clk) disable iff (!check_enable) pair_start |-> tag_busy[read_tag[1:0]]);
 
 endmodule

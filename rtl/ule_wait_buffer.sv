@@ -3,6 +3,7 @@ module ule_wait_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              check_enable,
 
   // a read parked on a pending entry
   input  logic              push,
@@ -88,6 +89,6 @@ module ule_wait_buffer
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
+  assert property (@(posedge clk) disable iff (!check_enable) push |-> !full);
 
 endmodule

@@ -2515,7 +2515,7 @@ module ule_slice_tb;
   task automatic set_epoch(input logic [7:0] tid, input logic [15:0] epoch);
     bench.wait_idle_or_open(tid);
     bench.wait_quiet();
-    bench.tid_epoch[tid] = epoch;
+    tid_epoch[tid] = epoch;
   endtask
 
   task automatic dram_hold_acks(input bit on);
