@@ -79,9 +79,11 @@
       "+test=commits",
       "+test=overflow",
       "+test=stalls",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=resets",
-      "+test=powerfail",
+      "+test=powerfail +seed=1",
+      "+test=powerfail +seed=2",
       "+test=cases"
     ]
   },
