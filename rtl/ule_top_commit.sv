@@ -3,6 +3,7 @@ module ule_top_commit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic        push,
   input  logic [7:0]  push_tid,
   input  logic [15:0] push_epoch,
@@ -46,17 +47,24 @@ module ule_top_commit
   } seq_state_t;
 
   logic [7:0]   entry_tid [DEPTH];
-  logic [15:0]  entry_next_epoch [DEPTH];
-  logic         entry_wrap [DEPTH];
+  logic [15:0]  entry_epoch [DEPTH];
   logic         entry_abort [DEPTH];
   logic [3:0]   entry_done [DEPTH];
   logic [3:0]   entry_failed [DEPTH];
+  logic [3:0]   done_next [DEPTH];
+  logic [3:0]   failed_next [DEPTH];
   logic [PTR_W:0] write_pointer;
   logic [PTR_W:0] head_pointer;
   logic [PTR_W:0] report_pointer [4];
   logic [PTR_W:0] count;
+  logic [PTR_W:0] count_kept;
   logic [PTR_W-1:0] head_index;
+  logic [PTR_W-1:0] head_next_index;
+  logic [3:0]   head_done;
   logic         head_complete;
+  logic         head_ready;
+  logic [15:0]  head_epoch;
+  logic         head_wrap;
   logic         pop;
   logic [3:0]   report_valid;
   logic [7:0]   report_tid [4];
@@ -64,6 +72,7 @@ module ule_top_commit
   logic [3:0]   report_commit;
   logic [3:0]   sweep_seen;
   seq_state_t   state;
+  logic         writing;
   logic [7:0]   done_tid;
   logic [15:0]  done_epoch;
   logic [1:0]   kind;
@@ -91,19 +100,27 @@ module ule_top_commit
   end
 
   // committing transactions, in broadcast order
-  assign room = count != (PTR_W + 1)'(DEPTH);
   assign head_index = head_pointer[PTR_W-1:0];
   assign head_complete = (count != '0) & (&entry_done[head_index]);
+  assign count_kept = count - (PTR_W + 1)'(pop);
 
+  // room is registered, because it gates the loads of every entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       head_pointer <= '0;
       count <= '0;
+      room <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + (PTR_W + 1)'(push);
       head_pointer <= head_pointer + (PTR_W + 1)'(pop);
-      count <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+        count <= count_kept + 1'b1;
+        room <= count_kept != (PTR_W + 1)'(DEPTH - 1);
+      end else begin
+        count <= count_kept;
+        room <= count_kept != (PTR_W + 1)'(DEPTH);
+      end
     end
   end
 
@@ -112,11 +129,36 @@ module ule_top_commit
   always_ff @(posedge clk) begin
     if (room) begin
       entry_tid[write_pointer[PTR_W-1:0]] <= push_tid;
-      entry_next_epoch[write_pointer[PTR_W-1:0]] <= push_epoch + 16'd1;
-      entry_wrap[write_pointer[PTR_W-1:0]] <= push_epoch == 16'hffff;
+      entry_epoch[write_pointer[PTR_W-1:0]] <= push_epoch;
       entry_abort[write_pointer[PTR_W-1:0]] <= push_abort;
     end
   end
+
+  // head status, registered for the sequencer from the values that the
+  // head and its entry take next, so that the state needs no read by index
+  // the write pointer clears the next head's entry only when the pop
+  // leaves no commit, and the count term covers that case
+  assign head_next_index = head_index + PTR_W'(pop);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      head_done[n] = entry_done[head_next_index][n] | (report_commit[n] & (report_pointer[n][PTR_W-1:0] == head_next_index));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= (count_kept != '0) & (&head_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_epoch <= entry_epoch[head_next_index];
+  end
+
+  assign head_wrap = head_epoch == 16'hffff;
 
   // each slice reports its commits in order
   for (genvar n = 0; n < 4; n++) begin : g_report
@@ -130,22 +172,30 @@ module ule_top_commit
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
       report_commit[n] |-> (report_pointer[n] != write_pointer) & (report_tid[n] == entry_tid[report_pointer[n][PTR_W-1:0]]));
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       for (int n = 0; n < 4; n++) begin
         if (room & (write_pointer[PTR_W-1:0] == PTR_W'(e))) begin
-          entry_done[e][n] <= 1'b0;
-          entry_failed[e][n] <= 1'b0;
+          done_next[e][n] = 1'b0;
+          failed_next[e][n] = 1'b0;
         end else if (report_commit[n] & (report_pointer[n][PTR_W-1:0] == PTR_W'(e))) begin
-          entry_done[e][n] <= 1'b1;
-          entry_failed[e][n] <= report_status[n] == CMT_NO_MARKER;
+          done_next[e][n] = 1'b1;
+          failed_next[e][n] = report_status[n] == CMT_NO_MARKER;
+        end else begin
+          done_next[e][n] = entry_done[e][n];
+          failed_next[e][n] = entry_failed[e][n];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_done <= done_next;
+    entry_failed <= failed_next;
   end
 
   // sequencer
@@ -156,8 +206,8 @@ module ule_top_commit
     end else begin
       case (state)
         SEQ_IDLE: begin
-          if (head_complete) begin
-            state <= entry_wrap[head_index] ? SEQ_SWEEP_SEND : SEQ_TAG_READ;
+          if (head_ready) begin
+            state <= head_wrap ? SEQ_SWEEP_SEND : SEQ_TAG_READ;
           end
         end
         SEQ_SWEEP_SEND: begin
@@ -210,16 +260,27 @@ module ule_top_commit
 
   // the completed commit, held for the steps below
   always_ff @(posedge clk) begin
-    if ((state == SEQ_IDLE) & head_complete) begin
+    if ((state == SEQ_IDLE) & head_ready) begin
       done_tid <= entry_tid[head_index];
-      done_epoch <= entry_next_epoch[head_index];
+      done_epoch <= head_epoch + 16'd1;
       kind <= ((|entry_failed[head_index]) | entry_abort[head_index]) ? RSP_COMMIT_ERROR : RSP_COMMIT_OK;
     end
   end
 
   assign sweep_send = (state == SEQ_SWEEP_SEND) & (&credit_ok);
-  assign hold = (state == SEQ_SWEEP_SEND) | (state == SEQ_WRITE);
-  assign table_write = state == SEQ_WRITE;
+
+  // the write step lasts one cycle and has a flag of its own, because the
+  // pop, the hold and the table write fan out widely
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+    end else begin
+      writing <= (state == SEQ_DEPART) & departed;
+    end
+  end
+
+  assign hold = (state == SEQ_SWEEP_SEND) | writing;
+  assign table_write = writing;
   assign table_tid = done_tid;
   assign table_epoch = done_epoch;
   assign own_push = (state == SEQ_RESPOND) & own_room;
@@ -270,8 +331,11 @@ module ule_top_commit
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_write |-> $past(release_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) departed |-> (state == SEQ_DEPART));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) push |-> room);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) room == (count != (PTR_W + 1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) head_ready == head_complete);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) writing == (state == SEQ_WRITE));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) table_write |-> $past(release_valid));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) departed |-> (state == SEQ_DEPART));
 
 endmodule

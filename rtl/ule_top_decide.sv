@@ -3,6 +3,7 @@ module ule_top_decide
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic         head_stale,
   input  logic [1:0]   head_op,
@@ -25,6 +26,8 @@ module ule_top_decide
   input  logic [1:0]   previous_state,
   input  logic [15:0]  previous_epoch,
   input  logic         previous_flag,
+  input  logic         sequencer_write,
+  input  logic [7:0]   sequencer_tid,
   output logic         table_write,
   output logic [7:0]   table_tid,
   output logic [1:0]   table_state,
@@ -84,9 +87,15 @@ module ule_top_decide
   logic [1:0]   stage_op;
   logic [7:0]   stage_tid;
   logic [18:0]  stage_held;
+  logic [18:0]  stage_base;
   logic [18:0]  stage_entry;
   logic         stage_write_hit;
   logic         stage_previous_hit;
+  logic         sequencer_read_match;
+  logic         sequencer_stage_match;
+  logic         write_read_match;
+  logic         write_stage_match;
+  logic         stage_read_match;
   logic [18:0]  table_entry;
   logic [18:0]  write_entry;
   logic [18:0]  previous_entry;
@@ -101,6 +110,9 @@ module ule_top_decide
   logic         credit_all;
   logic         room_all;
   logic         go;
+  logic [3:0]   go_by_state;
+  logic [3:0]   state_open;
+  logic [3:0]   state_committing;
   logic [3:0]   plan_send;
   logic         plan_table;
   logic         plan_commit;
@@ -113,6 +125,7 @@ module ule_top_decide
   logic         read_clk;
   logic         stage_clk;
   logic         open_refused;
+  write_error_t own_reason;
   logic         commit_refused;
 
   assign table_entry = {read_flag, read_epoch, read_state};
@@ -214,23 +227,53 @@ module ule_top_decide
     stage_data <= read_data;
   end
 
-  assign stage_write_hit = write_valid & (write_tid == stage_tid);
-  assign stage_previous_hit = previous_valid & (previous_tid == stage_tid);
+  // hits of the stage against the table's write registers, formed a cycle
+  // ahead from the values that those registers and the stage take next,
+  // to keep the tid compares off the path to the advance
+  assign sequencer_read_match = sequencer_tid == read_tid;
+  assign sequencer_stage_match = sequencer_tid == stage_tid;
+  assign write_read_match = write_tid == read_tid;
+  assign write_stage_match = write_tid == stage_tid;
+  assign stage_read_match = stage_tid == read_tid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_write_hit <= 1'b0;
+      stage_previous_hit <= 1'b0;
+    end else begin
+      if (sequencer_write) begin
+        stage_write_hit <= move ? sequencer_read_match : sequencer_stage_match;
+      end else begin
+        stage_write_hit <= table_write & (!move | stage_read_match);
+      end
+      stage_previous_hit <= write_valid & (move ? write_read_match : write_stage_match);
+    end
+  end
+
+  // in its first cycle the stage finds its entry in the read stage's copy,
+  // so that the copy of its own is written without the late move
+  always_comb begin
+    if (stage_known) begin
+      stage_base = table_entry;
+    end else if (stage_fresh) begin
+      stage_base = read_held;
+    end else begin
+      stage_base = stage_held;
+    end
+  end
 
   always_comb begin
     if (stage_write_hit) begin
       stage_entry = write_entry;
     end else if (stage_previous_hit) begin
       stage_entry = previous_entry;
-    end else if (stage_known) begin
-      stage_entry = table_entry;
     end else begin
-      stage_entry = stage_held;
+      stage_entry = stage_base;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_held <= move ? read_entry : stage_entry;
+    stage_held <= stage_entry;
   end
 
   assign state = stage_entry[1:0];
@@ -247,14 +290,29 @@ module ule_top_decide
   assign room_all = &open_room;
 
   // decision
-  // go depends on the table entry only through the state, which arrives last
+  // go depends on the table entry only through the state, which arrives
+  // last, so it is formed for every state and chosen by the hits at the end
   always_comb begin
-    case (stage_op)
-      HOST_READ: go = credit_owner;
-      HOST_WRITE: go = is_open ? credit_owner : (is_committing ? own_room : (room_all ? credit_owner : own_room));
-      HOST_COMMIT: go = is_open ? (credit_all & commit_room) : own_room;
-      default: go = 1'b1;
-    endcase
+    for (int k = 0; k < 4; k++) begin
+      state_open[k] = !stage_stale & (2'(k) == STATE_OPEN);
+      state_committing[k] = stage_stale | (2'(k) == STATE_COMMITTING);
+      case (stage_op)
+        HOST_READ: go_by_state[k] = credit_owner;
+        HOST_WRITE: go_by_state[k] = state_open[k] ? credit_owner : (state_committing[k] ? own_room : (room_all ? credit_owner : own_room));
+        HOST_COMMIT: go_by_state[k] = state_open[k] ? (credit_all & commit_room) : own_room;
+        default: go_by_state[k] = 1'b1;
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (stage_write_hit) begin
+      go = go_by_state[write_state];
+    end else if (stage_previous_hit) begin
+      go = go_by_state[previous_state];
+    end else begin
+      go = go_by_state[stage_base[1:0]];
+    end
   end
 
   always_comb begin
@@ -267,7 +325,6 @@ module ule_top_decide
     plan_tag = 1'b0;
     plan_own = 1'b0;
     own_kind = RSP_WRITE_ERROR;
-    own_data = {12'd0, stage_data[31:0]};
     open_refused = 1'b0;
     commit_refused = 1'b0;
     table_flag = flag;
@@ -281,7 +338,6 @@ module ule_top_decide
           plan_send = owner;
         end else if (is_committing) begin
           plan_own = 1'b1;
-          own_data = {ERR_COMMITTING, stage_addr};
           commit_refused = 1'b1;
         end else if (room_all) begin
           plan_send = owner;
@@ -290,7 +346,6 @@ module ule_top_decide
           table_state = STATE_OPEN;
         end else begin
           plan_own = 1'b1;
-          own_data = {ERR_NO_RESERVE, stage_addr};
           open_refused = 1'b1;
           plan_table = 1'b1;
           table_state = STATE_IDLE;
@@ -340,6 +395,10 @@ module ule_top_decide
   assign tag_value = stage_data[31:0];
   assign own_tid = stage_tid;
 
+  // the own response's data depends on the op, and only its reason on the entry
+  assign own_reason = is_committing ? ERR_COMMITTING : ERR_NO_RESERVE;
+  assign own_data = (stage_op == HOST_WRITE) ? {own_reason, stage_addr} : {12'd0, stage_data[31:0]};
+
   // counter pulses, registered for the trip to the register file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,5 +409,10 @@ module ule_top_decide
       refused_commit <= advance & commit_refused;
     end
   end
+
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    stage_write_hit == (write_valid & (write_tid == stage_tid)));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1)
+    stage_previous_hit == (previous_valid & (previous_tid == stage_tid)));
 
 endmodule

@@ -3,6 +3,7 @@ module ule_top_egress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic [3:0]   rsp_valid,
   input  logic [3:0]   rsp_error,
@@ -31,6 +32,8 @@ module ule_top_egress
   localparam int OWN_DEPTH = 4;
   localparam int SOURCES = 5;
   localparam int OWN = 4;
+  localparam int LANES = 64;
+  localparam int LANE_W = LINE_W / LANES;
 
   logic [3:0]   head_valid;
   logic [3:0]   head_error;
@@ -43,12 +46,13 @@ module ule_top_egress
   logic [2:0]   own_write;
   logic [2:0]   own_read;
   logic [2:0]   own_count;
+  logic [2:0]   own_kept;
   logic [1:0]   own_second;
   logic         own_pop;
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] grant;
-  logic [2:0]   last;
   logic [SOURCES-1:0] after;
+  logic [SOURCES-1:0] following;
   logic [SOURCES-1:0] masked;
   logic [SOURCES-1:0] candidates;
   logic         load;
@@ -56,34 +60,46 @@ module ule_top_egress
   logic [1:0]   next_kind;
   logic [7:0]   next_tid;
   logic [511:0] next_data;
+  logic         next_completion;
   logic [1:0]   init_count;
-  logic         gated_clk;
-  logic         completion;
+  logic [1:0]   out_valid;
+  logic         out_write;
+  logic         out_read;
+  logic [LANES:0] out_select;
+  logic [1:0]   out_kind [2];
+  logic [7:0]   out_tid [2];
+  logic [1:0]   out_completion;
+  logic [511:0] out_data [2];
+  logic         handed;
 
   // two lines per slice
   for (genvar n = 0; n < 4; n++) begin : g_slice
     ule_top_egress_lines u_lines (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .rsp_valid  (rsp_valid[n]),
-      .rsp_error  (rsp_error[n]),
-      .rsp_tid    (rsp_tid[n]),
-      .rsp_data   (rsp_data[n]),
-      .rsp_last   (rsp_last[n]),
-      .head_valid (head_valid[n]),
-      .head_error (head_error[n]),
-      .head_tid   (head_tid[n]),
-      .head_data  (head_data[n]),
-      .pop        (grant[n] & load)
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .check_enable (check_enable),
+      .scan_en      (scan_en),
+      .rsp_valid    (rsp_valid[n]),
+      .rsp_error    (rsp_error[n]),
+      .rsp_tid      (rsp_tid[n]),
+      .rsp_data     (rsp_data[n]),
+      .rsp_last     (rsp_last[n]),
+      .head_valid   (head_valid[n]),
+      .head_error   (head_error[n]),
+      .head_tid     (head_tid[n]),
+      .head_data    (head_data[n]),
+      .pop          (grant[n] & take)
     );
   end
 
   // own responses: the sequencer takes the first free entry, the decision the next
   assign sequencer_room = own_count != 3'(OWN_DEPTH);
   assign decide_room = own_count < 3'(OWN_DEPTH - 1);
-  assign own_second = own_write[1:0] + {1'b0, sequencer_push};
-  assign own_pop = grant[OWN] & load;
+  assign own_second = own_write[1:0] + 2'd1;
+  assign own_pop = grant[OWN] & take;
+
+  // the late push of the decision selects between sums formed without it
+  assign own_kept = own_count + {2'd0, sequencer_push} - {2'd0, own_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,22 +107,29 @@ module ule_top_egress
       own_read <= 3'd0;
       own_count <= 3'd0;
     end else begin
-      own_write <= own_write + {2'd0, sequencer_push} + {2'd0, decide_push};
+      if (decide_push) begin
+        own_write <= own_write + {2'd0, sequencer_push} + 3'd1;
+        own_count <= own_kept + 3'd1;
+      end else begin
+        own_write <= own_write + {2'd0, sequencer_push};
+        own_count <= own_kept;
+      end
       own_read <= own_read + {2'd0, own_pop};
-      own_count <= own_count + {2'd0, sequencer_push} + {2'd0, decide_push} - {2'd0, own_pop};
     end
   end
 
   // free entries are loaded every cycle and the pushes only move the
-  // pointer, to keep the late push of the decision off the enables
+  // pointer, to keep the late pushes off the enables: the first free entry
+  // takes the sequencer's response if it pushes and else the decision's,
+  // and the next one always the decision's
   always_ff @(posedge clk) begin
     if (sequencer_room) begin
-      own_kind[own_write[1:0]] <= sequencer_kind;
-      own_tid[own_write[1:0]] <= sequencer_tid;
-      own_data[own_write[1:0]] <= {12'd0, sequencer_tag};
-      own_completion[own_write[1:0]] <= 1'b1;
+      own_kind[own_write[1:0]] <= sequencer_push ? sequencer_kind : decide_kind;
+      own_tid[own_write[1:0]] <= sequencer_push ? sequencer_tid : decide_tid;
+      own_data[own_write[1:0]] <= sequencer_push ? {12'd0, sequencer_tag} : decide_data;
+      own_completion[own_write[1:0]] <= sequencer_push;
     end
-    if (own_count + {2'd0, sequencer_push} < 3'(OWN_DEPTH)) begin
+    if (decide_room) begin
       own_kind[own_second] <= decide_kind;
       own_tid[own_second] <= decide_tid;
       own_data[own_second] <= decide_data;
@@ -117,35 +140,34 @@ module ule_top_egress
   // round robin over the slices and the own buffer
   assign request = {own_count != 3'd0, head_valid};
 
-  always_comb begin
-    for (int i = 0; i < SOURCES; i++) begin
-      after[i] = 3'(i) > last;
-    end
-  end
-
+  // after marks the sources behind the last one granted, kept as a mask
+  // so that the arbiter starts from flops
   assign masked = request & after;
   assign candidates = (|masked) ? masked : request;
   assign grant = candidates & ~(candidates - 1'b1);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last <= 3'(SOURCES - 1);
-    end else if (take) begin
-      for (int i = 0; i < SOURCES; i++) begin
-        if (grant[i]) begin
-          last <= 3'(i);
-        end
-      end
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      following[i] = |(grant & ((SOURCES'(1) << i) - SOURCES'(1)));
     end
   end
 
-  // response selected for the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after <= '0;
+    end else if (take) begin
+      after <= following;
+    end
+  end
+
+  // response selected for the output buffer
   // bits above the write error fields come only from read data lines, so
   // errors and completions leave with those bits at 0
   always_comb begin
     next_kind = {2{grant[OWN]}} & own_kind[own_read[1:0]];
     next_tid = {8{grant[OWN]}} & own_tid[own_read[1:0]];
     next_data = {468'd0, {44{grant[OWN]}} & own_data[own_read[1:0]]};
+    next_completion = grant[OWN] & own_completion[own_read[1:0]];
     for (int n = 0; n < 4; n++) begin
       next_kind = next_kind | ({2{grant[n]}} & (head_error[n] ? RSP_WRITE_ERROR : RSP_READ_DATA));
       next_tid = next_tid | ({8{grant[n]}} & head_tid[n]);
@@ -154,24 +176,69 @@ module ule_top_egress
     end
   end
 
-  // output register, held until taken
-  assign load = !host_rsp_valid | host_rsp_ready;
+  // output buffer of two entries
+  // an entry is loaded only while its valid bit shows it free, so
+  // host_rsp_ready reaches no enable and no pointer but the read side's
+  assign load = !out_valid[out_write];
   assign take = load & (|request);
+  assign handed = host_rsp_valid & host_rsp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_rsp_valid <= 1'b0;
-      host_rsp_kind <= RSP_READ_DATA;
-      host_rsp_tid <= 8'd0;
-      completion <= 1'b0;
-    end else if (load) begin
-      host_rsp_valid <= |request;
-      if (|request) begin
-        host_rsp_kind <= next_kind;
-        host_rsp_tid <= next_tid;
-        completion <= grant[OWN] & own_completion[own_read[1:0]];
+      out_valid <= 2'b00;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_select <= '0;
+    end else begin
+      if (take) begin
+        out_valid[out_write] <= 1'b1;
+        out_write <= !out_write;
+      end
+      if (handed) begin
+        out_valid[out_read] <= 1'b0;
+        out_read <= !out_read;
+        out_select <= ~out_select;
       end
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_out
+    logic         gated_clk;
+    logic [1:0]   kind;
+    logic [7:0]   tid;
+    logic         completion;
+    logic [511:0] data;
+
+    ule_icg u_icg (
+      .clk         (clk),
+      .enable      ((take & (out_write == k[0])) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      kind <= next_kind;
+      tid <= next_tid;
+      completion <= next_completion;
+      data <= next_data;
+    end
+
+    assign out_kind[k] = kind;
+    assign out_tid[k] = tid;
+    assign out_completion[k] = completion;
+    assign out_data[k] = data;
+  end
+
+  // port side
+  // the read pointer has a copy for each byte of the line and one for kind
+  // and tid, so that the output selects need no buffer tree, because the
+  // output budget leaves little more than the multiplexer after a flop
+  assign host_rsp_valid = |out_valid;
+  assign host_rsp_kind = out_select[LANES] ? out_kind[1] : out_kind[0];
+  assign host_rsp_tid = out_select[LANES] ? out_tid[1] : out_tid[0];
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    assign host_rsp_data[j*LANE_W +: LANE_W] = out_select[j] ? out_data[1][j*LANE_W +: LANE_W] : out_data[0][j*LANE_W +: LANE_W];
   end
 
   // the sequencer's completion has left the port
@@ -179,19 +246,8 @@ module ule_top_egress
     if (!rst_n) begin
       departed <= 1'b0;
     end else begin
-      departed <= host_rsp_valid & host_rsp_ready & completion;
+      departed <= handed & out_completion[out_read];
     end
-  end
-
-  ule_icg u_icg (
-    .clk         (clk),
-    .enable      (take | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    host_rsp_data <= next_data;
   end
 
   // egress credits: two for each slice after reset, then one per line taken
@@ -203,11 +259,13 @@ module ule_top_egress
       if (init_count != 2'(EGRESS_LINES)) begin
         init_count <= init_count + 2'd1;
       end
-      rsp_credit <= (grant[3:0] & {4{load}}) | {4{init_count != 2'(EGRESS_LINES)}};
+      rsp_credit <= (grant[3:0] & {4{take}}) | {4{init_count != 2'(EGRESS_LINES)}};
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sequencer_push |-> sequencer_room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decide_push |-> decide_room);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) sequencer_push |-> sequencer_room);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) decide_push |-> decide_room);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) host_rsp_valid |-> out_valid[out_read]);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) out_select == {(LANES + 1){out_read}});
 
 endmodule

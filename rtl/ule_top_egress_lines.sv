@@ -3,6 +3,7 @@ module ule_top_egress_lines
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic         rsp_valid,
   input  logic         rsp_error,
@@ -87,14 +88,17 @@ module ule_top_egress_lines
     assign line_high[j] = high;
   end
 
-  assign head_valid = line_valid[read_line];
+  // the lines fill and drain in turn, so either valid line means the head
+  // is, which keeps the read pointer off the arbiter's request
+  assign head_valid = |line_valid;
   assign head_error = line_error[read_line];
   assign head_tid = line_tid[read_line];
   assign head_data = {line_high[read_line], line_low[read_line]};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rsp_valid |-> !line_valid[write_line]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_valid & rsp_error) |-> rsp_last & !write_high);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (rsp_valid & !rsp_error) |-> (rsp_last == write_high));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) rsp_valid |-> !line_valid[write_line]);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (rsp_valid & rsp_error) |-> rsp_last & !write_high);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (rsp_valid & !rsp_error) |-> (rsp_last == write_high));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) head_valid |-> line_valid[read_line]);
 
 endmodule

@@ -1,6 +1,7 @@
 module ule_top_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         host_req_valid,
@@ -122,6 +123,6 @@ module ule_top_ingress (
   assign head_be = entry_be[read_pointer];
   assign head_data = entry_data[read_pointer];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) pop |-> head_valid);
 
 endmodule

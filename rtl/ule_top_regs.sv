@@ -61,6 +61,8 @@ module ule_top_regs (
   logic [31:0] mux;
   logic [15:0] refused_open_count;
   logic [15:0] refused_commit_count;
+  logic        refused_open_full;
+  logic        refused_commit_full;
   logic [31:0] ring_base_lo [4];
   logic [8:0]  ring_base_hi [4];
 
@@ -170,16 +172,22 @@ module ule_top_regs (
   end
 
   // refusal counters, saturating
+  // the full flags are set by the step to the top value, so that the
+  // enables do not wait for the compare of the whole count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refused_open_count <= 16'd0;
       refused_commit_count <= 16'd0;
+      refused_open_full <= 1'b0;
+      refused_commit_full <= 1'b0;
     end else begin
-      if (refused_open & (refused_open_count != 16'hffff)) begin
+      if (refused_open & !refused_open_full) begin
         refused_open_count <= refused_open_count + 16'd1;
+        refused_open_full <= refused_open_count == 16'hfffe;
       end
-      if (refused_commit & (refused_commit_count != 16'hffff)) begin
+      if (refused_commit & !refused_commit_full) begin
         refused_commit_count <= refused_commit_count + 16'd1;
+        refused_commit_full <= refused_commit_count == 16'hfffe;
       end
     end
   end

@@ -1,6 +1,7 @@
 module ule_top_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   output logic        clear_done,
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_tid,
@@ -129,7 +130,7 @@ module ule_top_table (
     read_flag <= ram_read_data[18];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sequencer_write & decide_write));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (sequencer_write | decide_write) |-> clear_done);
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(sequencer_write & decide_write));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (sequencer_write | decide_write) |-> clear_done);
 
 endmodule
