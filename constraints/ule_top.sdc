@@ -56,12 +56,24 @@ set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan ports, shifted at 100 MHz
-set scan_inputs [get_ports {scan_en test_mode scan_in*}]
+# chain 39 holds the pclk registers, so its ports are timed against pclk
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core -max 3000 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 3000 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set pclk_scan_in [get_ports {scan_in[39]}]
+set pclk_scan_out [get_ports {scan_out[39]}]
+set core_scan_in [get_ports {scan_en test_mode}]
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 3000 $pclk_scan_in
+set_input_delay {*}$apb -min 0 $pclk_scan_in
+set_output_delay {*}$apb -max 3000 $pclk_scan_out
+set_output_delay {*}$apb -min 0 $pclk_scan_out
 if {!$shift} {
   # scan_in is held at 0 outside shifting, and the chain heads ignore it then anyway, so no path starts there
   set_case_analysis 0 [get_ports scan_in*]
