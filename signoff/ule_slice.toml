@@ -42,3 +42,9 @@ name = ["req_*", "rsp_*", "cmt_*", "cfg_*", "sts_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.70]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["sts_entries"]
+reason = "sts_entries reports the build's scoreboard size (SB_ENTRIES) to the top's CAPS register, so it is constant by design"
