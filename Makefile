@@ -88,8 +88,11 @@ SLICE_LIB ?=
 SLICE_LEF ?=
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include flow/top.mk
+-include flow/top_backend.mk
 -include flow/checks.mk
+-include flow/checks_timing.mk
 -include model/model.mk
 
 # synthesis

@@ -1,0 +1,218 @@
+Flat timing, clock trees and the IR split
+=========================================
+
+Three checks of the project's own cover what the sign-off command leaves
+out of a hardened hierarchy: timing of the four slices inside the top as one
+flat design, clock skew and insertion delay within and across the levels,
+and the split of the static drop between the levels. They run through
+``flow/checks_timing.mk`` and write under ``build/checks_timing/``.
+
+================= ============================== ===============================================
+Target            Script                         What fails it
+================= ============================== ===============================================
+flat-timing       ``flow/flat_timing.tcl``       Negative setup or hold slack in ``func`` or
+                                                 ``shift`` at SS or FF, a loaded net without
+                                                 parasitics, a cell without a timing model, a
+                                                 missing netlist, SPEF or Liberty file
+clock-tree-slice  ``flow/clock_tree.tcl``        A sink without a clock arrival, skew or
+                                                 insertion over ``CLOCK_SKEW_LIMIT`` or
+                                                 ``CLOCK_INSERTION_LIMIT`` (ps), clock-tree slew
+                                                 over the SDC's clock-path limit
+clock-tree-top    ``flow/clock_tree.tcl``        As above, for the top's own sinks and for all
+                                                 sinks of the flat design
+ir-split          ``flow/ir_split.py``           A level over its share (slice 1%, top 2%), the
+                                                 two over 3% on VDD or VSS, a missing report,
+                                                 net or ir check, a report of another layout
+================= ============================== ===============================================
+
+Each target runs one session of the router's timer for every mode and corner
+(``flow/timing_inputs.tcl`` loads the design) and fails unless every session
+leaves a summary that ends in PASS.
+
+Inputs
+------
+
+Each level's netlist and parasitics come from the sign-off run whose copy
+of the DEF is byte for byte the layout's ``final.def``
+(``build/signoff/LEVEL*/layout/final.v`` and ``parasitics/CORNER.spef``).
+Where no such run exists, the layout flow's own ``final.v`` and
+``final.spef`` are read, and the summary says which was used. The slice's
+SPEF is read once for each of ``u_slice0`` to ``u_slice3`` with ``-path``.
+The design is linked from Liberty alone, the top's SDC is read with
+``SIGNOFF_MODE`` set, and the clocks are propagated. With
+``CHECK_STAGE=latest``, a level that has no finished layout yet is read from
+its latest database from the clock tree on, with parasitics estimated from
+the placement (or extracted, for a routed one), and the summary marks that
+level NOT FINAL.
+
+The runs recorded here read:
+
+========= ========================================================= ==========================
+Level     Netlist and parasitics                                    Source
+========= ========================================================= ==========================
+ule_slice ``build/ule_slice/final.def`` (routed), through the       sign-off extraction
+          sign-off run ``build/signoff/ule_slice_full``
+ule_top   ``build/checks_timing/snapshot_top_1448``, a copy of       layout flow's extraction
+          ``final.v`` and ``final.spef`` of the routed top in
+          ``build/be_top_scratch/ule_top`` (finished 14:48, built
+          on the slice's routed views)
+========= ========================================================= ==========================
+
+``build/ule_top`` held no routed top when these checks were run (the
+placement only, and for a while a clock-tree database), so the default
+``make flat-timing`` fails there, as it should::
+
+  fault: could not run: ule_top has no routed netlist and SS parasitics: neither a sign-off
+  run of build/ule_top/final.def nor build/ule_top/final.v with final.spef
+
+The routed results below were obtained with
+``CHECK_TOP_LAYOUT=build/checks_timing/snapshot_top_1448``. Development runs
+with ``CHECK_STAGE=latest`` on an earlier ``build/ule_top/7_cts.odb``, placed
+on the slice's placed abstract and since removed, gave a setup slack of
+-170 ps at SS in ``func``, on DRAM read data that passed the top's and the
+slice's hold buffers in turn. The routed top has no such path among its
+worst. The same mode on a copy of the routed run's ``7_cts.odb``
+(``demo/top_cts``) gave -73.5 ps at SS in ``func``.
+
+Flat timing
+-----------
+
+Four sessions took about a minute in all (``make flat-timing``).
+
+====== ====== ============== ============== =========== =========== =======
+Mode   Corner Setup WNS (ps) Setup TNS (ps) Hold WNS    Hold TNS    Verdict
+====== ====== ============== ============== =========== =========== =======
+func   SS     -44.7          -909.9         0.0         0.0         FAIL
+func   FF     0.0            0.0            0.0         0.0         PASS
+shift  SS     -2,527.3       -4,687.1       -77.4       -394.1      FAIL
+shift  FF     -2,301.1       -4,378.7       -50.9       -259.5      FAIL
+====== ====== ============== ============== =========== =========== =======
+
+The worst setup slack in ``func`` at FF is 112.6 ps and the worst hold slack
+7.6 ps (``dram3_req_ready`` into ``u_slice3/u_port``). No net lacks
+parasitics and no cell lacks a timing model.
+
+In ``func`` at SS the failing endpoints are the host input ports, against
+-23.2 ps (TNS -26.3 ps) in the top's own flow timing with the slices'
+views::
+
+  host_rsp_ready -> u_egress.u_icg.u_cell (gating check)   -44.7
+  host_rsp_ready -> u_egress.last[2]                       -24.6
+  host_req_tid[5] -> u_ingress.g_entry[1].tid[5]           -14.4
+
+The port budgets count from the mean clock arrival at the registers. In a
+flat session that mean takes in the slices' 47,000 registers, which the top's
+tree clocks later than its own 9,567 sinks, and the reference register
+becomes a slice register, so every port path loses the difference against
+the top-level view. The paths that cross a slice boundary all meet at SS,
+the worst by 52.2 ps (``dram1_req_ready`` into ``u_slice1/u_port``). Three
+routed tops of the same afternoon show the effect:
+
+============ ================= ================= ===================== ==============
+Routed top   Top's own mean    Mean of all sinks Top flow, setup WNS   Flat, setup WNS
+             at SS (ps)        at SS (ps)        at SS (ps)            at SS (ps)
+============ ================= ================= ===================== ==============
+14:24        459.1             484.1             -16.3                 -58.4
+14:39        480.1             488.3             -35.4                 -40.5
+14:48        419.9             440.5             -23.2                 -44.7
+============ ================= ================= ===================== ==============
+
+In ``shift`` two kinds of path fail. Setup fails between ``scan_in[39]`` and
+``scan_out[39]`` and the ``pclk`` chain, whose port delays are given against
+``clk``, so that the SDC's 1 ns bound between the two clocks applies to a 3 ns
+port delay (-2,527.3 ps at SS). Hold fails from the scan inputs into the
+first flop of a chain, in the slices (``scan_in[24]`` into ``u_slice3``,
+-77.4 ps) and in the top (``scan_in[34]`` into ``u_regs``, -50.8 ps). The
+port's zero minimum delay is counted from a slice register whose early
+arrival (408.4 ps) lies up to 72 ps before the late arrival at the chain
+head, and no delay stands between the port and the chain head.
+
+Clock trees
+-----------
+
+Insertion is counted from the level's clock port to every register clock
+pin and memory clock pin, with the SDC's driving cell at the port, midway
+between the early and late arrival so that the symmetric 5% derates cancel.
+Skew is the latest minus the earliest. ``shift`` gave the same figures as
+``func``. No limit was given, so every session passed. The SDC sets no
+clock-path transition limit, so the slew along the trees was not judged.
+
+========== ===== ====== ======= ======= ======= ======= ========
+Level      Clock Corner Sinks   Min     Mean    Max     Skew
+========== ===== ====== ======= ======= ======= ======= ========
+ule_slice  clk   SS     11,738  310.1   318.0   333.7   23.6
+ule_slice  clk   TT     11,738  214.1   224.6   234.1   20.0
+ule_slice  clk   FF     11,738  159.1   172.1   182.0   22.9
+ule_top    clk   SS     9,567   391.8   419.9   464.2   72.4
+ule_top    clk   TT     9,567   286.4   309.6   333.7   47.4
+ule_top    clk   FF     9,567   229.1   249.0   264.5   35.4
+ule_top    pclk  SS     85      95.7    96.3    97.0    1.3
+across     clk   SS     56,519  391.8   440.5   464.2   72.4
+across     clk   TT     56,519  286.4   322.7   337.8   51.4
+across     clk   FF     56,519  229.1   257.1   271.0   41.9
+========== ===== ====== ======= ======= ======= ======= ========
+
+Across the hierarchy the top reaches each slice's first clock cell at 152.8 to
+159.8 ps at SS, and the slice's own tree adds 280.5 to 304.6 ps, so the
+slices' registers lie at about 433 to 464 ps, in the late part of the top's
+own spread (``u_ingress`` at 391.8 ps, ``u_decide`` at 464.2 ps). The slice's
+standalone figures are about 30 ps longer than its own share in the flat
+design, because they count from its port through the SDC's driving cell to its
+first clock cell (27 ps at SS), a stretch that the flat design gives to the
+top.
+
+IR split
+--------
+
+``make ir-split`` could not be run on real figures. The slice's sign-off run
+had not reached its ``ir`` check when this record was written, and the top
+has no sign-off run, so the target fails::
+
+  fault: ule_slice: no sign-off report with an ir check of build/ule_slice/final.def under build/signoff
+  fault: ule_top: no layout at build/ule_top/final.def
+
+Checks seen to fail
+-------------------
+
+Every bad input was built under ``build/checks_timing/demo/``.
+
+===================================================== ===================================================
+Input                                                 Result
+===================================================== ===================================================
+Slice SPEF cut after 31,257 of its 52,791 nets        FAIL in every session: ``78012 loaded nets have
+                                                      no parasitics``, and hold slack fell to -128 ps
+Slice SPEF cut in the middle of a line                FAIL in every session: ``could not run: STA-1670``
+                                                      (syntax error at line 1,234,923)
+Sign-off run with ``SS.spef`` only, no flow SPEF      SS sessions timed as above, FF sessions FAIL:
+                                                      ``ule_slice has no routed netlist and FF
+                                                      parasitics``
+No routed top under ``build/ule_top``                 FAIL, as quoted above
+``CLOCK_SKEW_LIMIT=20``                               clock-tree-slice FAIL at SS (23.6 ps) and FF
+                                                      (22.9 ps), PASS at TT (20.0 ps)
+``CLOCK_INSERTION_LIMIT=500``                         clock-tree-top FAIL at SS, ``across clk
+                                                      insertion 507.2 ps is over 500 ps``
+SDC with ``set_max_transition -clock_path 40``        clock-tree-slice FAIL, 7,194 of 13,472 tree pins
+                                                      over 40 ps at SS, 35 at TT, 8 at FF
+Reports with the slice's VDD at 1.4% and the top's    ir-split FAIL: the slice over its 1% share, VDD at
+at 1.7%                                               3.1% in all
+The same with the slice's VDD at 0.8%                 ir-split PASS, 2.5% on VDD and 1.72% on VSS
+A top report without a VSS drop                       ir-split FAIL: ``has no ir drop for VSS``
+A slice report of another DEF                         ir-split FAIL: ``no sign-off report with an ir
+                                                      check of build/ule_slice/final.def``
+===================================================== ===================================================
+
+The IR reports were written by hand in the format of the sign-off command's
+``report.json``, with the sum of the real slice DEF, so that only the drops
+decide.
+
+Open points
+-----------
+
+The demonstrations that need a top read the routed top of 14:24
+(``snapshot_top_1424``), and the other two tops were copied as
+``snapshot_top_1439`` and ``snapshot_top_1448``. The results rest on a copy of a routed top from a
+scratch folder, timed with the flow's own extraction, and must be repeated
+on ``build/ule_top`` and on sign-off parasitics of both levels once they
+exist. The IR split has run only on hand-written reports. Coupling
+capacitance is grounded, so crosstalk is not seen. The shift-mode port
+delays of the ``pclk`` chain are for the constraints to settle.
