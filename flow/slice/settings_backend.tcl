@@ -1,0 +1,161 @@
+# stages
+set stage_cts 7_cts
+set stage_groute 8_groute
+set stage_route 9_route
+set stage_final final
+
+# corners and modes: setup is repaired at SS and hold at FF, with SS hold checked too,
+# and the shift mode joins in for the hold of the scan ports
+set repair_corners {SS FF}
+set repair_modes {func shift}
+set view_corners {SS TT FF}
+
+# input buffers
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_load_pattern {^(BUF|HB|S?DF)}
+set clock_ports {clk}
+
+# clock tree
+# tree wires are estimated on M5, where the tree is routed, since the platform's
+# clock wire value (51 ohm/um) is well above M5's 19
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_gate_pattern {ICG*}
+set macro_clock_pins {clk wclk rclk}
+set clock_cell_pattern {^(BUF|INV|HB)}
+set memory_clock_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# repair
+set setup_margin_cts 15
+set setup_margin_route 5
+set hold_margin 10
+set hold_buffer_percent 40
+
+# global route
+# detailed routing waits while setup misses by more than 5% of the period or hold by more than the hold uncertainty
+set groute_setup_floor -50
+set groute_hold_floor -8
+set groute_iterations 100
+
+# detailed route
+set droute_iterations 64
+set routed_timing_rounds 3
+
+# finish
+# decap cells carry M1 shapes that can break spacing to routed wires, so the rows get plain fillers only
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set antenna_margin 10
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# views
+set view_dir $build_dir/views
+
+# sessions with a scene for each mode and corner, named CORNER in the first mode and CORNER_MODE in the others
+proc scene_name {mode corner} {
+  global repair_modes
+  expr {$mode eq [lindex $repair_modes 0] ? $corner : "${corner}_$mode"}
+}
+
+proc repair_scenes {} {
+  global repair_modes repair_corners
+  set scenes {}
+  foreach mode $repair_modes {
+    foreach corner $repair_corners {
+      lappend scenes [scene_name $mode $corner]
+    }
+  }
+  return $scenes
+}
+
+proc read_modes {} {
+  global sdc_file repair_modes
+  foreach mode $repair_modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $sdc_file
+  }
+}
+
+proc open_corners {stage {tree_built 1}} {
+  global build_dir sdc_file platform_dir dont_use clock_wire_layer repair_modes repair_corners
+  set files {}
+  foreach corner $repair_corners {
+    foreach file [corner_liberty $corner] {
+      if {$file ni $files} {
+        read_liberty $file
+        lappend files $file
+      }
+    }
+  }
+  read_db $build_dir/$stage.odb
+
+  # port budgets count from the tree's mean arrival once it stands
+  set ::clock_tree_built $tree_built
+  foreach mode $repair_modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $sdc_file
+    foreach corner $repair_corners {
+      define_scene [scene_name $mode $corner] -mode $mode -liberty [corner_liberty $corner]
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_layers
+}
+
+proc save_backend_stage {stage} {
+  global build_dir
+  save_stage $stage
+  write_verilog $build_dir/$stage.v
+}
+
+# markers in a report of the router's checker
+proc router_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# timing by scene, in ps
+proc corner_summary {stage scenes} {
+  set lines {}
+  foreach name $scenes {
+    set scene [sta::find_scene $name]
+    set line [format "%s %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $stage $name \
+      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    append line [format " worst setup %.1f hold %.1f" \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    puts $line
+    lappend lines $line
+  }
+  return $lines
+}
+
+proc stage_reports {stage scenes} {
+  global build_dir report_path_count repair_corners
+  set reports $build_dir/reports
+  file mkdir $reports
+  set summary [corner_summary $stage $scenes]
+  foreach corner $repair_corners {
+    lappend summary "$stage $corner mean clock arrival [format %.1f [mean_clock_arrival clk $corner]]"
+  }
+  set channel [open $reports/${stage}_summary.rpt w]
+  puts $channel [join $summary \n]
+  close $channel
+  foreach scene $scenes {
+    tee -quiet -file $reports/${stage}_skew_$scene.rpt "report_clock_skew -scenes $scene -digits 1"
+    tee -quiet -file $reports/${stage}_latency_$scene.rpt "report_clock_latency -scenes $scene -digits 1"
+  }
+  report_checks -path_delay max -group_path_count $report_path_count -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count $report_path_count -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+  tee -quiet -file $reports/${stage}_cells.rpt report_cell_usage
+  report_design_area
+}
