@@ -79,6 +79,10 @@ module ule_dram_model
     state.hold_ready(low);
   endfunction
 
+  function automatic void set_read_gaps(int percent);
+    state.set_read_gaps(percent);
+  endfunction
+
   function automatic void set_init_delay(int cycles);
     state.set_init_delay(cycles);
   endfunction

@@ -409,6 +409,7 @@ package ule_ref_pkg;
     mem_image persistent;
 
     ref_rng rng;
+    ref_rng junk;
     longint cycle;
     longint order;
     bit stopped;
@@ -421,6 +422,7 @@ package ule_ref_pkg;
     bit acks_held;
     int init_delay;
     int init_count;
+    int gap_percent;
 
     // ring and write-ahead checks
     beat_addr_t ring_base;
@@ -470,6 +472,8 @@ package ule_ref_pkg;
       visible = new();
       persistent = new();
       rng = new(64'd77 + number);
+      junk = new(64'd91 + number);
+      gap_percent = 0;
       cycle = 0;
       order = 0;
       stopped = 0;
@@ -528,6 +532,11 @@ package ule_ref_pkg;
 
     function void hold_ready(bit low);
       ready_low = low;
+    endfunction
+
+    // percent of read answers with idle cycles between their two beats
+    function void set_read_gaps(int percent);
+      gap_percent = percent;
     endfunction
 
     function void set_init_delay(int cycles);
@@ -856,7 +865,12 @@ package ule_ref_pkg;
         by_due.delete(cycle);
       end
 
-      if (reading != null) begin
+      if (reading != null && gap_percent > 0 && rng.chance(gap_percent)) begin
+        rd_valid = 0;
+        rd_tag = DRAM_TAG_W'(junk.next());
+        rd_data = junk.beat();
+        rd_last = junk.chance(50);
+      end else if (reading != null) begin
         rd_valid = 1;
         rd_tag = reading.tag;
         rd_data = reading.data[1];
@@ -871,8 +885,11 @@ package ule_ref_pkg;
         rd_data = reading.data[0];
         rd_last = 0;
       end else begin
+        // fields without their valid carry anything
         rd_valid = 0;
-        rd_last = 0;
+        rd_tag = DRAM_TAG_W'(junk.next());
+        rd_data = junk.beat();
+        rd_last = junk.chance(50);
       end
 
       if (acks_ready.size() > 0) begin
@@ -883,8 +900,10 @@ package ule_ref_pkg;
         note_log_write(request);
         tag_busy[request.tag] = 0;
         in_flight--;
-      end else
+      end else begin
         ack_valid = 0;
+        ack_tag = DRAM_TAG_W'(junk.next());
+      end
 
       if (!init_done) begin
         init_count++;

@@ -1405,7 +1405,35 @@ module ule_top_tb;
       push_write(line, 8'd31, random_be(), rng.line());
       push_read(line, 8'd99);
       close_all();
+
+      filter_ways();
       finish_checks();
+    endtask
+
+    // two lines of one filter set both stay in it, so stores to them again are not logged again
+    task filter_ways();
+      line_addr_t lines [$];
+      logic [TID_W-1:0] tid;
+      for (int n = 0; n < 4; n++) begin
+        tid = TID_W'(100 + n);
+        lines.delete();
+        for (int way = 0; way < 2; way++)
+          lines.push_back(pool_line(14, tid, 5 + 256 * way, n));
+        for (int pass = 0; pass < 3; pass++) begin
+          foreach (lines[i])
+            push_write(lines[i], tid, random_be(), rng.line());
+          wait_quiet();
+          if (pass == 0)
+            lines.reverse();
+        end
+        ring_progress(n);
+        foreach (lines[i])
+          if (model.current[tid].logged[lines[i]] != 1)
+            fail($sformatf("line %h written three times by TID %0d was logged %0d times with one other line in its filter set",
+                           lines[i], tid, model.current[tid].logged[lines[i]]));
+        push_commit(tid);
+        wait_quiet();
+      end
     endtask
 
     task test_commits();
@@ -1521,6 +1549,10 @@ module ule_top_tb;
         wait_quiet();
       end
 
+      commit_pairs();
+      completion_behind_answers();
+      completions_behind_own_responses();
+
       // idle commits and a commit of a committing TID
       push_commit(8'd80);
       push_commit(8'd81);
@@ -1534,6 +1566,79 @@ module ule_top_tb;
       end
       wait_quiet();
       finish_checks();
+    endtask
+
+    // two TIDs one bit apart committing together keep their own completion tags
+    task commit_pairs();
+      logic [TID_W-1:0] first;
+      logic [TID_W-1:0] second;
+      for (int b = 0; b < TID_W; b++)
+        for (int order = 0; order < 2; order++) begin
+          first = TID_W'(8'h91 ^ (order << b));
+          second = first ^ TID_W'(1 << b);
+          push_write(pool_line(6, first, 1100 + b, b % 4), first, random_be(), rng.line());
+          push_write(pool_line(6, second, 1100 + b, (b + 1) % 4), second, random_be(), rng.line());
+          push_commit(first);
+          push_commit(second);
+          wait_quiet();
+        end
+    endtask
+
+    // hands over count responses, one ready cycle each
+    task hand_responses(int count);
+      for (int i = 0; i < count; i++) begin
+        rsp_ready_low = 0;
+        @(negedge clk);
+        rsp_ready_low = 1;
+        clocks(6);
+      end
+    endtask
+
+    // a completion queued behind read answers is still owed when they leave, so writes of
+    // its TID taken meanwhile are refused as committing
+    task completion_behind_answers();
+      logic [TID_W-1:0] tid;
+      for (int round = 0; round < 4; round++) begin
+        tid = TID_W'(74 + round);
+        push_write(pool_line(6, tid, 1200 + round, round), tid, random_be(), rng.line());
+        wait_quiet();
+        rsp_ready_low = 1;
+        push_write(pool_line(6, tid, 1210 + round, round), tid, random_be(), rng.line());
+        push_commit(tid);
+        push_read(pool_line(6, 8'd90, 1220 + round, (round + 1) % 4), 8'd90);
+        push_read(pool_line(6, 8'd90, 1230 + round, (round + 2) % 4), 8'd91);
+        if (round % 2 == 1)
+          push_read(pool_line(6, 8'd90, 1240 + round, (round + 3) % 4), 8'd92);
+        drain();
+        clocks(700);
+        hand_responses(1 + round % 2);
+        push_write(pool_line(6, tid, 1250 + round, round), tid, random_be(), rng.line());
+        push_gap(10);
+        push_write(pool_line(6, tid, 1260 + round, (round + 1) % 4), tid, random_be(), rng.line());
+        drain();
+        clocks(40);
+        rsp_ready_low = 0;
+        wait_quiet();
+      end
+    endtask
+
+    // idle commits fill the own response buffer while the port is held, so that
+    // completions and later own responses wait for room
+    task completions_behind_own_responses();
+      for (int t = 0; t < 2; t++)
+        push_write(pool_line(6, 78 + t, 1300 + t, t), 8'(78 + t), random_be(), rng.line());
+      wait_quiet();
+      rsp_ready_low = 1;
+      push_commit(8'd78);
+      push_commit(8'd79);
+      for (int i = 0; i < 6; i++)
+        push_commit(8'(200 + i));
+      drain();
+      clocks(800);
+      hand_responses(3);
+      clocks(100);
+      rsp_ready_low = 0;
+      wait_quiet();
     endtask
 
     // free beats and reserved beats, as the admission rules count them
@@ -1724,6 +1829,7 @@ module ule_top_tb;
       for (int n = 0; n < 4; n++) begin
         drams[n].set_ready(30);
         drams[n].set_latency_range(1, 120);
+        drams[n].set_read_gaps(20);
       end
       rsp_ready_percent = 25;
       traffic_tids = 12;
@@ -1744,6 +1850,7 @@ module ule_top_tb;
       for (int n = 0; n < 4; n++) begin
         drams[n].set_latency_range(1, 100);
         drams[n].set_ready(70);
+        drams[n].set_read_gaps(30);
       end
       rsp_ready_percent = 80;
       valid_gap_percent = 15;
