@@ -259,3 +259,27 @@ test:
 	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# whole build and sign-off of every level
+# The top is laid out on the routed slice's views. Every step runs even when
+# an earlier one failed, and the last line counts them.
+ROUTED_SLICE_VIEWS = SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
+SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top \
+  scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
+  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt
+SIGNOFF_LOGS := $(BUILD)/signoff_all
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "$$step: started $$(date +%T)"; \
+	  case $$step in *top*|flat-timing) views="$(ROUTED_SLICE_VIEWS)";; *) views="";; esac; \
+	  if $(MAKE) --no-print-directory $$step $$views > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  then passed=$$((passed + 1)); echo "$$step: pass"; \
+	  else failed=$$((failed + 1)); failures+=" $$step"; echo "$$step: fail"; tail -20 $(SIGNOFF_LOGS)/$$step.log; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
