@@ -19,37 +19,37 @@ Findings
 == ============================================= ======== ============================================ ============================================
 1  A commit sent on its own path reaches a slice high     Commits travel in the request stream behind  Message model (marker only after every
    before a repeat store of the same TID, so its          every earlier write, to all four slices.     earlier acknowledgement), and slice run
-   marker is acknowledged while the store is              Each slice snapshots every write decided     ``commit_order`` with a commit right behind
+   marker is acknowledged while the store is              Each slice snapshots every write decided     ``commits`` with a commit right behind
    still queued.                                          before the commit, repeat stores included,   a repeat store and behind a stalled write,
                                                           and writes the marker once all are           with acknowledgements reordered
                                                           acknowledged.
-2  A repeat store matches no scoreboard entry,   high     Host reads, old-line reads and repeat-store  Pipeline model, and slice run ``same_line``
+2  A repeat store matches no scoreboard entry,   high     Host reads, old-line reads and repeat-store  Pipeline model, and slice run ``collisions``
    so a read of the same line decided one cycle           data writes leave in decision order through  with read after write and write after write
    later reaches the port first and returns               one issue queue, and the DRAM controller     on one line at every spacing from 0 to 12
    stale data.                                            keeps the order of requests to one address.  cycles
-3  A full ring stalls a first store, the slice   high     A first store without room is refused with   Top run ``ring_full`` with a small ring:
+3  A full ring stalls a first store, the slice   high     A first store without room is refused with   Top run ``overflow`` with a small ring:
    runs out of credits and the commit that would          write error 1 and not performed, and its     refusals, commits still complete, a watchdog
    let software free the ring can no longer               transaction's commit fails. Admission keeps  for hangs
    enter.                                                 the reserved marker beats and a wrap free.
 4  Returned old lines and host read data have    high     Three staging rows are reserved before an    Slice run ``backpressure`` with
    nowhere to go when the request port or the             old-line read issues. A host read or write   ``dram_req_ready`` and egress credits held
    host response stalls (24 reads need 72 of 64           error needs an egress credit first.          back for long stretches and the scoreboard
-   staging rows).                                                                                      full, and top run ``backpressure`` with
+   staging rows).                                                                                      full, and top run ``stalls`` with
                                                                                                        ``host_rsp_ready`` low
-5  After an epoch wrap or a core reset the       high     After a core reset the table is cleared and  Slice run ``epoch_wrap`` through a wrap and
+5  After an epoch wrap or a core reset the       high     After a core reset the table is cleared and  Slice run ``epoch`` through a wrap and
    filter hits on an entry of an earlier                  every filter swept before the first credit.  its sweep, the message model with a two-bit
    transaction, and no undo record is written.            A commit that wraps an epoch completes only  epoch, and the four-state simulation from
                                                           after every slice has swept its filter.      unknown macro contents
-6  The single-port table gives a stale epoch or  high     Table writes pass a write register that is   Top run ``tid_reuse`` with requests of one
+6  The single-port table gives a stale epoch or  high     Table writes pass a write register that is   Top run ``commits`` with requests of one
    state when a TID is reused right after its             forwarded to lookups of the same TID. The    TID back to back at every spacing around
    commit, or commits right after its opening             ingress gives up a cycle for each write, and open, commit and completion
    write.                                                 the epoch is written as its completion
                                                           leaves.
-7  Two open transactions write one line, and     high     None in hardware, because undo records hold  Top run ``conflict`` checks
-   undo of one erases the other's committed               whole lines. The host must not do it, and    ``CONFLICT_COUNT``, and the ``power_fail``
+7  Two open transactions write one line, and     high     None in hardware, because undo records hold  Top run ``collisions`` checks
+   undo of one erases the other's committed               whole lines. The host must not do it, and    ``CONFLICT_COUNT``, and the ``powerfail``
    bytes.                                                 the slice counts the case when it meets a    run keeps to the host rule
                                                           pending line.
-8  A same-TID merge races with the entry's data  high     A merge holds the entry's data write until   Pipeline model, and slice run ``merge`` with
+8  A same-TID merge races with the entry's data  high     A merge holds the entry's data write until   Pipeline model, and slice run ``collisions`` with
    write, which reads the rows before the merge           both masked writes are done, the input       the acknowledgement in each cycle around the
    lands.                                                 stalls for them, and byte enables are ORed   merge
                                                           into the slot's strobes.
@@ -60,11 +60,11 @@ Findings
    host channel gives each slice one store every          one line a cycle. The top measures the rate
    4 cycles, so the repeat-store rate cannot              with at most two channels at a time, the
    show at the top.                                       slice at its own ports.
-11 A read of a line with a pending first store   medium   A four-entry read wait buffer, so the input  Top run ``read_wait``, read-after-write
-   stalls its slice for about 140 cycles and,             stalls only when it is full.                 throughput on two slices
+11 A read of a line with a pending first store   medium   A four-entry read wait buffer, so the input  Slice run ``collisions`` fills the wait
+   stalls its slice for about 140 cycles and,             stalls only when it is full.                 buffer; the other slices' rate is not measured
    through the credits, every other slice.
 12 With a marker in one ring and not in another, medium   Committed means a marker in all four rings.  Reference model's recovery and top run
-   recovery ring by ring tears the transaction.           Entries carry sequence numbers and a CRC,    ``power_fail``
+   recovery ring by ring tears the transaction.           Entries carry sequence numbers and a CRC,    ``powerfail``
                                                           and recovery stops at the first break.
 13 The four-line buffer of the credit loop is    medium   Counted: 4 x 645 bits, about 2,600 flops and First synthesis of ``ule_slice``, cell and
    missing from the area.                                 940 um2, in the 128 x 128 um slice.          area count
@@ -74,7 +74,7 @@ Findings
    missing from the area.                                 counted, with room beside each pin edge.
 16 A top chain holds ``clk`` and ``pclk`` flops  medium   No chain mixes clocks. The ``pclk``          Scan shift simulation through every chain,
    and shifts across asynchronous clocks.                 registers have a chain of their own.         and the crossing check in ``shift``
-17 After a core reset, responses to earlier      medium   Reset longer than the response bound,        Top run ``reset``: each reset alone, in
+17 After a core reset, responses to earlier      medium   Reset longer than the response bound,        Top run ``resets``: each reset alone, in
    requests reuse tags, full credits let a write          responses dropped in reset, the DRAM port    mid-traffic, at minimum length, together,
    reach a slice still in reset, and gated                reset with the core, credits from zero, gate from a random start, and in each cycle of an
    registers keep stale valid bits.                       enables that include the reset.              APB transfer
@@ -94,29 +94,29 @@ design plan.
 == =========================================== ============================================= ============================ ============================================
 #  Failing case                                Rule adopted                                  Section                      Covered by
 == =========================================== ============================================= ============================ ============================================
-1  One ring's tail passes a transaction's      No tail, nor its persistent copy, passes a    Recovery                     Top run ``power_fail`` with tails advanced
+1  One ring's tail passes a transaction's      No tail, nor its persistent copy, passes a    Recovery                     Top run ``powerfail`` with tails advanced
    marker while another ring still holds its   transaction's marker until every ring's tail                               by the software rule, and the reference
    records, so recovery undoes a committed     has passed that transaction's records.                                     model's recovery
    transaction.
-2  Markers of an earlier run make an           Every record and marker carries a run number. Log format, Recovery         Top run ``restart``: power failure,
+2  Markers of an earlier run make an           Every record and marker carries a run number. Log format, Recovery         Top run ``powerfail``: power failure,
    uncommitted transaction look committed      Software keeps it in persistent memory and                                 recovery, restart with the next run number,
    after a restart, since epochs and sequence  increments it after recovery, before logging                               then a second failure
    numbers restart at reset.                   is enabled. Recovery ignores other run
                                                numbers.
-3  A store merged into an entry whose data     No merge once the first hold-buffer read of   Slice pipeline (Decision) in Slice run ``merge`` with the write in each
+3  A store merged into an entry whose data     No merge once the first hold-buffer read of   Slice pipeline (Decision) in Slice run ``collisions`` with the write in each
    write has started is lost, because the      the entry's data write has started. The write the design plan              cycle around the first hold read, and the
    first beat has left with the old bytes.     waits at the input until the entry is freed                                pipeline model
                                                and is then looked up again.
-4  Commits of other channels use up a full     Opening a transaction reserves one marker     Transactions, Ring overflow  Top run ``ring_full`` with a long
+4  Commits of other channels use up a full     Opening a transaction reserves one marker     Transactions, Ring overflow  Top run ``overflow`` with a long
    ring's marker reserve, so a long            beat in all four rings. An opening write that                              transaction while other TIDs commit, write
    transaction's marker has no room or         finds a ring without room gets write error 3                               error 3 and its commit
    deadlocks.                                  and the TID stays idle. A commit of an idle
                                                TID writes no marker.
-5  A transaction with a refused store has no   The refusing slice writes no marker and the   Transactions                 Top runs ``ring_full`` and ``power_fail``:
+5  A transaction with a refused store has no   The refusing slice writes no marker and the   Transactions                 Top runs ``overflow`` and ``powerfail``:
    safe outcome in the log.                    commit fails. No other transaction may write                               commit kind 3, no marker in that ring,
                                                its lines until software has undone and                                    recovery undoes it
                                                retired its records.
-6  A core reset alone leaves the DRAM          The controller's port is reset with the core, DRAM-controller port, Resets Top run ``reset`` with responses outstanding
+6  A core reset alone leaves the DRAM          The controller's port is reset with the core, DRAM-controller port, Resets Top run ``resets`` with responses outstanding
    controller mid-burst, with responses owed   discarding partial bursts and every owed                                   and ``dram_init_done`` held low for a random
    that can match reused tags.                 response. The slice grants no credit until                                 time. Slice run ``reset`` checks that no
                                                ``dram_init_done`` confirms it.                                            credit comes before it.
@@ -128,10 +128,10 @@ specification now settles both.
 ============================================ ============================================ ============================================
 Case                                         Rule adopted                                 Covered by
 ============================================ ============================================ ============================================
-An APB read meets a core reset               Ends with ``apb_pslverr`` = 1 and zero data, Top run ``reset`` with the core reset in
+An APB read meets a core reset               Ends with ``apb_pslverr`` = 1 and zero data, Top run ``resets`` with the core reset in
                                              never with data from registers being cleared each cycle of an APB read
                                              (APB, east edge).
-A three-beat record meets the ring's end     Written whole at offset 0. The one or two    Slice run ``ring_wrap`` with 0, 1 and 2
+A three-beat record meets the ring's end     Written whole at offset 0. The one or two    Slice run ``overflow`` with 0, 1 and 2
                                              beats skipped hold nothing (Log format).     beats left at the end, and the reference
                                                                                           model's recovery across the wrap
 ============================================ ============================================ ============================================
