@@ -60,9 +60,9 @@ Findings
    host channel gives each slice one store every          one line a cycle. The top measures the rate
    4 cycles, so the repeat-store rate cannot              with at most two channels at a time, the
    show at the top.                                       slice at its own ports.
-11 A read of a line with a pending first store   medium   A four-entry read wait buffer, so the input  Slice run ``collisions`` fills the wait
-   stalls its slice for about 140 cycles and,             stalls only when it is full.                 buffer; the other slices' rate is not measured
-   through the credits, every other slice.
+11 A read of a line with a pending first store   medium   A four-entry read wait buffer, so the input  Slice run ``collisions`` parks reads (two at
+   stalls its slice for about 140 cycles and,             stalls only when it is full.                 most, one a credit); no run measures the
+   through the credits, every other slice.                                                             other slices' rate during the wait
 12 With a marker in one ring and not in another, medium   Committed means a marker in all four rings.  Reference model's recovery and top run
    recovery ring by ring tears the transaction.           Entries carry sequence numbers and a CRC,    ``powerfail``
                                                           and recovery stops at the first break.
