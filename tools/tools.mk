@@ -1,5 +1,6 @@
 SYNTH := gatesyn
 PNR := laypnr
+export PNR_HOOKS := tools/pnr_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 

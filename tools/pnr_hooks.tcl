@@ -1,0 +1,29 @@
+# layout steps that need the place-and-route tool's own commands
+
+proc stream_layout {technology cells allow_empty out} {
+  write_gds -tech $technology -cells $cells -allow_empty $allow_empty $out
+}
+
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
+
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+proc balance_clock_tree {args} {
+  repair_clock_tree {*}$args
+}
+
+proc extract_for_timing {args} {
+  extract_parasitics {*}$args -for_timing
+}
+
+proc repair_on_routes {args} {
+  repair_routed_timing {*}$args
+}
+
+proc clock_tree_options {} {
+  return {-no_gate_clones}
+}
