@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $threads
 
 proc read_physical {} {

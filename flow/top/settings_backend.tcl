@@ -1,0 +1,231 @@
+# stages
+set stage_cts 7_cts
+set stage_groute 8_groute
+set stage_route 9_route
+set stage_final final
+
+# corners: setup is repaired at SS, hold at both
+set repair_corners {SS FF}
+
+# clock tree
+# tree wires are estimated on M5, where the trunk runs, since the platform's clock wire value (51 ohm/um) is well above M5's 19
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_cell_pattern {^(BUF|INV|HB)}
+set clock_gate_pattern {ICG*}
+set memory_clock_pin clk
+# clock gates whose enable comes late are sized from x1 to this as they move down the tree
+set late_gate_size x4_
+set memory_clock_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# repair
+set straight_port_pattern {dram*}
+set setup_margin_cts 15
+set setup_margin_route 5
+set hold_margin 10
+set hold_buffer_percent 40
+# The platform bars the HB delay cells with the other small cells to ease congestion, which the spine
+# does not need. Hold repair alone may use them, since one does the work of about three buffers.
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# global route
+# detailed routing waits while setup misses by more than 5% of the period or hold by more than the hold uncertainty
+set groute_iterations 100
+set groute_setup_floor -50
+set groute_hold_floor -8
+
+# detailed route
+set droute_iterations 64
+set routed_timing_rounds 3
+
+# finish
+# decap cells carry M1 shapes that can break spacing to routed wires, so the rows get plain fillers only
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set antenna_margin 10
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# stream
+set gds_technology $platform_dir/KLayout/asap7.lyt
+set gds_cells [concat [lmap flavour $flavours {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $flavour}] \
+  [list $::env(TOP_SLICE_GDS)]]
+# the memories have no layout in the platform and stay empty cells
+set gds_empty {^fake}
+
+proc require {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    error $message
+  }
+}
+
+# libraries of one corner, the slice's own view of that corner among them
+proc corner_liberty {corner} {
+  global platform_dir flavours memory_masters slice_lib
+  set folder $platform_dir/lib/NLDM
+  set files {}
+  foreach flavour $flavours {
+    set vt ${flavour}VT
+    lappend files $folder/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $folder/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $folder/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach master $memory_masters {
+    lappend files $folder/$master.lib
+  }
+  set view [regsub {_SS\.lib$} $slice_lib _${corner}.lib]
+  if {![file exists $view]} {
+    error "no $corner view of the slice at $view"
+  }
+  lappend files $view
+  return $files
+}
+
+# The flow's extra derate on scan flops and clock gates covered the swap and the tree, so it ends here.
+proc read_backend_constraints {} {
+  global sdc_file platform_dir dont_use power_layer_resistance clock_wire_layer
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  foreach {layer resistance} $power_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use
+}
+
+proc with_hold_cells {script} {
+  global hold_cells dont_use
+  unset_dont_use [get_lib_cells */$hold_cells]
+  uplevel 1 $script
+  set_dont_use $dont_use
+}
+
+proc open_corners {stage corners {tree_built 1}} {
+  global build_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $build_dir/$stage.odb
+
+  # port budgets count from the tree's mean arrival once it stands
+  set ::clock_tree_built $tree_built
+  read_backend_constraints
+  set_layers
+}
+
+proc save_backend_stage {stage} {
+  global build_dir
+  save_stage $stage
+  write_verilog $build_dir/$stage.v
+}
+
+proc router_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# rising clock arrival at a pin, midway between early and late, in ps
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
+# slice clock pins: arrival at the pin, insertion inside from the view, and their sum against the top's registers
+proc slice_clock_lines {corners} {
+  global slice_master
+  set lines {}
+  foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    foreach name [instances_of $slice_master] {
+      set pin [get_pins $name/clk]
+      set arrival [pin_arrival $pin $corner]
+      set inside [slice_insertion $corner [expr {[get_property $pin slew_max] * 1.0}]]
+      lappend lines [format "%s %s clock pin %.1f ps, insertion %.1f ps, registers at %.1f ps, top registers' mean %.1f ps, difference %+.1f ps" \
+        $corner $name $arrival $inside [expr {$arrival + $inside}] $mean [expr {$arrival + $inside - $mean}]]
+    }
+  }
+  return $lines
+}
+
+# insertion delay in the slice's view of a corner at a given clock slew, midway between its
+# min_clock_tree_path and max_clock_tree_path tables (rising edge)
+proc slice_insertion {corner slew} {
+  global slice_lib
+  set channel [open [regsub {_SS\.lib$} $slice_lib _${corner}.lib]]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> template table]} {
+      error "the slice's $corner view has no $kind table"
+    }
+    set pattern [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index]} {
+      error "the slice's $corner view has no index for $template"
+    }
+    lappend values [interpolate [split $index ,] [split $table ,] $slew]
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $xs $i]
+  set x1 [lindex $xs [expr {$i + 1}]]
+  set y0 [lindex $ys $i]
+  set y1 [lindex $ys [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# timing by corner, in ps
+proc corner_summary {stage corners} {
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set line [format "%s %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f worst setup %.1f hold %.1f" $stage $corner \
+      [expr {min(0.0, $setup)}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {min(0.0, $hold)}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] $setup $hold]
+    puts $line
+    lappend lines $line
+  }
+  return $lines
+}
+
+proc stage_reports {stage corners} {
+  global build_dir report_path_count
+  set reports $build_dir/reports
+  file mkdir $reports
+  set summary [corner_summary $stage $corners]
+  foreach corner $corners {
+    lappend summary [format "%s %s mean register clock arrival %.1f ps" $stage $corner [mean_clock_arrival clk $corner]]
+  }
+  lappend summary {*}[slice_clock_lines $corners]
+  set channel [open $reports/${stage}_summary.rpt w]
+  puts $channel [join $summary \n]
+  close $channel
+  foreach corner $corners {
+    tee -quiet -file $reports/${stage}_skew_$corner.rpt "report_clock_skew -scenes $corner -include_internal_latency -digits 1"
+    tee -quiet -file $reports/${stage}_latency_$corner.rpt "report_clock_latency -scenes $corner -include_internal_latency -digits 1"
+  }
+  report_checks -path_delay max -group_path_count $report_path_count -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count $report_path_count -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/${stage}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+  tee -quiet -file $reports/${stage}_cells.rpt report_cell_usage
+  report_design_area
+}

@@ -1,0 +1,246 @@
+Top-level back-end runs
+=======================
+
+These runs take the placed ``ule_top`` through the clock tree, global and
+detailed routing, antenna check, fill and the layout stream
+(``make cts-top route-top finish-top gds-top``). Setup is repaired at SS and
+hold at both SS and FF. Each stage opens both corners, with the cells'
+Liberty of the corner, the memories' typical view and the slice's own view of
+that corner. The flow's extra 10% on scan flops and clock gates ends at the
+tree. Each stage runs with four threads, and the chain from the tree to the
+stream takes about five minutes.
+
+The slice's routed views (``build/ule_slice/views``) appeared as these runs
+began. They describe a slice of 148.608 x 149.04 um, where the placed abstract
+that the top's placement had used measured 150.336 x 151.2 um, so from run 2
+on the top was placed again on the routed views. Run 1 rests on the placed
+abstract and is an estimate. Runs 2 to 8 ran in a scratch build folder. Run 9
+is the flow in place (``build/ule_top``) on the top RTL whose host response
+comes from a two-entry buffer, and on the slice as routed again at that time.
+
+Clock tree
+----------
+
+The tree drives the top's 9,650 registers, its clock gates and the four slice
+clock pins. The tree builder counts each slice with the insertion delay that
+its view gives (about 290 ps at SS and 160 ps at FF), so the top's own
+registers end up about as late as the slices' registers. The two memories'
+clock pins are taken off the clock net before the tree and hung on a buffer of
+their own from the nearest register leaf, with the feed and buffer size
+chosen to land nearest the registers' mean arrival.
+
+A clock gate whose enable misses setup on the new tree takes its clock one
+level further down. The buffer that it drives moves above it, and the gate is
+sized from ``ICGx1`` to ``ICGx4`` to drive that buffer's loads. In run 8 this
+moved three gates (``u_decide.u_read_icg``, ``u_decide.u_stage_icg`` and
+``u_egress.u_icg``). In run 9 no gate needed it.
+
+Figures of run 9 (``build/ule_top/reports``):
+
+========================================= ========== ==========
+Item                                      SS         FF
+========================================= ========== ==========
+Mean register arrival after the tree (ps) 516.6      273.6
+Mean register arrival, final (ps)         414.4      234.6
+Slice registers against that mean (ps)    +18.0 to   +13.2 to
+                                          +26.8      +18.9
+Register latency with derates (ps)        370 to 482 206 to 277
+========================================= ========== ==========
+
+A slice's registers are taken at its clock pin's arrival plus the insertion
+delay of its view.
+
+The builder put the top's registers between 200 and 535 ps, at most 60 ps of
+slew, on 25,431 um of wire, and the timer found them 115.5 ps apart over all
+edges with derates. The memories' clock pins came out behind ``BUFx12f``
+buffers, 9.0 and 10.3 ps from the registers' mean arrival at SS.
+
+The builder's own skew figure counts the clock gates, which sit about 200 ps
+up the tree. ``pclk`` has 85 registers behind five buffers, 116 ps of latency
+and about 1 ps of skew.
+
+Global routes move the top's tree, which is ten levels deep, more than the
+slices' short branches. After the first global route the slices' registers
+stood up to 49 ps early at SS, and after detailed routing up to 38 ps late.
+The tree is therefore evened out again after global routing and once more
+on extracted wires after detailed routing. That step weighs slack as well as
+skew, and it leaves the slices' registers 13 to 27 ps
+after the top's. Each session then reads the SDC again, because the port
+budgets count from the registers' mean arrival and a budget with a reference
+pin cannot be set twice in one session. Without that second reading, run 5
+reported -34.5 ps in the routing session and -48.2 ps (TNS -1,435 ps) on the
+same database in a new one.
+
+Hold
+----
+
+Hold is the largest cost of this level. Every host and DRAM input has a port
+budget of 0 ps for hold, counted from the registers' mean arrival of about
+500 ps at SS, and the 5% derates on that tree leave about 50 ps between early
+and late arrival that no common path removes. Every input path therefore
+needs delay. On the tree of run 1, before repair, 2,803 endpoints missed
+hold: 1,298 from host inputs into registers, 1,108 from DRAM inputs into the
+slices, 355 between registers and 42 from slices.
+
+The DRAM ports meet the slice pins across the 1.08 um gap at the die edge,
+where there are no rows. In run 1 hold repair buffered those nets in the
+spine, which took each of them twice across its slice on M7 and overflowed
+global routing (12,276 edges, up to 377% at the north edge near x = 236 um).
+These nets (2,456 in run 9) are now kept from repair (``set_dont_touch`` on
+the net), so their hold rests on the tree alone. With the slices' routed views
+the DRAM inputs met hold in runs 7 and 8. In run 9 the slices ended 13 to
+19 ps late at FF, and the DRAM inputs of ``u_slice2`` miss by up to 6.5 ps at
+sign-off.
+
+Hold repair may use the ``HB*xp67`` delay cells, which the platform bars with
+the other small cells to ease congestion. The spine is about 20% used, and at
+the tree of run 4 they took 3,939 cells where buffers took 6,177.
+
+Runs
+----
+
+=== ============= ============================== ======== ========= ========= ========================
+Run Slice view    Change                         Overflow Setup SS  Hold FF   Outcome
+=== ============= ============================== ======== ========= ========= ========================
+1   placed        first scripts                  12,276   -162.3    -10.0     global route overflowed
+2   routed        top placed again on the views  1        -146.4    0.0       stopped at the floor
+3   routed        DRAM nets kept from repair     38       -88.9     -22.8     stopped at the floor
+4   routed        delay cells, tree evened after 32       -16.3     -17.2     reached the stream
+                  global routing
+5   routed        tree evened after detailed     32       -48.2     0.0       reached the stream
+                  routing
+6   routed        SDC read again after each      30       -53.4     -2.4      stopped at the floor
+                  evening out
+7   routed        setup floor lowered to -100 ps 30       -35.4     0.0       reached the stream
+8   routed        late clock gates moved down,   45       -23.2     0.0       reached the stream
+                  floor back at -50 ps
+9   routed again  in place, new top RTL, nets    1,020    +5.5      -2.8      signed off (first run)
+                  renamed apart from instances
+=== ============= ============================== ======== ========= ========= ========================
+
+Slack is the worst in ps at the last stage that reported it, after extraction
+where the run reached it. Overflow is the total over all layers at the end of
+global routing. The top netlist was synthesized again between runs 3 and 4
+and before run 9.
+
+Run 9 in detail:
+
+========================== ============= ============= ============ ============
+Stage                      Setup SS WNS  Setup SS TNS  Hold SS WNS  Hold FF WNS
+========================== ============= ============= ============ ============
+Tree, before repair        +8.3          0             -99.1        -61.5
+Tree, repaired             +0.8          0             +18.1        -9.3
+Global route, repaired     -12.6         -23.1         +21.2        +8.4
+Detailed route, repaired   +5.9          0             +20.0        -3.2
+Final, extracted           +5.5          0             +20.0        -2.8
+========================== ============= ============= ============ ============
+
+Global routing of run 9 overflowed on 72 edges at first and on 1,020 after
+repair, at most 112% near (91, 242) um in the spine below the north slices.
+Detailed routing still closed. It left one marker, which is in the top's
+power grid, not in signal wiring: an M6 spacing fault between ``VDD`` and
+``u_slice3`` at (152.928, 1.041) to (153.208, 1.080) um, on the south-east
+slice's DRAM edge.
+
+``check_antennas`` found no violation (the platform's LEF has no antenna
+rules), the wiring check found no open or short, and ``check_placement``
+passed after fill. The stream holds one top cell with the four slices' layout and the two
+memories as empty cells.
+
+Worst paths
+-----------
+
+Up to run 8 the setup misses all came from ``host_rsp_ready``, through logic
+into the egress registers and the enable of ``u_egress.u_icg``. The input
+arrives 650 ps after the registers' mean arrival, and the gate's clock pin
+stands earlier in the tree than the registers that it drives. With ideal
+clocks after placement the gate's check had +175 ps, and on the tree -128 ps.
+Moving the gate one level down gained 32 ps on the tree and about 12 ps at the
+end (run 8 against run 7). In run 9 the host response comes from a buffer and
+setup is met at every corner.
+
+The scan_enable tree's buffers and nets share their names, and a SPEF read
+back then leaves those nets without parasitics (432 nets in a partial
+sign-off run on run 8). The tree stage now renames each net that shares an
+instance's name.
+
+Cells
+-----
+
+========================== ========
+Item                       Count
+========================== ========
+Cells at placement         28,357
+Clock buffers              441
+Hold cells, tree           5,314
+Hold cells, global route   4,782
+Hold cells, detailed route 3,226
+Other repair cells         1,860
+Cells in the final layout  43,980
+========================== ========
+
+The count leaves out fillers and taps and includes the six blocks. The
+36,000 cells of the top's limits bound the synthesized netlist (21,899 cells),
+not the layout. The hold cells, most of them on port paths, add 13,322 cells
+to the 28,357 of placement.
+
+Sign-off
+--------
+
+The first whole run (``signoff run signoff/ule_top.toml``) was made on run 9.
+It took 1 h 40 min with four cores and at most 14.7 GB, and ended in
+SIGNOFF FAIL. No whole run of the slice had passed, so ``levels`` stayed open.
+
+========== ======= ==============================================================
+Check      Result  Cause
+========== ======= ==============================================================
+slack      open    Hold at FF from the DRAM inputs into ``u_slice2``, 385
+                   endpoints, worst -6.5 ps. Hold in ``shift`` from
+                   ``scan_in[35]`` into the first flop of its chain, 7 endpoints
+                   at SS and TT, worst -66 ps. Setup is met in both modes at
+                   every corner (+5.0 ps).
+electrical fail    2,574 ports meet logic with no buffer, most of them the DRAM
+                   ports, whose nets run straight to the slice pins.
+levels     open    The slice's own runs were split, and neither passed.
+crossings  fail    ``rst_n`` reaches 733 clock-gate enables and other pins that
+                   are no flip-flops, and ``apb_presetn`` matches no crossing
+                   entry.
+structure  fail    ``apb_paddr[0]`` and ``apb_paddr[1]`` are unread.
+gatesim    fail    From an all-ones start, the assertion at line 377 of the
+                   slice's control fires in ``u_slice0`` on every test.
+mutants    fail    25 of 30 mutants caught (83.3%, at least 85% needed).
+record     error   ``runs/signoff.csv`` has no row for ``ule_top`` yet.
+========== ======= ==============================================================
+
+Passed: lock, size, design, equiv, rtl, bench, coverage, placement, grid,
+parasitics, corners, power, macros, lvs, ir, routing, exceptions, clocks,
+constrained, sdc, drc and goals. ``drc`` ran on 255 of the die's 1,271
+windows and left 164,469 markers in 14 rules that stock blocks also break
+unjudged. ``lvs`` traced metal and vias to the cells' pins and took the slices
+as traced to their pins only. ``antenna`` is not applicable on this kit. The
+router's one marker in the grid was not reported by ``routing``.
+
+.. code-block:: text
+
+   OPEN  slack        32 of 36 items passed, 692 s
+         fail hold/func/FF: -0.006533 ns (at least 0), dram2_rd_data[137] to u_slice2/dram_rd_data[137]; 385 of 24760 endpoints miss
+         fail hold/shift/SS: -0.066417 ns (at least 0), scan_in[35] to u_regs.wdata[26]$_DFFE_PP_/SI; 7 of 24766 endpoints miss
+   FAIL  electrical   12 of 13 items passed, 689 s
+         fail port_buffers: 2574 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], ...
+   SIGNOFF FAIL ule_top (not signed off): 22 passed; failed: mutants, gatesim, structure, crossings, electrical, record; open: slack, levels
+
+Open items
+----------
+
+- Hold of the DRAM inputs into the slices, which can take no buffer. The
+  evening out of the tree after detailed routing should hold the slices'
+  registers at or before the top's.
+- Hold in the ``shift`` mode from the ``scan_in`` ports into the first flop of
+  each chain, which the flow does not time.
+- A buffer at each port (``electrical``). The DRAM ports need rows in the gap
+  at the die edge, which holds four rows.
+- The number of hold cells. A shorter tree needs the slices' clock pins
+  earlier, which their insertion delay rules out below about 400 ps at SS.
+- The slice was routed again after run 9, and its views now give about 269 ps
+  of insertion at SS, so the top must be placed and routed again on them.
+- The M6 spacing marker of the grid at the south-east slice's DRAM edge.
