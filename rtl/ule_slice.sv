@@ -257,10 +257,19 @@ module ule_slice
     reset_n <= rst_n;
   end
 
-  // Assertions wait until the state they read has been reset. Before the first edge
-  // every register, this copy of the reset included, may hold anything, so the pin
-  // itself keeps them off until then.
-  assign check_enable = rst_n && reset_n;
+  // Assertions wait until the state they read has been reset. At power-up every
+  // register may hold anything, the reset pin included when the top's tree drives
+  // it, so a simulation-only flag that starts at 0 records the first reset seen.
+  // Only the assertions read it, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign check_enable = rst_n && reset_n && reset_seen;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

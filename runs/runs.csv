@@ -1,3 +1,9 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-synth-1,2026-12-25,,ule_slice,synthesis,-0.135,-32.69,,,,9104,36120,"SS, ideal clocks, SB_ENTRIES 16; estimate of layout misses by 20 ps; record First synthesis"
-synth-1,2026-12-25,,ule_top,synthesis,-0.111,-3.87,,,,47382,20161,"SS, ideal clocks, slices by their first timing view; estimate of layout misses by 20 ps; record First synthesis"
+synth-1,2026-12-25,uncommitted,ule_slice,synthesis,-0.135,-32.69,,,,9104,36120,"SS, ideal clocks, SB_ENTRIES 16; estimate of layout misses by 20 ps; record First synthesis"
+synth-1,2026-12-25,uncommitted,ule_top,synthesis,-0.111,-3.87,,,,47382,20161,"SS, ideal clocks, slices by their first timing view; estimate of layout misses by 20 ps; record First synthesis"
+place-slice-2,2026-12-25,7feda64,ule_slice,placement,0.0448,0,,,,,,"SS, ideal clocks, after the ring-order change; utilization 52.8%; runs/place_slice.rst"
+route-slice-2,2026-12-25,7feda64,ule_slice,detailed route,0.029,0,0.0101,,0,,,"the flow's own extraction, SS setup and FF hold; runs/route_slice.rst"
+signoff-slice-2,2026-12-25,e24dd39,ule_slice,sign-off,0.0404,0,0.0089,,0,7965,36189,"whole run: timing, layout, drc, lvs pass; gatesim (tool), mutants 23/30, power and ir open"
+place-top-2,2026-12-25,9ffb610,ule_top,placement,0.0775,0,,,,,,"SS, ideal clocks, on the routed slice views; runs/place_top.rst"
+route-top-9,2026-12-25,9ffb610,ule_top,detailed route,0.0055,0,-0.0028,72,1,,,"the flow's own extraction; one M6 spacing marker in the grid at u_slice3; runs/route_top.rst"
+signoff-top-1,2026-12-25,9ffb610,ule_top,sign-off,0.0050,0,-0.0664,,0,6541,21899,"whole run: setup met everywhere, IR 0.82%, power 18.6 mW, drc and lvs pass; FF hold -6.5 ps at DRAM inputs, shift hold -66 ps, port buffers, reset crossing open"

@@ -70,13 +70,19 @@ reason = "the slice ties sts_entries to SB_ENTRIES, so its timing view gives the
 
 # resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "both resets are outside pins, each sampled by a plain two-flop synchronizer in its own clock domain"
+reason = "both resets are outside pins, each sampled as data by a plain two-flop synchronizer in its own clock domain, whose output is an ordinary synchronous signal"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers while shifting, so both resets act directly on the registers"
+reason = "test_mode bypasses the reset synchronizers while shifting, so the core reset acts directly on the registers"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored as the interface specification states"
