@@ -348,8 +348,9 @@ proc single_output {inst} {
   return $outputs
 }
 
+# repair may size a data repeater to a clock-style one (CKINVDC)
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 proc driver_of {net} {
@@ -506,7 +507,7 @@ if {$enable eq "NULL"} {
         incr se_pins
         incr inverted_pins $parity
       } elseif {[is_repeater $inst]} {
-        set inverts [string match INV* [[$inst getMaster] getName]]
+        set inverts [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
         lappend pending [list [[lindex [single_output $inst] 0] getNet] [expr {$parity ^ $inverts}]]
       } else {
         fault "scan enable reaches [$inst getName]/[[$iterm getMTerm] getName]"
