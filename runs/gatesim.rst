@@ -1,37 +1,35 @@
 Gate simulation of the placed slice
 ===================================
 
-The sign-off command's gate simulation check passes every run of the slice
-bench on the synthesized netlist and fails every run, from every start, on
-the placed netlist (``6_place``) and on the routed one. The equivalence
-check of the placed netlist against the RTL and the command's own equiv and
-rtl checks of the routed netlist all pass, so the failure was traced before
-anything was changed.
+The sign-off command's gate simulation check passed every run of the slice
+bench on the synthesized netlist and failed every run, from every start, on
+the placed netlist (``6_place``) and on the routed one, although the
+equivalence check of the placed netlist against the RTL and the command's
+own equiv and rtl checks of the routed netlist all passed.
 
-======================================================= ================== ==========
-Netlist and simulation                                  Runs               Result
-======================================================= ================== ==========
-Synthesized, the command's Verilator build              11 x 4 starts      pass
-Placed and routed, the command's Verilator build        11 x 4 starts      fail
-The command's own flattened placed file, the simulator  11, random start   pass
-Routed flattened file, the simulator                    11, random start   pass
-Placed file, scan-flop model written as a mux, Verilator 11 x 4 starts     pass
-======================================================= ================== ==========
+======================================================== ============= ======
+Netlist and simulation                                   Runs          Result
+======================================================== ============= ======
+Synthesized, the command's Verilator build               11 x 4 starts pass
+Placed and routed, the command's Verilator build         11 x 4 starts fail
+The command's own flattened placed file, the simulator   11            pass
+Placed file, scan-flop model written as a mux, Verilator 11 x 4 starts pass
+Placed, bench driving its pins at the falling edge       11 x 4 starts pass
+Routed, bench driving its pins at the falling edge       11 x 4 starts pass
+======================================================== ============= ======
 
-The first register to differ is ``egress_credit``, one cycle late at
-133 ns of the reset run. The command writes the SDFH cell's next state from
-its Liberty function, which reads D twice, so Verilator keeps the gate in
-front of a pin flop (the registered reset ANDed with ``rsp_credit``) as a
-net of its own and computes it under the clock trigger after the flops have
-sampled. The bench writes the slice's inputs from processes that land after
-that region, so 143 pin flops (valid, reserve, credits, enables, ring
-configuration) capture one cycle late while the data pins capture on time.
-Under standard Verilog scheduling the same file passes, and with the scan
-flop written as a mux Verilator passes too.
+The first register to differ was ``egress_credit``, one cycle late at
+133 ns of the reset run. The scan-flop model reads D twice, so Verilator
+keeps the gate in front of a pin flop (the registered reset ANDed with
+``rsp_credit``) as a net of its own and evaluates it under the clock's
+trigger. The bench wrote several input pins with non-blocking assignments
+from class methods, which Verilator runs after that point, so 143 pin flops
+(valid, reserve, credits, enables, ring configuration) captured one cycle
+late while the data pins captured on time. Under standard scheduling the
+same file passed.
 
-The layout and the RTL are therefore left as they are. The item stands in
-``signoff/pending`` as a fault of the command, and the runs of the same
-file under the team's simulator stand in for it. The bench's pin driving is
-being moved to the falling edge so that both simulators schedule it alike;
-until that lands, power and IR drop, which need the workload to pass on the
-final netlist, are not measured.
+The bench now drives every input pin of the slice from module-level code at
+the falling edge, away from the edge that the slice samples. With that
+change the command's gate simulation passes all 22 items on the placed and
+on the routed netlist (runs gs_place and gs_final of this record). Neither
+the layout nor the RTL was changed for it.

@@ -165,6 +165,36 @@ module ule_slice_tb;
   assign dram_ack_valid = stale_on ? stale_ack_valid : model_ack_valid;
   assign dram_ack_tag = stale_on ? stale_ack_tag : model_ack_tag;
 
+  // slice inputs as the bench sets them, copied to the ports at the falling edge
+  typedef struct {
+    logic rst_n;
+    logic scan_en;
+    logic [7:0] scan_in;
+    logic req_valid;
+    logic [2:0] req_op;
+    logic [ADDR_W-1:0] req_addr;
+    logic [TID_W-1:0] req_tid;
+    logic [EPOCH_W-1:0] req_epoch;
+    logic [LINE_W/8-1:0] req_be;
+    logic [LINE_W-1:0] req_data;
+    logic req_reserve;
+    logic rsp_credit;
+    logic cfg_enable;
+    logic [RUN_W-1:0] cfg_run;
+    logic [BEAT_ADDR_W-1:0] cfg_ring_base;
+    logic [RING_W-1:0] cfg_ring_size;
+    logic [RING_W-1:0] cfg_ring_tail;
+    logic stale_on;
+    logic stale_rd_valid;
+    logic [DRAM_TAG_W-1:0] stale_rd_tag;
+    logic [BEAT_W-1:0] stale_rd_data;
+    logic stale_rd_last;
+    logic stale_ack_valid;
+    logic [DRAM_TAG_W-1:0] stale_ack_tag;
+  } stimulus_t;
+
+  stimulus_t stimulus;
+
   ule_slice dut (.*);
 
   ule_dram_model u_dram (
@@ -197,6 +227,7 @@ module ule_slice_tb;
   bit finished;
   ref_rng rng;
   event tick;
+  event inputs_due;
 
   // request credits
   int credits;
@@ -476,29 +507,30 @@ module ule_slice_tb;
       line_blocked.delete();
       clear_bench();
 
-      scan_en = 1'b0;
-      scan_in = '0;
-      req_valid = 1'b0;
-      req_op = '0;
-      req_addr = '0;
-      req_tid = '0;
-      req_epoch = '0;
-      req_be = '0;
-      req_data = '0;
-      req_reserve = 1'b0;
-      rsp_credit = 1'b0;
-      cfg_enable = 1'b0;
-      cfg_run = '0;
-      cfg_ring_base = RING_BASE;
-      cfg_ring_size = '0;
-      cfg_ring_tail = '0;
-      stale_on = 1'b0;
-      stale_rd_valid = 1'b0;
-      stale_rd_tag = '0;
-      stale_rd_data = '0;
-      stale_rd_last = 1'b0;
-      stale_ack_valid = 1'b0;
-      stale_ack_tag = '0;
+      stimulus.rst_n = 1'b0;
+      stimulus.scan_en = 1'b0;
+      stimulus.scan_in = '0;
+      stimulus.req_valid = 1'b0;
+      stimulus.req_op = '0;
+      stimulus.req_addr = '0;
+      stimulus.req_tid = '0;
+      stimulus.req_epoch = '0;
+      stimulus.req_be = '0;
+      stimulus.req_data = '0;
+      stimulus.req_reserve = 1'b0;
+      stimulus.rsp_credit = 1'b0;
+      stimulus.cfg_enable = 1'b0;
+      stimulus.cfg_run = '0;
+      stimulus.cfg_ring_base = RING_BASE;
+      stimulus.cfg_ring_size = '0;
+      stimulus.cfg_ring_tail = '0;
+      stimulus.stale_on = 1'b0;
+      stimulus.stale_rd_valid = 1'b0;
+      stimulus.stale_rd_tag = '0;
+      stimulus.stale_rd_data = '0;
+      stimulus.stale_rd_last = 1'b0;
+      stimulus.stale_ack_valid = 1'b0;
+      stimulus.stale_ack_tag = '0;
     endfunction
 
     function automatic void dump_state();
@@ -1112,24 +1144,6 @@ module ule_slice_tb;
                                || dram_req_valid !== 1'b0))
         fail($sformatf("output active in reset: req_credit %b rsp_valid %b cmt_valid %b dram_req_valid %b",
                        req_credit, rsp_valid, cmt_valid, dram_req_valid));
-      rsp_credit <= 1'b0;
-      if (stale_in_reset && cycle + 1 >= stale_from && cycle + 1 <= stale_to) begin
-        stale_on <= 1'b1;
-        stale_rd_valid <= rng.chance(50);
-        stale_rd_tag <= DRAM_TAG_W'(rng.next());
-        stale_rd_data <= rng.beat();
-        stale_rd_last <= rng.chance(50);
-        stale_ack_valid <= rng.chance(70);
-        stale_ack_tag <= DRAM_TAG_W'(rng.next());
-        req_valid <= rng.chance(30);
-        req_op <= 3'(rng.range(0, 4));
-        req_addr <= line_at(rng.range(0, 15));
-        req_tid <= TID_W'(rng.next());
-        req_reserve <= rng.chance(30);
-        rsp_credit <= rng.chance(30);
-      end else begin
-        stale_on <= 1'b0;
-      end
     endfunction
 
     function automatic void leave_reset();
@@ -1138,7 +1152,6 @@ module ule_slice_tb;
       credit_grants = 0;
       init_seen = -1;
       egress_grant_at = cycle + 1;
-      stale_on <= 1'b0;
     endfunction
 
     function automatic void watch_outputs();
@@ -1233,16 +1246,14 @@ module ule_slice_tb;
         egress_returns++;
       end
       if (egress_returns > 0) begin
-        rsp_credit <= 1'b1;
+        stimulus.rsp_credit = 1'b1;
         egress_returns--;
       end else
-        rsp_credit <= 1'b0;
+        stimulus.rsp_credit = 1'b0;
     endfunction
 
     function automatic void rising_edge();
       cycle = cycle + 1;
-      req_valid <= 1'b0;
-      req_reserve <= 1'b0;
       if (rst_n !== 1'b1) begin
         reset_edge();
       end else begin
@@ -1259,7 +1270,6 @@ module ule_slice_tb;
           handle_report(cmt_tid, cmt_status);
         if (dram_req_valid === 1'b1 && dram_req_ready === 1'b1)
           take_beat();
-        drive_egress();
       end
       if (total_errors() >= ERROR_STOP) begin
         dump_state();
@@ -1272,10 +1282,38 @@ module ule_slice_tb;
       end
     endfunction
 
+    // what the last rising edge saw decides the inputs for the next one
+    function automatic void drive_inputs();
+      stimulus.req_valid = 1'b0;
+      stimulus.req_reserve = 1'b0;
+      if (rst_n === 1'b1) begin
+        stimulus.stale_on = 1'b0;
+        drive_egress();
+      end else if (stale_in_reset && cycle + 1 >= stale_from && cycle + 1 <= stale_to) begin
+        stimulus.stale_on = 1'b1;
+        stimulus.stale_rd_valid = rng.chance(50);
+        stimulus.stale_rd_tag = DRAM_TAG_W'(rng.next());
+        stimulus.stale_rd_data = rng.beat();
+        stimulus.stale_rd_last = rng.chance(50);
+        stimulus.stale_ack_valid = rng.chance(70);
+        stimulus.stale_ack_tag = DRAM_TAG_W'(rng.next());
+        stimulus.req_valid = rng.chance(30);
+        stimulus.req_op = 3'(rng.range(0, 4));
+        stimulus.req_addr = line_at(rng.range(0, 15));
+        stimulus.req_tid = TID_W'(rng.next());
+        stimulus.req_reserve = rng.chance(30);
+        stimulus.rsp_credit = rng.chance(30);
+      end else begin
+        stimulus.stale_on = 1'b0;
+        stimulus.rsp_credit = 1'b0;
+      end
+    endfunction
+
     function automatic void falling_edge();
+      drive_inputs();
       if (auto_retire && !in_reset && cfg_ring_tail != ring_head && reports.size() == 0
           && open_transactions() == 0)
-        cfg_ring_tail <= ring_head;
+        stimulus.cfg_ring_tail = ring_head;
       if (stall_permille > 0 && !in_reset) begin
         if (stall_active && cycle >= stall_until) begin
           stall_active = 0;
@@ -1305,14 +1343,14 @@ module ule_slice_tb;
       end
       if (traffic_stop)
         return;
-      req_valid <= 1'b1;
-      req_op <= op;
-      req_addr <= addr;
-      req_tid <= tid;
-      req_epoch <= epoch;
-      req_be <= be;
-      req_data <= data;
-      req_reserve <= reserve;
+      stimulus.req_valid = 1'b1;
+      stimulus.req_op = op;
+      stimulus.req_addr = addr;
+      stimulus.req_tid = tid;
+      stimulus.req_epoch = epoch;
+      stimulus.req_be = be;
+      stimulus.req_data = data;
+      stimulus.req_reserve = reserve;
       credits--;
       request_index++;
       sent = 1;
@@ -1378,7 +1416,7 @@ module ule_slice_tb;
     task automatic drive_reserve();
       while (in_reset || rst_n !== 1'b1)
         @(tick);
-      req_reserve <= 1'b1;
+      stimulus.req_reserve = 1'b1;
       @(tick);
     endtask
 
@@ -1505,34 +1543,34 @@ module ule_slice_tb;
     // configuration, reset and quiescence
 
     task automatic configure(input bit enable, input int unsigned size);
-      cfg_enable <= enable;
-      cfg_ring_base <= RING_BASE;
-      cfg_ring_size <= size;
-      cfg_ring_tail <= '0;
+      stimulus.cfg_enable = enable;
+      stimulus.cfg_ring_base = RING_BASE;
+      stimulus.cfg_ring_size = size;
+      stimulus.cfg_ring_tail = '0;
       u_dram.set_ring(RING_BASE, size, enable);
       @(tick);
     endtask
 
     task automatic set_logging(input bit enable);
-      cfg_enable <= enable;
+      stimulus.cfg_enable = enable;
       u_dram.set_ring(RING_BASE, cfg_ring_size, enable);
       @(tick);
     endtask
 
     task automatic set_tail(input int unsigned tail);
-      cfg_ring_tail <= tail;
+      stimulus.cfg_ring_tail = tail;
       @(tick);
     endtask
 
     // asserts rst_n for length cycles; stale DRAM responses and junk requests fill its middle
     task automatic apply_reset(input int length);
       traffic_stop = 1;
-      rst_n <= 1'b0;
-      cfg_run <= cfg_run + 1;
+      stimulus.rst_n = 1'b0;
+      stimulus.cfg_run = stimulus.cfg_run + 1;
       stale_from = cycle + 4;
       stale_to = cycle + length - 3;
       wait_cycles(length);
-      rst_n <= 1'b1;
+      stimulus.rst_n = 1'b1;
       @(tick);
       traffic_stop = 0;
     endtask
@@ -1668,7 +1706,7 @@ module ule_slice_tb;
     task automatic power_on(input bit enable, input int unsigned size);
       configure(enable, size);
       wait_cycles(128);
-      rst_n <= 1'b1;
+      stimulus.rst_n = 1'b1;
       @(tick);
       wait_credits(INPUT_LINES);
     endtask
@@ -1947,7 +1985,65 @@ module ule_slice_tb;
       host_commit(8'd60);
       host_commit(8'd61);
       wait_quiet();
+
+      entry_sweep(number);
       final_checks();
+    endtask
+
+    task automatic wait_all_recorded(input write_item items[$]);
+      foreach (items[i])
+        wait_recorded(items[i]);
+    endtask
+
+    // every scoreboard entry in turn: while it is pending, a read of its own TID and a
+    // write of another TID; then its own TID's write in each cycle around its data write
+    task automatic entry_sweep(inout int number);
+      line_addr_t held[$];
+      write_item items[$];
+      write_item target;
+      logic [TID_W-1:0] tid;
+      logic [TID_W-1:0] other;
+      longint released;
+      longint offset;
+      int outcome;
+      u_dram.set_latency(8);
+      for (int k = 0; k < SB_ENTRIES; k++) begin
+        tid = TID_W'(140 + k);
+        other = TID_W'(170 + k);
+        offset = 0;
+        for (int round = -2; round < 15; round++) begin
+          wait_quiet();
+          u_dram.hold_acks(1);
+          held.delete();
+          items.delete();
+          for (int i = 0; i <= k; i++) begin
+            held.push_back(line_at(number++));
+            host_write(held[i], tid, random_be(), rng.line(), outcome);
+            items.push_back(writes[$]);
+          end
+          target = items[k];
+          wait_all_recorded(items);
+          if (round == -2) begin
+            host_read(held[k], tid);
+            host_write(held[k], other, random_be(), rng.line(), outcome);
+            conflict_expected++;
+            wait_cycles(20);
+          end
+          u_dram.release_acks(0);
+          released = cycle;
+          if (round >= 0) begin
+            while (cycle < released + offset - 12 + round)
+              @(tick);
+            host_write(held[k], tid, random_be(), rng.line(), outcome);
+          end
+          wait_quiet();
+          if (round == -1)
+            offset = target.data_start - released;
+        end
+        host_commit(tid);
+        host_commit(other);
+        wait_quiet();
+      end
     endtask
 
     // commits behind writes
@@ -2138,12 +2234,158 @@ module ule_slice_tb;
           wait_quiet();
         end
       end
+      failed_by_tid(number);
+      status_by_bit(number);
       if (overflow_expected == 0)
         fail("bench: no store was refused in the overflow run");
       final_checks();
     endtask
 
+    // a refused store fails only its own TID, so of two TIDs one bit apart the one that
+    // was not refused still commits with a marker; write errors behind read answers follow
+    task automatic failed_by_tid(inout int number);
+      logic [TID_W-1:0] kept[$];
+      logic [TID_W-1:0] refused[$];
+      logic [TID_W-1:0] filler;
+      bit taken[int];
+      int refusals;
+      int outcome;
+      filler = 8'd10;
+      set_tail(ring_head);
+      wait_quiet();
+      for (int family = 0; family < 2; family++)
+        for (int b = 0; b < TID_W; b++)
+          for (int x = 16; x < 240; x++) begin
+            int y;
+            y = x | (1 << b);
+            if (x[b] || taken.exists(x) || taken.exists(y) || tid_state[x] != IDLE || tid_state[y] != IDLE)
+              continue;
+            taken[x] = 1;
+            taken[y] = 1;
+            kept.push_back(TID_W'(family == 0 ? x : y));
+            refused.push_back(TID_W'(family == 0 ? y : x));
+            break;
+          end
+      foreach (kept[i]) begin
+        foreign_open(kept[i]);
+        foreign_open(refused[i]);
+      end
+      foreign_open(filler);
+      wait_quiet();
+      foreach (kept[i])
+        if (tid_state[kept[i]] != OPEN || tid_state[refused[i]] != OPEN)
+          fail($sformatf("bench: TIDs %0d and %0d not opened", kept[i], refused[i]));
+
+      // fill the ring until a first store is refused
+      refusals = overflow_expected;
+      for (int i = 0; i < 30 && overflow_expected == refusals; i++)
+        predicted_store(line_at(number++), filler);
+      if (overflow_expected == refusals)
+        fail("bench: the ring never refused a first store");
+      foreach (refused[i])
+        predicted_store(line_at(number++), refused[i]);
+
+      u_dram.set_latency(12);
+      for (int gap = 0; gap < 40; gap++) begin
+        host_read(line_at(number - 1 - gap % 8), 8'd7);
+        wait_cycles(gap);
+        host_write(line_at(number++), filler, '1, rng.line(), outcome);
+        host_read(line_at(number - 20), 8'd8);
+        wait_quiet();
+      end
+      u_dram.set_latency_range(8, 24);
+
+      foreach (kept[i])
+        host_commit(kept[i]);
+      wait_quiet();
+      foreach (refused[i])
+        host_commit(refused[i]);
+      host_commit(filler);
+      wait_quiet();
+      set_tail(ring_head);
+      wait_quiet();
+    endtask
+
+    function automatic void set_ring_status(input int unsigned size, input int unsigned tail);
+      stimulus.cfg_ring_size = size;
+      stimulus.cfg_ring_tail = tail;
+      u_dram.set_ring(RING_BASE, size, cfg_enable);
+    endfunction
+
+    // ring status where the free count hangs on one bit of the size or the tail: with the
+    // head at 50, a tail 2^b + 16 ahead of it or a size of 2^b + 64 leave little room without bit b
+    task automatic status_by_bit(inout int number);
+      int unsigned size;
+      size = cfg_ring_size;
+      ring_advance(8'd4, 50, number);
+      host_commit(8'd4);
+      wait_quiet();
+      set_tail(ring_head);
+      wait_quiet();
+      for (int b = 6; b < 32; b++) begin
+        set_ring_status((32'd1 << b) + 128, (32'd1 << b) + ring_head + 16);
+        wait_cycles(8);
+        check_status();
+        set_ring_status((32'd1 << b) + 64, 0);
+        wait_cycles(8);
+        check_status();
+        set_ring_status((32'd1 << b) + 64, ring_head + 11);
+        wait_cycles(8);
+        check_status();
+      end
+      set_ring_status(size, ring_head);
+      wait_quiet();
+    endtask
+
     // back-pressure from the DRAM port and the egress
+
+    // Every entry pending and the issue queue full of repeat stores behind a stopped port
+    // take the hold slots up to the highest that traffic can reach, 25 of 32.
+    task automatic slot_fill(input logic [TID_W-1:0] tid);
+      write_item items[$];
+      int outcome;
+      wait_quiet();
+      for (int i = 0; i < 11; i++)
+        host_write(line_at(6000 + i), tid, '1, rng.line(), outcome);
+      wait_quiet();
+      u_dram.hold_acks(1);
+      for (int i = 0; i < SB_ENTRIES; i++) begin
+        host_write(line_at(6100 + i), tid, random_be(), rng.line(), outcome);
+        items.push_back(writes[$]);
+      end
+      foreach (items[i])
+        wait_recorded(items[i]);
+      u_dram.hold_ready(1);
+      for (int i = 0; i < 11; i++)
+        host_write(line_at(6000 + i), tid, random_be(), rng.line(), outcome);
+      wait_cycles(60);
+      u_dram.hold_ready(0);
+      u_dram.release_acks(1);
+      wait_quiet();
+      host_commit(tid);
+      wait_quiet();
+    endtask
+
+    // acknowledgements slower than the data write tags last at full rate, so that the
+    // tags run out and come round while older ones are still outstanding
+    task automatic tag_saturation(input logic [TID_W-1:0] tid);
+      int outcome;
+      u_dram.set_latency(200);
+      host_write(line_at(6200), tid, '1, rng.line(), outcome);
+      host_write(line_at(6201), tid, '1, rng.line(), outcome);
+      wait_quiet();
+      for (int i = 0; i < 500; i++)
+        host_write(line_at(6200 + i % 2), tid, random_be(), rng.line(), outcome);
+      u_dram.set_latency_range(60, 300);
+      for (int i = 0; i < 400; i++)
+        if (i % 8 == 7)
+          host_write(line_at(6300 + i), tid, random_be(), rng.line(), outcome);
+        else
+          host_write(line_at(6200 + i % 2), tid, random_be(), rng.line(), outcome);
+      wait_quiet();
+      host_commit(tid);
+      wait_quiet();
+    endtask
 
     task automatic test_backpressure();
       int outcome;
@@ -2173,6 +2415,10 @@ module ule_slice_tb;
           u_dram.release_acks(1);
         end
       join
+
+      slot_fill(8'd90);
+      tag_saturation(8'd91);
+      u_dram.set_latency_range(40, 64);
 
       stall_permille = 2;
       stall_min = 100;
@@ -2296,7 +2542,7 @@ module ule_slice_tb;
       stale_from = 4;
       stale_to = 125;
       wait_cycles(128);
-      rst_n <= 1'b1;
+      stimulus.rst_n = 1'b1;
       @(tick);
       while (credits == 0)
         @(tick);
@@ -2401,11 +2647,11 @@ module ule_slice_tb;
       u_dram.restore(image);
       line_blocked.delete();
       traffic_stop = 1;
-      rst_n <= 1'b0;
-      cfg_run <= cfg_run + 1;
-      cfg_ring_tail <= '0;
+      stimulus.rst_n = 1'b0;
+      stimulus.cfg_run = stimulus.cfg_run + 1;
+      stimulus.cfg_ring_tail = '0;
       wait_cycles(128 + rng.range(0, 40));
-      rst_n <= 1'b1;
+      stimulus.rst_n = 1'b1;
       @(tick);
       traffic_stop = 0;
       wait_credits(INPUT_LINES);
@@ -2459,6 +2705,7 @@ module ule_slice_tb;
       host_delay_min = 0;
       host_delay_max = 20;
       u_dram.set_ready(70);
+      u_dram.set_read_gaps(30);
       power_on(1, 32'h0000_0200);
       stall_permille = 5;
       stall_min = 10;
@@ -2485,7 +2732,40 @@ module ule_slice_tb;
     if (bench != null) begin
       bench.falling_edge();
       -> tick;
+      ->> inputs_due;
     end
+
+  // the ports are written only here, after the tasks woken by tick. Verilator does not
+  // re-evaluate the gates in front of the netlist's pin flops on writes made in the class
+  function automatic void apply_stimulus();
+    rst_n = stimulus.rst_n;
+    scan_en = stimulus.scan_en;
+    scan_in = stimulus.scan_in;
+    req_valid = stimulus.req_valid;
+    req_op = stimulus.req_op;
+    req_addr = stimulus.req_addr;
+    req_tid = stimulus.req_tid;
+    req_epoch = stimulus.req_epoch;
+    req_be = stimulus.req_be;
+    req_data = stimulus.req_data;
+    req_reserve = stimulus.req_reserve;
+    rsp_credit = stimulus.rsp_credit;
+    cfg_enable = stimulus.cfg_enable;
+    cfg_run = stimulus.cfg_run;
+    cfg_ring_base = stimulus.cfg_ring_base;
+    cfg_ring_size = stimulus.cfg_ring_size;
+    cfg_ring_tail = stimulus.cfg_ring_tail;
+    stale_on = stimulus.stale_on;
+    stale_rd_valid = stimulus.stale_rd_valid;
+    stale_rd_tag = stimulus.stale_rd_tag;
+    stale_rd_data = stimulus.stale_rd_data;
+    stale_rd_last = stimulus.stale_rd_last;
+    stale_ack_valid = stimulus.stale_ack_valid;
+    stale_ack_tag = stimulus.stale_ack_tag;
+  endfunction
+
+  always @(inputs_due)
+    apply_stimulus();
 
   // tasks of the counterexample cases
 
@@ -2533,9 +2813,9 @@ module ule_slice_tb;
   `include "tests/cases/slice/all.svh"
 
   initial begin
-    rst_n = 1'b0;
     bench = new();
     bench.init_bench();
+    apply_stimulus();
     power_rules = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
