@@ -58,9 +58,9 @@ $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/final.v $
 	$(call backend_run,finish)
 	$(call stamp_still_holds,$<,$(BACKEND_INPUTS),$(BACKEND_SETTINGS))
 
-# layout stream: the platform's cells merged into the final DEF
-# The memories have no layout in the platform and stay empty cells (GDS_ALLOW_EMPTY). KLayout
-# finds the LEF files from the DEF's folder, so the technology file names them from there.
+# layout stream, the platform's cells merged into the final DEF
+# the memories have no layout in the platform and stay empty cells (GDS_ALLOW_EMPTY), and KLayout
+# finds the LEF files from the DEF's folder, so the technology file names them from there
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS = $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 GDS_EMPTY := fake.*

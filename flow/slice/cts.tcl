@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off the clock net: [llength $macro_clock_iterms]"
 
 # clock tree
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis
 
 # register leaves: nets of tree cells that clock flops, reached from the clock port through
 # buffers and an even number of inverters, with no clock gate on the way
@@ -189,6 +190,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 
 # repair on the tree
 repair_design
+repair_scan_enable
 repair_timing -setup_margin $setup_margin_cts -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

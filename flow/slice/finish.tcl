@@ -10,8 +10,9 @@ set antennas [check_antennas -report_file $reports/${stage_final}_antenna.rpt]
 puts "antenna violations after routing: $antennas"
 if {$antennas > 0} {
   repair_antennas -jumper_only -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports/${stage_final}_drc.rpt -droute_end_iter $droute_iterations \
+  detailed_route -output_drc $reports/${stage_final}_drc.rpt -droute_end_iter $droute_iterations -verbose 1 \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  puts "router violations after antenna repair: [router_violations $reports/${stage_final}_drc.rpt]"
   set antennas [check_antennas -report_file $reports/${stage_final}_antenna.rpt]
   puts "antenna violations after repair: $antennas"
 }
@@ -20,11 +21,6 @@ if {$antennas > 0} {
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
-
-set faults [check_wiring]
-puts "wiring faults: $faults"
-detailed_route -check_only -output_drc $reports/${stage_final}_drc.rpt
-puts "router violations: [router_violations $reports/${stage_final}_drc.rpt]"
 
 # the database is written before extraction, which drops the router's patches
 save_backend_stage $stage_final

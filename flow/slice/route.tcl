@@ -40,19 +40,31 @@ if {$step eq "global"} {
 
 require {$step eq "detailed"} "SLICE_ROUTE_STEP is $step, not global or detailed"
 open_corners $stage_groute
+set route_options [list -droute_end_iter $droute_iterations -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+detailed_route -output_drc $reports/${stage_route}_first_drc.rpt {*}$route_options
+puts "router violations after the first route: [router_violations $reports/${stage_route}_first_drc.rpt]"
 
-detailed_route -output_drc $reports/${stage_route}_drc.rpt -droute_end_iter $droute_iterations -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-
-# repair on extracted wires, each round routed again
-set extraction "-ext_model_file $extraction_rules"
-repair_routed_timing -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin \
-  -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
-detailed_route -check_only -output_drc $reports/${stage_route}_drc.rpt
+# repair on extracted wires, with the changed nets routed again
+set repair_spef $build_dir/${stage_route}_repair.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $repair_spef
+read_spef $repair_spef
+corner_summary routed [repair_scenes]
+global_route -start_incremental
+repair_design
+repair_scan_enable
+repair_timing -setup_margin $setup_margin_route -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/${stage_route}_drc.rpt {*}$route_options
 puts "router violations after repair: [router_violations $reports/${stage_route}_drc.rpt]"
 
 # the database is written before extraction, which drops the router's patches
 save_backend_stage $stage_route
-extract_parasitics {*}$extraction -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/$stage_route.spef
+read_spef $build_dir/$stage_route.spef
 stage_reports $stage_route [repair_scenes]
 exit

@@ -17,9 +17,8 @@ set clock_ports {clk}
 
 # clock tree
 # tree wires are estimated on M5, where the tree is routed, since the platform's
-# clock wire value (51 ohm/um) is well above M5's 19
+# clock wire value (51 ohm/um) is well above M5's 19; the slew limit holds at SS, so TT keeps well inside 60 ps
 set clock_wire_layer M5
-set clock_max_skew 25
 set clock_max_slew 60
 set clock_gate_pattern {ICG*}
 set macro_clock_pins {clk wclk rclk}
@@ -31,6 +30,7 @@ set setup_margin_cts 15
 set setup_margin_route 5
 set hold_margin 10
 set hold_buffer_percent 40
+set scan_enable_slew_margin 20
 
 # global route
 # detailed routing waits while setup misses by more than 5% of the period or hold by more than the hold uncertainty
@@ -40,7 +40,6 @@ set groute_iterations 100
 
 # detailed route
 set droute_iterations 64
-set routed_timing_rounds 3
 
 # finish
 # decap cells carry M1 shapes that can break spacing to routed wires, so the rows get plain fillers only
@@ -102,6 +101,18 @@ proc open_corners {stage {tree_built 1}} {
   set_dont_use $dont_use
   set_wire_rc -clock -layer $clock_wire_layer
   set_layers
+}
+
+# the scan enable is held constant in each mode, which hides the slews of its tree from the timer,
+# so that tree is repaired with the case analysis lifted and the constraints are read again after
+proc repair_scan_enable {} {
+  global repair_modes scan_enable_port scan_enable_slew_margin
+  foreach mode $repair_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+  repair_design -slew_margin $scan_enable_slew_margin -cap_margin $scan_enable_slew_margin
+  read_modes
 }
 
 proc save_backend_stage {stage} {
