@@ -206,21 +206,6 @@ mutants     FAIL   76.7% caught (at least 85%), 23 of 30
 record      ERROR  ``runs/signoff.csv`` has no row for ``ule_slice``
 =========== ====== ==================================================================
 
-======================================= =========
-Figure                                  Layout 2
-======================================= =========
-Setup slack (``func``, SS)              +40.4 ps
-Hold slack (``func``, FF)               +8.9 ps
-Hold slack (``shift``, SS / FF)         +24.8 / +8.9 ps
-Clock latency at SS                     281 ps
-Clock skew                              25.3 ps
-Clock-pin slew at TT                    36.7 ps
-Cell area (no fill, taps or macros)     7,965 um2
-Utilization                             54.3%
-Router markers                          0
-DRC markers beyond the stock rules      0 (45 of 225 windows)
-======================================= =========
-
 Placement, grid, routing, LVS, DRC, macros, clocks, electrical, corners,
 parasitics, sdc, constrained, exceptions, equivalence with the synthesized
 netlist, the RTL proof, crossings, structure, bench, coverage and goals passed.
@@ -258,3 +243,34 @@ tree is now repaired with the case analysis lifted and a 20% margin, after
 the repair on the tree and again after detailed routing, and the flow then
 reads at most 254 ps on it.
 
+The whole run on layout 3 as it now stands took 30 minutes and 7.6 GB and
+ended in ``SIGNOFF OPEN``: 27 checks passed, and only ``mutants`` (76.7% of
+the bench's mutants caught, at least 85%) and ``record`` (no row yet in
+``runs/signoff.csv``) failed, both on the pending list.
+
+=================================== ========================== ==========================
+Figure                              Layout 2                   Layout 3
+=================================== ========================== ==========================
+Setup slack (func), SS / TT / FF    +40.4 / +116.4 / +154.1 ps +32.6 / +107.9 / +149.7 ps
+Hold slack (func), SS / TT / FF     +24.8 / +16.3 / +8.9 ps    +30.0 / +20.5 / +12.1 ps
+Hold slack (shift), SS / FF         +24.8 / +8.9 ps            +30.0 / +12.1 ps
+Clock latency at SS                 281 ps                     282 ps
+Clock skew                          25.3 ps                    25.0 ps
+Port skew                           not read                   16.2 ps
+Clock-pin slew at TT                36.7 ps                    35.0 ps
+Power (workload)                    not run                    76.3 mW
+Static IR drop                      not run                    0.82% (5.8 mV)
+Cell area (no fill, taps or macros) 7,965 um2                  7,985 um2
+Utilization                         54.3%                      54.4%
+Router markers                      0                          0
+DRC markers beyond the stock rules  0                          0 (45 of 225 windows)
+=================================== ========================== ==========================
+
+Open points
+-----------
+
+The hold buffers (about 9,200 on layout 3) are more than the plan's estimate
+for the memories alone, because the scan chains and the input paths need them
+too. The deck covered 45 of the die's 225 windows. Antenna rules are not
+checked, since the kit has none. The memories have no layout in the
+platform, so the stream holds them as empty cells.

@@ -20,15 +20,16 @@ covers each) and `integration.rst` (hand-off notes). Run records are in
 
 ## Status
 
-**Not signed off.** The sign-off command gives SIGNOFF FAIL at both levels,
+**Not signed off.** The sign-off command gives SIGNOFF OPEN for the slice
+(only its mutant and record checks are open) and SIGNOFF FAIL for the top,
 and every open item stands in `signoff/pending` with its figure. The RTL is
 not frozen. Each figure below names the run that made it, and
 `runs/runs.csv` gives that run's commit.
 
 | Target | Limit | ule_slice | ule_top | Run |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, extracted | >= 0 | +23.6 ps | +5.0 ps | signoff-slice-3, signoff-top-1 |
-| Hold at FF, extracted (func) | >= 0 | +10.9 ps | -6.5 ps (385 DRAM inputs) | as above |
+| Setup at SS, 1.0 GHz, extracted | >= 0 | +32.6 ps | +5.0 ps | signoff-slice-4, signoff-top-1 |
+| Hold at FF, extracted (func) | >= 0 | +12.1 ps | -6.5 ps (385 DRAM inputs) | as above |
 | Hold in shift mode | >= 0 | met | -66 ps (7 scan inputs) | as above |
 | Setup in shift mode (100 MHz) | >= 0 | met | met | as above |
 | Port budgets (host 650 ps, DRAM 450 ps, APB 4 ns) | met | met | met | as above |
@@ -36,37 +37,36 @@ not frozen. Each figure below names the run that made it, and
 | First store, scaled to 24 entries | <= 6 cycles | 9.000 x 16/24 = 6.00 | 8.937 x 16/24 = 5.96 | benches, workload run |
 | Repeat-store latency, slice entry to last beat | <= 10 cycles | 8 | not seen at the top | slice bench |
 | `SB_ENTRIES` | 16 to 32 | 16 | | `runs/synth.rst` |
-| Cells at synthesis | plan 27,000 / 18,000 | 36,173 | 21,899 | signoff-slice-3, signoff-top-1 |
+| Cells at synthesis | plan 27,000 / 18,000 | 36,173 | 21,899 | signoff-slice-4, signoff-top-1 |
 | SLVT share | <= 32% | 3.6% placed | 5.1% synthesized | `make slvt` in CI |
-| Utilization | 53% | 54.4% routed | | signoff-slice-3 |
+| Utilization | 53% | 54.4% routed | | signoff-slice-4 |
 | Channel between slices | <= 10 um | | 4.32 um | `runs/place_top.rst` |
 | Layers | slice M1-M6, top M1-M7, M8-M9 power | signals M2-M6 | M7 over the slices | whole runs |
-| Static IR drop, VDD | slice 1%, top 2%, 3% in all | 0.82% | 0.82% (sum 1.64%) | power-slice-3, signoff-top-1, `make ir-split` |
-| Power at the workload (estimate, typical-only macros) | | 76.2 mW | 18.6 mW | as above |
+| Static IR drop, VDD | slice 1%, top 2%, 3% in all | 0.82% | 0.82% (sum 1.64%) | signoff-slice-4, signoff-top-1, `make ir-split` on power-slice-3 |
+| Power at the workload (estimate, typical-only macros) | | 76.3 mW | 18.6 mW | signoff-slice-4, signoff-top-1 |
 | Withdrawn `fakeram7_64x256` | absent | absent | absent | `make check-withdrawn` in CI |
 | DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | whole runs |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.1% | whole and coverage runs |
 | Mutants caught, all and control | >= 85%, >= 70% | 76.7%, 95% | 93.3%, 90% | CI mutant runs |
-| Gate simulation, synthesized and final netlists | pass | 22 of 22 | synth failed from all ones | power-slice-3, signoff-top-1 |
+| Gate simulation, synthesized and final netlists | pass | 22 of 22 | synth failed from all ones | signoff-slice-4, signoff-top-1 |
 
-At the slice, the whole runs and the later gate, power and IR run together
-pass lock, design, bench, coverage, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, slack, clocks, sdc, constrained, exceptions and goals. The top's
-whole run passes lock, design, bench, coverage, size, equiv, rtl, placement,
-macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and goals, and its structure check passes since the
-APB address's byte bits were listed. The top was routed on an earlier
-routing of the slice, so its figures rest on that slice.
+The slice's fourth whole run (signoff-slice-4) passes every check but
+mutants and record: lock, design, bench, coverage, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals. The top's whole run (signoff-top-1) passes lock,
+design, bench, coverage, size, equiv, rtl, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained,
+exceptions and goals, and its structure check passes since the APB
+address's byte bits were listed. The top was routed on an earlier routing of
+the slice, so its figures rest on that slice and it must be laid out again
+on the slice's latest views.
 
 Open items, each in `signoff/pending`:
 
 - The slice's mutant check catches 23 of 30. The seven survivors need states
   that the top's two egress credits never allow, or change only bytes whose
   strobe is 0.
-- Slice electrical: in the third layout seven pins of the `scan_en` tree
-  had 0.350 ns of slew against 0.32 ns, because case analysis hid the tree
-  from the flow's repair; a fourth layout repairs it.
 - Top hold: 385 DRAM inputs into `u_slice2` miss by up to 6.5 ps at FF, and
   seven scan inputs miss by up to 66 ps in shift mode, which the flow does
   not yet repair.
