@@ -31,5 +31,7 @@ same file passed.
 The bench now drives every input pin of the slice from module-level code at
 the falling edge, away from the edge that the slice samples. With that
 change the command's gate simulation passes all 22 items on the placed and
-on the routed netlist (runs gs_place and gs_final of this record). Neither
-the layout nor the RTL was changed for it.
+on the routed netlist (the last two rows above, run with ``--only gatesim``
+on the layout of the time), and in the slice's fourth whole run
+(signoff-slice-4 in ``runs.csv``). Neither the layout nor the RTL was
+changed for it.

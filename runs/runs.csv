@@ -6,7 +6,7 @@ route-slice-2,2026-12-25,7feda64,ule_slice,detailed route,0.029,0,0.0101,,0,,,"t
 signoff-slice-2,2026-12-25,e24dd39,ule_slice,sign-off,0.0404,0,0.0089,,0,7965,36189,"whole run: timing, layout, drc, lvs pass; gatesim (tool), mutants 23/30, power and ir open"
 place-top-2,2026-12-25,9ffb610,ule_top,placement,0.0775,0,,,,,,"SS, ideal clocks, on the routed slice views; runs/place_top.rst"
 route-top-9,2026-12-25,9ffb610,ule_top,detailed route,0.0055,0,-0.0028,72,1,,,"the flow's own extraction; one M6 spacing marker in the grid at u_slice3; runs/route_top.rst"
-signoff-top-1,2026-12-25,9ffb610,ule_top,sign-off,0.0050,0,-0.0664,,0,6541,21899,"whole run: setup met everywhere, IR 0.82%, power 18.6 mW, drc and lvs pass; FF hold -6.5 ps at DRAM inputs, shift hold -66 ps, port buffers, reset crossing open"
-signoff-slice-3,2026-12-25,592954f,ule_slice,sign-off,0.0236,0,0.0109,,0,,36173,"whole run on layout 3 (OpenROAD-only scripts): electrical fails on 7 scan_en tree pins (0.350 ns slew); gatesim ran an intermediate bench; mutants 23/30"
-power-slice-3,2026-12-25,592954f,ule_slice,sign-off,,,,,,,,"gatesim, power, ir on layout 3 with the final bench: gatesim 22/22, power 76.2 mW (macros 63.0), IR 0.82%; ir split with signoff-top-1 1.64% VDD, 1.58% VSS"
+signoff-top-1,2026-12-25,9ffb610,ule_top,sign-off,0.0050,0,-0.0664,,0,6541,21899,"whole run; layout from the back-end scripts later committed in b57f6f2, bench of f21e30d with later mutant checks: setup met everywhere, IR 0.82%, power 18.6 mW, drc and lvs pass; FF hold -6.5 ps at DRAM inputs, shift hold -66 ps, port buffers, reset crossing open"
+signoff-slice-3,2026-12-25,376e44f,ule_slice,sign-off,0.0236,0,0.0109,,0,,36173,"whole run on layout 3, built by the back-end scripts later committed in 32284c2 (RTL and layout otherwise as 376e44f): electrical fails on 7 scan_en tree pins (0.350 ns slew); gatesim ran an intermediate bench; mutants 23/30"
+power-slice-3,2026-12-25,592954f,ule_slice,sign-off,,,,,,,,"gatesim, power, ir on layout 3 (see signoff-slice-3) with the bench of 592954f: gatesim 22/22, power 76.2 mW (macros 63.0), IR 0.82%; ir split with signoff-top-1 1.64% VDD, 1.58% VSS"
 signoff-slice-4,2026-12-25,32284c2,ule_slice,sign-off,0.0326,0,0.0121,,0,,36173,"whole run on layout 4: SIGNOFF OPEN, 27 checks pass; open only mutants 23/30 and record; IR 0.82%, 76.3 mW"

@@ -32,12 +32,12 @@ not frozen. Each figure below names the run that made it, and
 | Hold at FF, extracted (func) | >= 0 | +12.1 ps | -6.5 ps (385 DRAM inputs) | as above |
 | Hold in shift mode | >= 0 | met | -66 ps (7 scan inputs) | as above |
 | Setup in shift mode (100 MHz) | >= 0 | met | met | as above |
-| Port budgets (host 650 ps, DRAM 450 ps, APB 4 ns) | met | met | met | as above |
+| Port budgets (host 650 ps, DRAM 450 ps, APB 4 ns) | met | met | setup met; DRAM inputs miss hold at FF (above) | as above |
 | Repeat store | 2 cycles | 2.000 | 2.000 | benches, workload run |
 | First store, scaled to 24 entries | <= 6 cycles | 9.000 x 16/24 = 6.00 | 8.937 x 16/24 = 5.96 | benches, workload run |
 | Repeat-store latency, slice entry to last beat | <= 10 cycles | 8 | not seen at the top | slice bench |
 | `SB_ENTRIES` | 16 to 32 | 16 | | `runs/synth.rst` |
-| Cells at synthesis | plan 27,000 / 18,000 | 36,173 | 21,899 | signoff-slice-4, signoff-top-1 |
+| Cells at synthesis | plan 27,000 / 18,000 | 36,189 | 21,899 | signoff-slice-4, signoff-top-1 |
 | SLVT share | <= 32% | 3.6% placed | 5.1% synthesized | `make slvt` in CI |
 | Utilization | 53% | 54.4% routed | | signoff-slice-4 |
 | Channel between slices | <= 10 um | | 4.32 um | `runs/place_top.rst` |
@@ -57,8 +57,9 @@ lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
 exceptions and goals. The top's whole run (signoff-top-1) passes lock,
 design, bench, coverage, size, equiv, rtl, placement, macros, grid,
 routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained,
-exceptions and goals, and its structure check passes since the APB
-address's byte bits were listed. The top was routed on an earlier routing of
+exceptions and goals. A later run of structure and crossings alone on the
+same layout passes structure, with the APB address's byte bits listed as
+unread. The top was routed on an earlier routing of
 the slice, so its figures rest on that slice and it must be laid out again
 on the slice's latest views.
 
