@@ -7,6 +7,7 @@ module ule_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   // Sampled as data by a plain two-flop chain, because every register behind it
   // resets synchronously and scan flops have no asynchronous clear. Assertion
@@ -16,6 +17,21 @@ module ule_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // test mode bypass
+  // Library cells, so that the raw reset enters only an AND term that test_mode
+  // closes. Synthesis otherwise folds the select into the gates behind it, where
+  // holding test_mode at 0 no longer cuts the reset off.
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
