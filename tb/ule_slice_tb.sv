@@ -2340,8 +2340,10 @@ module ule_slice_tb;
     // back-pressure from the DRAM port and the egress
 
     // Every entry pending and the issue queue full of repeat stores behind a stopped port
-    // take the hold slots up to the highest that traffic can reach, 25 of 32.
-    task automatic slot_fill(input logic [TID_W-1:0] tid);
+    // take 25 of the 32 hold slots. With cut set, a read puts an odd beat into the stopped
+    // port, so that a repeat store stops between its beats and holds one more slot. That
+    // gives 26, the most that traffic can reach (16 entries, 8 queued, the cut write and the head).
+    task automatic slot_fill(input logic [TID_W-1:0] tid, input bit cut);
       write_item items[$];
       int outcome;
       wait_quiet();
@@ -2356,6 +2358,8 @@ module ule_slice_tb;
       foreach (items[i])
         wait_recorded(items[i]);
       u_dram.hold_ready(1);
+      if (cut)
+        host_read(line_at(6050), 8'd92);
       for (int i = 0; i < 11; i++)
         host_write(line_at(6000 + i), tid, random_be(), rng.line(), outcome);
       wait_cycles(60);
@@ -2416,7 +2420,7 @@ module ule_slice_tb;
         end
       join
 
-      slot_fill(8'd90);
+      slot_fill(8'd90, 0);
       tag_saturation(8'd91);
       u_dram.set_latency_range(40, 64);
 
@@ -2428,6 +2432,12 @@ module ule_slice_tb;
       host_stall_max = 900;
       random_traffic(1600, 1, 20, 400, 25, 4, 2, 85, 3);
       commit_all();
+
+      // the peak comes last, so that the traffic above stays as it was
+      u_dram.hold_ready(0);
+      stall_permille = 0;
+      host_stall_permille = 0;
+      slot_fill(8'd93, 1);
       final_checks();
       $display("backpressure: peak %0d first stores in flight", peak_first_stores);
       if (peak_first_stores < SB_ENTRIES)
