@@ -112,8 +112,8 @@ $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_TOP = ule_top
 $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_OUT = $(SYN)/ule_top
 $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_FILES = $(TOP_FILES)
 $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_SDC = $(TOP_SDC)
-$(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_LIBS = $(CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(wildcard $(SLICE_LIB))
-$(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(wildcard $(SLICE_LEF))
+$(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_LIBS = $(CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(wildcard $(TOP_SLICE_LIB))
+$(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_LEFS = $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(wildcard $(TOP_SLICE_LEF))
 $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_BLACKBOXES = ule_slice
 $(SYN)/ule_top/inputs.sha256 $(TOP_NETLIST): SYNTH_RESETS = rst_n apb_presetn
 
@@ -207,6 +207,8 @@ equiv-slice: equiv-slice-synth equiv-slice-placed
 # sign-off, one output folder for each run since a run empties its folder
 SIGNOFF := signoff
 SIGNOFF_OUT := $(BUILD)/signoff_runs
+# whole runs renew runs/signoff.csv, which is committed with the layout that gave it
+SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff-bench-slice signoff-bench-top signoff-early signoff-early-slice signoff-early-top
 signoff-bench-slice:
@@ -263,10 +265,10 @@ test:
 # whole build and sign-off of every level
 # The top is laid out on the routed slice's views. Every step runs even when
 # an earlier one failed, and the last line counts them.
-ROUTED_SLICE_VIEWS = SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
+ROUTED_SLICE_VIEWS = TOP_SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib TOP_SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
 SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top \
   scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
-  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt
+  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 .PHONY: signoff

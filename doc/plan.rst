@@ -363,8 +363,9 @@ Top
 ~~~
 
 The slices stand in a 2x2 array, the north pair in R0 and the south pair in
-MX, so each slice's DRAM edge lies on the die edge and its spine edge faces
-the spine. The west and east slices stand at most 10 um apart. The
+MX, so each slice's DRAM edge faces the die edge and its spine edge faces
+the spine. A band of rows 4.32 um high lies between each DRAM edge and the
+die edge and holds the buffers and hold cells of the DRAM ports. The west and east slices stand at most 10 um apart. The
 spine runs west to east between the rows, about 100 um high to start with,
 which gives a die of about 266 x 356 um.
 

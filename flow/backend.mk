@@ -102,4 +102,4 @@ views-slice: $(BACKEND_VIEWS)/ule_slice.lef $(foreach corner,$(BACKEND_CORNERS),
 backend-slice: gds-slice views-slice
 
 signoff-slice: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/final.gds $(SLICE_NETLIST)
-	$(SIGNOFF) run signoff/ule_slice.toml -j $(THREADS) --out $(SIGNOFF_SLICE_OUT)
+	$(SIGNOFF) run signoff/ule_slice.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_SLICE_OUT)

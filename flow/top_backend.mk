@@ -22,14 +22,16 @@ endef
 
 # stage inputs
 $(TOP_BUILD)/7_cts.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl
-$(TOP_BUILD)/8_groute.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl
+$(TOP_BUILD)/7_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/shift_hold.tcl
+$(TOP_BUILD)/8_groute.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_shift.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/9_route.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/8_groute.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/final.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_route.odb $(TOP_FLOW)/finish.tcl
 $(TOP_BUILD)/gds.sha256 $(TOP_BUILD)/final.gds: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/final.odb $(TOP_FLOW)/finish.tcl $(TOP_SLICE_GDS)
 
 # content stamps, each behind the stage that it follows
 $(TOP_BUILD)/7_cts.sha256: FORCE | $(TOP_BUILD)/6_place.odb $(TOP_SLICE_VIEWS)
-$(TOP_BUILD)/8_groute.sha256: FORCE | $(TOP_BUILD)/7_cts.odb
+$(TOP_BUILD)/7_shift.sha256: FORCE | $(TOP_BUILD)/7_cts.odb
+$(TOP_BUILD)/8_groute.sha256: FORCE | $(TOP_BUILD)/7_shift.odb
 $(TOP_BUILD)/9_route.sha256: FORCE | $(TOP_BUILD)/8_groute.odb
 $(TOP_BUILD)/final.sha256: FORCE | $(TOP_BUILD)/9_route.odb
 $(TOP_BUILD)/gds.sha256: FORCE | $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
@@ -37,6 +39,10 @@ $(TOP_BUILD)/gds.sha256: FORCE | $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 # stages
 $(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.def $(TOP_BUILD)/7_cts.v &: $(TOP_BUILD)/7_cts.sha256
 	$(call top_backend_run,cts)
+	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/7_shift.odb $(TOP_BUILD)/7_shift.def $(TOP_BUILD)/7_shift.v &: $(TOP_BUILD)/7_shift.sha256
+	$(call top_backend_run,shift_hold)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
 # this stage fails, and detailed routing waits, while global routing overflows or timing is far off
@@ -68,4 +74,4 @@ gds-top: $(TOP_BUILD)/final.gds
 backend-top: gds-top
 
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/ule_top.toml -j $(THREADS) --out $(SIGNOFF_TOP_OUT)
+	$(SIGNOFF) run signoff/ule_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT)

@@ -217,22 +217,6 @@ puts [join $tree_lines \n]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage_cts}_tree_hold.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage_cts}_tree_paths.rpt
 
-# The DRAM ports meet the slices' pins across the gap at the die edge, where no rows lie. A repair buffer
-# would stand in the spine and take the net twice across the slice on M7, so these nets are left as they are.
-set straight 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![string match $straight_port_pattern [$bterm getName]]} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $slice_master} {
-    $net setDoNotTouch 1
-    incr straight
-  }
-}
-puts "port nets wired straight to a slice pin and kept from repair: $straight"
-
 # repair on the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts

@@ -99,11 +99,13 @@ set table_x1 [place_memory $table_master $table_x $memory_y W]
 set tags_x [snap [expr {$table_x1 + $memory_gap}] $macro_grid_x]
 place_memory $tags_master $tags_x $memory_y E
 
-# rows in the spine only
+# rows in the spine and in the bands at the DRAM edges
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [microns [$box yMin]]
-  if {$y < $spine_y0 - 1e-6 || $y >= $spine_y1 - 1e-6} {
+  set in_spine [expr {$y >= $spine_y0 - 1e-6 && $y < $spine_y1 - 1e-6}]
+  set in_band [expr {$y < $dram_edge_gap - 1e-6 || $y >= $die_height - $dram_edge_gap - 1e-6}]
+  if {!$in_spine && !$in_band} {
     odb::dbRow_destroy $row
   }
 }

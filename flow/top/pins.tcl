@@ -103,7 +103,7 @@ place_side [group_ports $west_pin_groups taken] $west_pin_layers 0.0 $pin_y0 $pi
 # APB, test and scan on the east end
 place_side [group_ports $east_pin_groups taken] $east_pin_layers $die_width $pin_y0 $pin_y1
 
-# DRAM ports straight across the edge gap from the slice pin that each one feeds
+# DRAM ports straight across the band of rows from the slice pin that each one feeds
 foreach {name column row orientation} $slices {
   set channel [string index $name end]
   set edge_y [expr {$row eq "north" ? $die_height : 0.0}]

@@ -15,7 +15,7 @@ proc tree_evened {corners} {
 }
 
 if {$step eq "global"} {
-  open_corners $stage_cts $repair_corners 0
+  open_corners $stage_shift $repair_corners 0
   set_propagated_clock [all_clocks]
 
   # global route, which stops on overflow
@@ -66,7 +66,7 @@ detailed_route -output_drc $reports/${stage_route}_drc.rpt -droute_end_iter $dro
 puts "router violations after routing: [router_violations $reports/${stage_route}_drc.rpt]"
 
 # The estimates of global routing put the top's registers late against the slices, whose inputs from the
-# DRAM ports then miss hold with no room for a buffer, so the tree is evened out once more on extracted wires.
+# DRAM ports then miss hold, so the tree is evened out once more on extracted wires.
 set extraction [list -ext_model_file $extraction_rules]
 balance_clock_tree -extract_args $extraction
 extract_for_timing {*}$extraction

@@ -21,7 +21,8 @@ set power_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # two slices side by side and a row of them on each side of the spine (Top-level placement runs, Outline)
 set slice_channel 4.32
 set spine_height 108.0
-set dram_edge_gap 1.08
+# a band of rows between each slice's DRAM edge and the die edge takes the DRAM ports' buffers and hold cells
+set dram_edge_gap 4.32
 set slices {
   u_slice0 west north R0
   u_slice1 east north R0
@@ -78,6 +79,8 @@ set layer_adjustment 0.25
 
 # scan
 set scan_enable_port scan_en
+# inputs that the functional mode holds by case analysis
+set case_analysis_ports {scan_en test_mode scan_in*}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_map {

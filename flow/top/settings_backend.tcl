@@ -1,11 +1,14 @@
 # stages
 set stage_cts 7_cts
+set stage_shift 7_shift
 set stage_groute 8_groute
 set stage_route 9_route
 set stage_final final
 
 # corners: setup is repaired at SS, hold at both
 set repair_corners {SS FF}
+# every stage works in the functional mode but one, which mends hold in the shift mode
+set backend_mode func
 
 # clock tree
 # tree wires are estimated on M5, where the trunk runs, since the platform's clock wire value (51 ohm/um) is well above M5's 19
@@ -20,7 +23,6 @@ set late_gate_size x4_
 set memory_clock_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # repair
-set straight_port_pattern {dram*}
 set setup_margin_cts 15
 set setup_margin_route 5
 set hold_margin 10
@@ -84,8 +86,8 @@ proc corner_liberty {corner} {
 
 # The flow's extra derate on scan flops and clock gates covered the swap and the tree, so it ends here.
 proc read_backend_constraints {} {
-  global sdc_file platform_dir dont_use power_layer_resistance clock_wire_layer
-  set ::env(SIGNOFF_MODE) func
+  global sdc_file platform_dir dont_use power_layer_resistance clock_wire_layer backend_mode scan_enable_port
+  set ::env(SIGNOFF_MODE) $backend_mode
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
   foreach {layer resistance} $power_layer_resistance {
@@ -93,6 +95,11 @@ proc read_backend_constraints {} {
   }
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
+
+  # Held by case analysis, the scan enable's tree has no slew that repair could see, so the flow
+  # frees it and cuts its paths instead. The flops' scan paths are then timed in both modes.
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_false_path -from [get_ports $scan_enable_port]
 }
 
 proc with_hold_cells {script} {
