@@ -212,10 +212,10 @@ SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff-bench-slice signoff-bench-top signoff-early signoff-early-slice signoff-early-top
 signoff-bench-slice:
-	$(SIGNOFF) run signoff/ule_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_bench
+	$(SIGNOFF) run signoff/ule_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
 
 signoff-bench-top:
-	$(SIGNOFF) run signoff/ule_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_bench
+	$(SIGNOFF) run signoff/ule_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_bench
 
 signoff-early-slice: $(SLICE_PLACED_DEF)
 	@test -n '$(SLICE_PLACED_DEF)' || { echo "signoff-early: the flow names no placed DEF of the slice (SLICE_PLACED_DEF)"; exit 1; }
