@@ -12,18 +12,20 @@ a view written from the placed slice, so every figure here is an estimate.
 Outline
 -------
 
-The slice abstract measures 150.336 x 151.2 um. The die holds two slices
-side by side with a 4.32 um channel, which gives a width of
-2 x 150.336 + 4.32 = 304.992 um. Each slice's DRAM edge stands 1.08 um
-inside the die edge, so that the top's DRAM pins, placed straight across from
-the slice pins on the same layer, join them with a short wire. The height is
-2 x (151.2 + 1.08) + 108.0 = 412.56 um for a spine of 108 um (400 rows).
-Block and memory origins lie on a 0.432 x 2.16 um grid, which keeps sites,
-rows and the M3 to M6 tracks of the slice pins aligned.
+The slice's routed abstract measures 148.608 x 149.04 um. The die holds two
+slices side by side with a 4.32 um channel, which gives a width of
+2 x 148.608 + 4.32 = 301.536 um. A band of 16 rows (4.32 um) lies between
+each slice's DRAM edge and the die edge, and the top's DRAM pins, placed
+straight across from the slice pins on the same layer, reach them through a
+buffer in that band. The height is 2 x (149.04 + 4.32) + 108.0 = 414.72 um
+for a spine of 108 um (400 rows). The die is 125,053 um2, and the core is
+the whole die. Block and memory origins lie on a 0.432 x 2.16 um grid, which
+keeps sites, rows and the M3 to M6 tracks of the slice pins aligned.
 
-Rows exist only in the spine (32,939 um2 of core). Placed cells take
-5,138 um2 and the two memories 1,155 um2, 19.1% of the spine. The spine is
-set by wiring, not by area.
+Rows exist in the spine and in the two bands (35,171 um2 of rows). Placed
+cells take 5,680 um2 and the two memories 1,155 um2, 19.4% of the rows. The
+spine is set by wiring, not by area. Runs 1 to 5 below had no bands: the
+DRAM edges stood 1.08 um from the die edge, with no room for a buffer.
 
 The west edge carries the 1,154 host, clock and reset pins on every other
 track of M4 and M6 clear of the M6 straps: 1,756 places in the spine's
@@ -63,7 +65,15 @@ Run Slice view                 Spine WNS     TNS     Overflow  Outcome
 3   slice flow's own view      99.36 +31.9   0       54 edges  spine raised
 4   slice flow's own view      108.0 +29.8   0       7 edges   adopted
 5   slice flow's own view      108.0 +31.3   0       22 edges  final
+6   routed slice, layout 4     108.0 +71.4   0       not run   bands, port
+                                                               buffers
 === ========================== ===== ======= ======= ========= ==============
+
+Run 6 buffers every port before the repairs: 1,815 input and 1,954 output
+buffers, of which the 2,456 of the DRAM ports stand in the bands. The test
+inputs lose their case analysis while ``buffer_ports`` runs, since it passes
+over inputs that are held. Its worst paths run from ``u_egress.out_select``
+to ``host_rsp_data``, as the response now comes from a buffer register.
 
 WNS and TNS are in ps after placement. The overflow comes from a trial global
 route of the placed design (M2 to M7, layer adjustment 0.25), which is not
@@ -74,8 +84,8 @@ band more horizontal tracks. Runs 4 and 5 ran the same scripts on the same
 inputs, so their difference shows how far a result varies between runs. Slack at the trial global
 route of run 5 was +39.2 ps.
 
-Worst paths at SS
------------------
+Worst paths at SS, run 5
+-------------------------
 
 ======== ======================================== ==================================================
 Slack ps Start                                    End

@@ -82,15 +82,16 @@ needs delay. On the tree of run 1, before repair, 2,803 endpoints missed
 hold: 1,298 from host inputs into registers, 1,108 from DRAM inputs into the
 slices, 355 between registers and 42 from slices.
 
-The DRAM ports meet the slice pins across the 1.08 um gap at the die edge,
-where there are no rows. In run 1 hold repair buffered those nets in the
-spine, which took each of them twice across its slice on M7 and overflowed
-global routing (12,276 edges, up to 377% at the north edge near x = 236 um).
-These nets (2,456 in run 9) are now kept from repair (``set_dont_touch`` on
-the net), so their hold rests on the tree alone. With the slices' routed views
-the DRAM inputs met hold in runs 7 and 8. In run 9 the slices ended 13 to
-19 ps late at FF, and the DRAM inputs of ``u_slice2`` miss by up to 6.5 ps at
-sign-off.
+Up to run 9 the DRAM ports met the slice pins across a 1.08 um gap at the
+die edge, where there were no rows. In run 1 hold repair buffered those nets
+in the spine, which took each of them twice across its slice on M7 and
+overflowed global routing (12,276 edges, up to 377% at the north edge near
+x = 236 um). From run 3 to run 9 these nets were kept from repair, so their
+hold rested on the tree alone, and in run 9 the DRAM inputs of ``u_slice2``
+missed by up to 6.5 ps at sign-off. From run 10 on, a band of 16 rows lies
+between each slice's DRAM edge and the die edge. Every port has a buffer
+from placement on, and the DRAM ports' buffers and hold cells stand in the
+bands, so the DRAM nets are repaired like any other.
 
 Hold repair may use the ``HB*xp67`` delay cells, which the platform bars with
 the other small cells to ease congestion. The spine is about 20% used, and at
@@ -116,6 +117,9 @@ Run Slice view    Change                         Overflow Setup SS  Hold FF   Ou
                   floor back at -50 ps
 9   routed again  in place, new top RTL, nets    1,020    +5.5      -2.8      signed off (first run)
                   renamed apart from instances
+10  layout 4      bands at the DRAM edges, port  90       +15.8     +12.9     signed off (second run)
+                  buffers, shift-mode hold,
+                  scan_en repaired
 === ============= ============================== ======== ========= ========= ========================
 
 Slack is the worst in ps at the last stage that reported it, after extraction
@@ -134,6 +138,30 @@ Global route, repaired     -12.6         -23.1         +21.2        +8.4
 Detailed route, repaired   +5.9          0             +20.0        -3.2
 Final, extracted           +5.5          0             +20.0        -2.8
 ========================== ============= ============= ============ ============
+
+Run 10 in detail:
+
+========================== ============= ============= ============ ============
+Stage                      Setup SS WNS  Setup SS TNS  Hold SS WNS  Hold FF WNS
+========================== ============= ============= ============ ============
+Tree, before repair        +10.8         0             -65.7        -42.4
+Tree, repaired             +0.9          0             +16.6        +9.3
+Shift-mode hold, repaired  (shift) +132  0             +29.9        +25.0
+Global route, repaired     -21.4         -58.4         +27.0        +10.3
+Detailed route, repaired   +8.2          0             +45.3        +17.9
+Final, extracted           +15.8         0             +27.3        +12.9
+========================== ============= ============= ============ ============
+
+The shift-mode stage reads the constraints of the ``shift`` mode, where the
+scan inputs are timed. Before its repair, 10 endpoints missed hold at SS by
+up to 62.2 ps, all of them chain heads behind ``scan_in``. It added 119
+hold buffers at a margin of 10 ps. A first trial at 25 ps added 8,948,
+nearly all on flop-to-flop scan paths at FF that already met. From run 10
+the back end also frees ``scan_en`` of its case analysis and cuts its paths
+instead, because a held net shows repair no slew: in a check of the run
+before that change, 37 pins of its tree were up to 332 ps at SS against the
+320 ps limit. The flop-to-flop scan paths are then timed for hold in the
+functional stages too.
 
 Global routing of run 9 overflowed on 72 edges at first and on 1,020 after
 repair, at most 112% near (91, 242) um in the spine below the north slices.
@@ -167,22 +195,23 @@ instance's name.
 Cells
 -----
 
-========================== ========
-Item                       Count
-========================== ========
-Cells at placement         28,357
-Clock buffers              441
-Hold cells, tree           5,314
-Hold cells, global route   4,782
-Hold cells, detailed route 3,226
-Other repair cells         1,860
-Cells in the final layout  43,980
-========================== ========
+========================== ======== ========
+Item                       Run 9    Run 10
+========================== ======== ========
+Cells at placement         28,357   31,122
+Clock buffers              441      521
+Hold cells, tree           5,314    5,318
+Hold cells, shift mode     none     119
+Hold cells, global route   4,782    54
+Hold cells, detailed route 3,226    3,225
+Cells in the final layout  43,980   49,660
+========================== ======== ========
 
 The count leaves out fillers and taps and includes the six blocks. The
-36,000 cells of the top's limits bound the synthesized netlist (21,899 cells),
-not the layout. The hold cells, most of them on port paths, add 13,322 cells
-to the 28,357 of placement.
+36,000 cells of the top's limits bound the synthesized netlist (21,553 cells
+for run 10), not the layout. Run 10's placement includes the 3,769 port
+buffers. Its global-route stage also added 5,544 buffers for slew and wire
+length and took out 646.
 
 Sign-off
 --------

@@ -10,3 +10,7 @@ signoff-top-1,2026-12-25,9ffb610,ule_top,sign-off,0.0050,0,-0.0664,,0,6541,21899
 signoff-slice-3,2026-12-25,376e44f,ule_slice,sign-off,0.0236,0,0.0109,,0,,36173,"whole run on layout 3, built by the back-end scripts later committed in 32284c2 (RTL and layout otherwise as 376e44f): electrical fails on 7 scan_en tree pins (0.350 ns slew); gatesim ran an intermediate bench; mutants 23/30"
 power-slice-3,2026-12-25,592954f,ule_slice,sign-off,,,,,,,,"gatesim, power, ir on layout 3 (see signoff-slice-3) with the bench of 592954f: gatesim 22/22, power 76.2 mW (macros 63.0), IR 0.82%; ir split with signoff-top-1 1.64% VDD, 1.58% VSS"
 signoff-slice-4,2026-12-25,32284c2,ule_slice,sign-off,0.0326,0,0.0121,,0,,36173,"whole run on layout 4: SIGNOFF OPEN, 27 checks pass; open only mutants 23/30 and record; IR 0.82%, 76.3 mW"
+place-top-6,2026-12-25,94ecae6,ule_top,placement,0.0714,0,,,,,31122,"SS, ideal clocks, routed slice views of layout 4; bands of rows at the DRAM edges and 3,769 port buffers; runs/place_top.rst"
+route-top-10,2026-12-25,94ecae6,ule_top,detailed route,0.0158,0,0.0129,90,0,,49660,"the flow's own extraction; shift-mode hold stage (119 cells), scan_en freed for repair; runs/route_top.rst"
+check-top-10,2026-12-25,94ecae6,ule_top,sign-off,0.0204,0,0.0069,,,,,"--only slack,electrical on route-top-10: both pass in func and shift at SS, TT and FF; worst hold +6.9 ps (shift, FF), func FF hold +12.9 ps"
+gatesim-top-10,2026-12-25,94ecae6,ule_top,sign-off,,,,,,,,"--only gatesim on route-top-10: passes from every start on the synthesized and routed netlists; workload figure 8.937 cycles on the routed netlist"
