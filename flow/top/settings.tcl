@@ -63,9 +63,10 @@ set ground_net VSS
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0}
-set strap_m8 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
-set strap_m9 {-width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0}
+# the slices' whole current comes down M7 to M9, so those straps are twice as dense as the spine alone needs
+set strap_m7 {-width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0}
+set strap_m8 {-width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0}
+set strap_m9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
 set memory_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
 # pdngen's default cut arrays break the V6 and V8 spacing rules of the deck
 set cut_pitch_m6_m7 0.078
