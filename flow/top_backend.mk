@@ -75,3 +75,14 @@ backend-top: gds-top
 
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ule_top.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT)
+
+# picture of the routed top, small enough to keep with the run records
+$(TOP_BUILD)/ule_top_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@
+
+.PHONY: picture-top-routed
+picture-top-routed: $(TOP_BUILD)/ule_top_routed.png
