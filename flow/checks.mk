@@ -85,7 +85,8 @@ fourstate-slice-netlist: FOURSTATE_SOURCES = $(FOURSTATE_SLICE_NETLIST)
 fourstate-slice-netlist: FOURSTATE_MODELS = $(addprefix --model ,$(SLICE_MACRO_MODELS)) --model-list $(GATE_CELLS)
 fourstate-top-rtl: FOURSTATE_RUN = top_rtl
 fourstate-top-rtl: FOURSTATE_SOURCES = $(FOURSTATE_TOP_RTL)
-fourstate-top-rtl: FOURSTATE_MODELS = $(addprefix --model ,$(TOP_MACRO_MODELS) $(OWN_CELL_MODELS))
+# the top's RTL instantiates library cells in its reset synchronizers, so it takes the cell models too
+fourstate-top-rtl: FOURSTATE_MODELS = $(addprefix --model ,$(TOP_MACRO_MODELS)) --model-list $(GATE_CELLS)
 fourstate-top-netlist: FOURSTATE_RUN = top_netlist
 fourstate-top-netlist: FOURSTATE_SOURCES = $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)
 fourstate-top-netlist: FOURSTATE_MODELS = $(addprefix --model ,$(TOP_MACRO_MODELS)) --model-list $(GATE_CELLS)
@@ -95,6 +96,7 @@ fourstate-slice: fourstate-slice-rtl fourstate-slice-netlist
 fourstate-top: fourstate-top-rtl fourstate-top-netlist
 fourstate-slice-netlist: $(GATE_CELLS) $(FOURSTATE_SLICE_NETLIST)
 fourstate-top-netlist: $(GATE_CELLS) $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)
+fourstate-top-rtl: $(GATE_CELLS)
 
 fourstate-slice-rtl fourstate-slice-netlist fourstate-top-rtl fourstate-top-netlist:
 	@test -n '$(strip $(FOURSTATE_SOURCES))' || { echo "fourstate: FAIL no sources for $(FOURSTATE_RUN)"; exit 1; }
