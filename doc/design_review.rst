@@ -83,6 +83,30 @@ Findings
    filter.                                                leaves a cycle.
 == ============================================= ======== ============================================ ============================================
 
+Layout runs
+-----------
+
+The findings that need a layout were taken up on the routed layouts of both
+levels. The run names are those of ``runs/runs.csv``.
+
+== =================================================================================================
+#  Run and result
+== =================================================================================================
+9  In the top's whole run signoff-top-2, the gate simulation of the workload on the routed netlist
+   (cells without delay) gives one first store every 8.937 cycles in each slice at 16 entries, from
+   all four starts, as the RTL does, and setup is met at SS on the same layout (+15.5 ps).
+14 The host ports meet setup and hold at every corner in both modes in signoff-top-2, with the
+   650 ps budget counted from the top's registers' mean clock arrival. Counted from the mean of
+   all registers, the slices' included, the host inputs miss setup at SS by up to 30.0 ps and ten
+   outputs miss hold at FF by up to 2.3 ps (flat timing, make-signoff-1).
+15 Hold at FF of the routed slice, memory inputs included, is met in signoff-slice-5 (+12.1 ps).
+   ``runs/route_slice.rst`` counts the hold cells.
+16 The scan flush of make-signoff-1 shifts a pattern through all 40 chains of the routed top with
+   the routed slices. The crossing check in ``shift`` was not made: the sign-off command searches
+   only the functional mode and notes that ``shift`` only shifts chains. No chain mixes clocks by
+   construction (``runs/place_top.rst``, Scan).
+== =================================================================================================
+
 Second reading
 --------------
 

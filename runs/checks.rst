@@ -20,6 +20,37 @@ Target                         Run
                                slice's netlist
 ============================== ===============================================================
 
+Runs in make signoff
+--------------------
+
+``make signoff`` at commit 557c51f ran all four targets after the whole
+sign-off runs of both levels (run make-signoff-1 of ``runs/runs.csv``), on
+the routed slice of layout 4 and the routed top of run 11.
+
+==================== ================================================ ======
+Target               Run                                              Result
+==================== ================================================ ======
+``scan-flush-slice`` 8 chains of ``build/ule_slice/final.v``, 11,899  pass
+                     flops, longest 1,488, each shifted 64 bits
+                     through
+``scan-flush-top``   40 chains of ``build/ule_top/final.v`` with the  pass
+                     slice's ``final.v`` in each slice, 57,846 flops,
+                     longest 1,488
+``fourstate-slice``  RTL and netlist, 12 control outputs known in all pass
+                     1,000 cycles after a 128-cycle reset
+``fourstate-top``    RTL run stopped: no model for the library cells  fail
+                     of the reset synchronizers
+==================== ================================================ ======
+
+The top's RTL instantiates an inverter and an AO22 in each reset
+synchronizer since commit d2c0c02, and its four-state run compiled the RTL
+with the memory and clock-gate models alone. From commit fafb407 the RTL run
+takes the library cells' models, as the netlist runs do, and both top runs
+pass (17 control outputs known in all 1,000 cycles after reset). That
+rerun was made by hand on the same build, not inside ``make signoff``.
+
+The sections below record the first runs, on earlier netlists.
+
 Scan flush
 ----------
 

@@ -29,6 +29,47 @@ Each target runs one session of the router's timer for every mode and corner
 (``flow/timing_inputs.tcl`` loads the design) and fails unless every session
 leaves a summary that ends in PASS.
 
+Runs in make signoff
+--------------------
+
+``make signoff`` at commit 557c51f ran the three targets after the whole
+sign-off runs of both levels (run make-signoff-1), reading each level's
+netlist and SPEF from those runs: the slice's layout 4 and the top's run 11.
+
+============ ============================================================== ======
+Target       Figures                                                        Result
+============ ============================================================== ======
+flat-timing  ``func`` SS: setup -30.0 ps (TNS -1,331.7 ps), hold met.       fail
+             ``func`` FF and ``shift`` FF: hold -2.3 ps (TNS -19.9 ps),
+             setup met. ``shift`` SS: met
+clock-tree   slice at SS: 11,916 sinks, 273.4 to 298.4 ps, skew 25.0 ps;   pass
+             at FF 146.6 to 165.6 ps, skew 19.0 ps. Top at SS: 10,167
+             sinks, 312.1 to 387.5 ps, skew 75.4 ps; across the hierarchy
+             57,831 sinks, 312.1 to 412.9 ps, skew 100.8 ps. At FF:
+             top 187.0 to 225.1 ps (38.1 ps), across 187.0 to 247.8 ps
+             (60.8 ps). No limit is set, and the SDC sets no clock-path
+             slew limit
+ir-split     VDD 0.823% + 1.481% = 2.304%, VSS 0.782% + 1.532% = 2.315%,   pass
+             against 3%
+============ ============================================================== ======
+
+The flat misses that were read are port paths, and they come from the port budgets'
+reference. The budgets count from the mean clock arrival at the registers.
+The top's own timing takes the top's registers, and the flat design takes
+all of them, the slices' included. The top's tree leaves the slices'
+registers 42 to 55 ps after the top's mean at SS and 21 to 30 ps after it at
+FF (``runs/route_top.rst``), so the flat mean lies later. Inputs then get
+less of the cycle: at SS the host inputs into ``u_ingress`` miss by up to
+30.0 ps and the ``dram*_req_ready`` inputs into the slices by up to 14.8 ps.
+Outputs get a later hold window: at FF ten ``host_rsp_data`` outputs miss
+hold by up to 2.3 ps. The reports list the worst 20 to 30 paths of each
+session, and every failing one among them is a port path; paths beyond
+those were not read. The cure lies
+in the tree, whose evening out should put the slices' registers on the
+top's mean, not after it. It was not made this time.
+
+The sections below record the first runs, on an earlier top.
+
 Inputs
 ------
 

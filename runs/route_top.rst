@@ -117,9 +117,11 @@ Run Slice view    Change                         Overflow Setup SS  Hold FF   Ou
                   floor back at -50 ps
 9   routed again  in place, new top RTL, nets    1,020    +5.5      -2.8      signed off (first run)
                   renamed apart from instances
-10  layout 4      bands at the DRAM edges, port  90       +15.8     +12.9     signed off (second run)
-                  buffers, shift-mode hold,
+10  layout 4      bands at the DRAM edges, port  90       +15.8     +12.9     checked: IR over the
+                  buffers, shift-mode hold,                                     top's 2%
                   scan_en repaired
+11  layout 4      M7 straps every 5.4 um, M8 and 74       +16.4     +15.8     signed off (second run)
+                  M9 every 10.8 um
 === ============= ============================== ======== ========= ========= ========================
 
 Slack is the worst in ps at the last stage that reported it, after extraction
@@ -163,6 +165,21 @@ before that change, 37 pins of its tree were up to 332 ps at SS against the
 320 ps limit. The flop-to-flop scan paths are then timed for hold in the
 functional stages too.
 
+Run 11 differs from run 10 in the top's grid alone. The sign-off command's
+IR check counts each slice copy with the power of the slice's own run, 324 mW
+in all, which enters the top's grid at the slices' M6 pins. On run 10's grid
+the top's drop reached 3.51% on VDD and 3.39% on VSS against its 2% share,
+worst at the middle of ``u_slice2`` and ``u_slice0``. The largest currents
+ran along the slice pins to the nearest M7 strap, up to 7.8 um away, and
+along the 1.6 um M8 straps to M9. Run 11 doubles the M7 straps (5.4 um
+pitch), widens M8 to 2.0 um and doubles M8 and M9 (10.8 um pitch). The
+command's own drop script, run again on run 11's database, gave 1.53% on VSS
+with all 28 M9 sources, and 1.66% on VDD with only the 14 sources of the old
+grid. The scripts are otherwise run 10's. The new grid takes more of M7, so
+the tree and its repairs came out differently: final slack is within 3 ps
+of run 10's, with 3,400 more hold cells and about the same count of cells
+in all.
+
 Global routing of run 9 overflowed on 72 edges at first and on 1,020 after
 repair, at most 112% near (91, 242) um in the spine below the north slices.
 Detailed routing still closed. It left one marker, which is in the top's
@@ -195,17 +212,17 @@ instance's name.
 Cells
 -----
 
-========================== ======== ========
-Item                       Run 9    Run 10
-========================== ======== ========
-Cells at placement         28,357   31,122
-Clock buffers              441      521
-Hold cells, tree           5,314    5,318
-Hold cells, shift mode     none     119
-Hold cells, global route   4,782    54
-Hold cells, detailed route 3,226    3,225
-Cells in the final layout  43,980   49,660
-========================== ======== ========
+========================== ======== ======== ========
+Item                       Run 9    Run 10   Run 11
+========================== ======== ======== ========
+Cells at placement         28,357   31,122   31,122
+Clock buffers              441      521      428
+Hold cells, tree           5,314    5,318    4,822
+Hold cells, shift mode     none     119      84
+Hold cells, global route   4,782    54       3,855
+Hold cells, detailed route 3,226    3,225    3,389
+Cells in the final layout  43,980   49,660   49,385
+========================== ======== ======== ========
 
 The count leaves out fillers and taps and includes the six blocks. The
 36,000 cells of the top's limits bound the synthesized netlist (21,553 cells
@@ -216,60 +233,56 @@ length and took out 646.
 Sign-off
 --------
 
-The first whole run (``signoff run signoff/ule_top.toml``) was made on run 9.
-It took 1 h 40 min with four cores and at most 14.7 GB, and ended in
-SIGNOFF FAIL. No whole run of the slice had passed, so ``levels`` stayed open.
+The first whole run (``signoff run signoff/ule_top.toml``) was made on run 9
+and ended in SIGNOFF FAIL: FF hold at 385 DRAM inputs (-6.5 ps), shift-mode
+hold at 7 scan inputs (-66 ps), 2,574 ports without a buffer, the reset
+crossing through the synchronizer's bypass, gate simulation from all ones,
+mutants and record. Runs 10 and 11 answer the layout items, and the RTL and
+bench changes of the same commits the others.
 
-========== ======= ==============================================================
-Check      Result  Cause
-========== ======= ==============================================================
-slack      open    Hold at FF from the DRAM inputs into ``u_slice2``, 385
-                   endpoints, worst -6.5 ps. Hold in ``shift`` from
-                   ``scan_in[35]`` into the first flop of its chain, 7 endpoints
-                   at SS and TT, worst -66 ps. Setup is met in both modes at
-                   every corner (+5.0 ps).
-electrical fail    2,574 ports meet logic with no buffer, most of them the DRAM
-                   ports, whose nets run straight to the slice pins.
-levels     open    The slice's own runs were split, and neither passed.
-crossings  fail    ``rst_n`` reaches 733 clock-gate enables and other pins that
-                   are no flip-flops, and ``apb_presetn`` matches no crossing
-                   entry.
-structure  fail    ``apb_paddr[0]`` and ``apb_paddr[1]`` are unread.
-gatesim    fail    From an all-ones start, the assertion at line 377 of the
-                   slice's control fires in ``u_slice0`` on every test.
-mutants    fail    25 of 30 mutants caught (83.3%, at least 85% needed).
-record     error   ``runs/signoff.csv`` has no row for ``ule_top`` yet.
-========== ======= ==============================================================
-
-Passed: lock, size, design, equiv, rtl, bench, coverage, placement, grid,
-parasitics, corners, power, macros, lvs, ir, routing, exceptions, clocks,
-constrained, sdc, drc and goals. ``drc`` ran on 255 of the die's 1,271
-windows and left 164,469 markers in 14 rules that stock blocks also break
-unjudged. ``lvs`` traced metal and vias to the cells' pins and took the slices
-as traced to their pins only. ``antenna`` is not applicable on this kit. The
-router's one marker in the grid was not reported by ``routing``.
+The second whole run (signoff-top-2) was made on run 11, inside
+``make signoff`` at commit 557c51f, after the slice's fifth whole run. It took
+about 1 h 30 min with four cores and ended in SIGNOFF OPEN, with only ``levels``
+open, because the slice's own run is OPEN on its mutants.
 
 .. code-block:: text
 
-   OPEN  slack        32 of 36 items passed, 692 s
-         fail hold/func/FF: -0.006533 ns (at least 0), dram2_rd_data[137] to u_slice2/dram_rd_data[137]; 385 of 24760 endpoints miss
-         fail hold/shift/SS: -0.066417 ns (at least 0), scan_in[35] to u_regs.wdata[26]$_DFFE_PP_/SI; 7 of 24766 endpoints miss
-   FAIL  electrical   12 of 13 items passed, 689 s
-         fail port_buffers: 2574 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], ...
-   SIGNOFF FAIL ule_top (not signed off): 22 passed; failed: mutants, gatesim, structure, crossings, electrical, record; open: slack, levels
+   PASS  slack        36 of 36 items passed, 850 s
+   PASS  electrical   13 of 13 items passed, 848 s
+   PASS  ir           2 of 2 items passed, 1673 s
+         note: static, with ideal supplies: VDD over its 28 pin shapes on M9; VSS over its 28 pin shapes on M9
+   PASS  drc          3 of 3 items passed, 5396 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN ule_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================== =================== ====================
+Figure                         Run 1 (route 9)     Run 2 (route 11)
+============================== =================== ====================
+Setup at SS, func              +5.0 ps             +15.5 ps
+Hold at FF, func               -6.5 ps             +15.7 ps
+Hold in shift, worst corner    -66.4 ps (SS)       +15.7 ps (FF)
+Ports without a buffer         2,574               0
+Static drop, VDD and VSS       0.82%, slices'      1.48%, 1.53%, slices'
+                               power not counted   324 mW counted
+Power at the workload          18.6 mW             324.8 mW with the slices
+Lines and branches covered     98.7%, 97.1%        98.7%, 97.3%
+Mutants, all and control       83.3%, not recorded 93.3%, 90%
+============================== =================== ====================
+
+The power of run 2 counts each slice copy with its own run's 76.3 mW, which
+run 1 did not. ``drc`` found no violation of the kit's rules and ``lvs``
+passed. ``antenna`` is not applicable on this kit.
 
 Open items
 ----------
 
-- Hold of the DRAM inputs into the slices, which can take no buffer. The
-  evening out of the tree after detailed routing should hold the slices'
-  registers at or before the top's.
-- Hold in the ``shift`` mode from the ``scan_in`` ports into the first flop of
-  each chain, which the flow does not time.
-- A buffer at each port (``electrical``). The DRAM ports need rows in the gap
-  at the die edge, which holds four rows.
-- The number of hold cells. A shorter tree needs the slices' clock pins
-  earlier, which their insertion delay rules out below about 400 ps at SS.
-- The slice was routed again after run 9, and its views now give about 269 ps
-  of insertion at SS, so the top must be placed and routed again on them.
-- The M6 spacing marker of the grid at the south-east slice's DRAM edge.
+- ``levels`` waits for a passing whole run of the slice, whose mutant check
+  stays open.
+- Flat timing across the hierarchy misses hold at FF by 2.3 ps on a few
+  ``host_rsp_data`` outputs (``runs/checks_timing.rst``). The top's own
+  timing counts the port budgets from its own registers' mean clock arrival,
+  and the flat design from all registers', which the slices' registers,
+  21 to 30 ps after the top's at FF, move later.
+- The number of hold cells (about 12,000). A shorter tree needs the slices'
+  clock pins earlier, which their insertion delay rules out below about
+  400 ps at SS.
