@@ -66,7 +66,13 @@ hold by up to 2.3 ps. The reports list the worst 20 to 30 paths of each
 session, and every failing one among them is a port path; paths beyond
 those were not read. The cure lies
 in the tree, whose evening out should put the slices' registers on the
-top's mean, not after it. It was not made this time.
+top's mean, not after it. It was not made this time. A trial of the two
+routing stages on a scratch copy of run 11, with the tree evened out for
+skew alone (no skew spent on data paths), left the slices' clock pins at
+about 109 ps at SS, close to the root, and their registers 56 ps after a top
+mean that had moved to 340 ps. The slices' own insertion of about 290 ps at
+SS sets that floor, so the cure needs a longer tree at the top or a shorter
+one in the slice.
 
 The sections below record the first runs, on an earlier top.
 

@@ -80,8 +80,10 @@ Open items:
   FF by up to 2.3 ps on ten `host_rsp_data` outputs. The port budgets count
   from the mean clock arrival of the registers, and the top's tree leaves the
   slices' registers 42 to 55 ps (SS) after the top's, which moves the flat
-  mean later than the top's own. The tree's evening out has to put them on
-  the top's mean. `runs/checks_timing.rst` has the analysis.
+  mean later than the top's own. The slices' own insertion of about 290 ps
+  at SS keeps them late even with their clock pins near the root, so the
+  cure is a longer tree at the top or a shorter one in the slice.
+  `runs/checks_timing.rst` has the analysis.
 - The four-state check of the top's RTL failed inside `make signoff` for a
   missing cell model; it passed after the fix of commit fafb407, run by hand
   on the same build.
