@@ -215,7 +215,7 @@ Cells
 ========================== ======== ======== ========
 Item                       Run 9    Run 10   Run 11
 ========================== ======== ======== ========
-Cells at placement         28,357   31,122   31,122
+Cells at placement         28,357   31,122   31,117
 Clock buffers              441      521      428
 Hold cells, tree           5,314    5,318    4,822
 Hold cells, shift mode     none     119      84
@@ -278,11 +278,12 @@ Open items
 
 - ``levels`` waits for a passing whole run of the slice, whose mutant check
   stays open.
-- Flat timing across the hierarchy misses hold at FF by 2.3 ps on a few
+- Flat timing across the hierarchy misses setup at SS by up to 30.0 ps on
+  host and ``dram*_req_ready`` inputs, and hold at FF by up to 2.3 ps on ten
   ``host_rsp_data`` outputs (``runs/checks_timing.rst``). The top's own
   timing counts the port budgets from its own registers' mean clock arrival,
   and the flat design from all registers', which the slices' registers,
-  21 to 30 ps after the top's at FF, move later.
+  42 to 55 ps after the top's at SS and 21 to 30 ps at FF, move later.
 - The number of hold cells (about 12,000). A shorter tree needs the slices'
   clock pins earlier, which their insertion delay rules out below about
   400 ps at SS.

@@ -17,4 +17,4 @@ gatesim-top-10,2026-12-25,94ecae6,ule_top,sign-off,,,,,,,,"--only gatesim on rou
 route-top-11,2026-12-25,557c51f,ule_top,detailed route,0.0164,0,0.0158,74,0,,49385,"the flow's own extraction; top grid with M7 every 5.4 um and M8, M9 every 10.8 um; runs/route_top.rst"
 signoff-slice-5,2026-12-25,557c51f,ule_slice,sign-off,0.0326,0,0.0121,,0,7985,36189,"whole run in make signoff on layout 4 with the bench of 61d7420: SIGNOFF OPEN, 27 checks pass; open only mutants 23/30; IR 0.82%, 76.3 mW; figures recorded in runs/signoff.csv"
 signoff-top-2,2026-12-25,557c51f,ule_top,sign-off,0.0155,0,0.0157,,0,6946,21547,"whole run in make signoff on route-top-11: SIGNOFF OPEN, 28 checks pass; open only levels (the slice's run is OPEN); IR 1.48% VDD, 1.53% VSS with the slices' power; 324.8 mW with the slices; figures recorded in runs/signoff.csv"
-make-signoff-1,2026-12-25,557c51f,both,project checks,,,-0.0023,,,,,"make signoff after the whole runs: scan flush, four-state of the slice, skew and insertion, IR split, withdrawn macro, SLVT and floorplan pass; flat timing fails hold at FF by 2.3 ps on host_rsp_data outputs; four-state of the top's RTL failed for a missing cell model, passed with the fix of fafb407 (runs/checks.rst)"
+make-signoff-1,2026-12-25,557c51f,both,project checks,-0.0300,-1.3317,-0.0023,,,,,"make signoff after the whole runs: scan flush, four-state of the slice, skew and insertion, IR split, withdrawn macro, SLVT and floorplan pass; flat timing fails setup at SS by 30.0 ps on host and dram*_req_ready inputs and hold at FF by 2.3 ps on host_rsp_data outputs; four-state of the top's RTL failed for a missing cell model, passed with the fix of fafb407 (runs/checks.rst)"
