@@ -60,6 +60,12 @@ max = 6.0
 figure = "bench_repeat_store_latency_cycles"
 max = 10
 
+# outline frozen with the RTL: 148.608 x 149.04 um, from the planned 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22148.0
+max = 22149.0
+
 [power.macro_mw]
 fakeregfile_64x64 = 1.5
 fakeram_256x128 = 4.0

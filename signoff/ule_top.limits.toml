@@ -77,6 +77,15 @@ figure = "first_store_cycles_scaled"
 value = "bench_first_store_cycles * min(bench_scoreboard_entries, 24) / 24"
 max = 6.0
 
+[[goal]]
+figure = "bench_repeat_store_latency_cycles"
+max = 10
+
+# outline frozen with the RTL: 301.536 x 414.72 um, two slices and a 4.32 um channel across, two slices and the spine down
+[[goal]]
+figure = "die_area_um2"
+max = 125054.0
+
 [power.macro_mw]                   # the slices' macros count in their own runs
 fakeram_256x64 = 3.0
 fakeram7_256x32 = 2.0
