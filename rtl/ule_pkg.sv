@@ -1,12 +1,18 @@
 package ule_pkg;
 
   // sizing
+  // the scoreboard may be built with 16 to 32 entries; ULE_SB_ENTRIES selects another size
+`ifdef ULE_SB_ENTRIES
+  parameter int SB_ENTRIES = `ULE_SB_ENTRIES;
+`else
   parameter int SB_ENTRIES = 16;
+`endif
   parameter int HOLD_SLOTS = 32;
   parameter int STAGE_ROWS = 64;
   parameter int INPUT_LINES = 4;
-  parameter int WAIT_ENTRIES = 4;
   parameter int EGRESS_LINES = 2;
+  // a read parks only with an egress credit in hand, so no more reads can wait than there are credits
+  parameter int WAIT_ENTRIES = EGRESS_LINES;
 
   // field widths
   parameter int ADDR_W = 40;

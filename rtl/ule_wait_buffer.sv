@@ -28,8 +28,10 @@ module ule_wait_buffer
   logic [TID_W-1:0]        entry_tid [WAIT_ENTRIES];
   logic [ADDR_W-1:0]       entry_addr [WAIT_ENTRIES];
   logic [4:0]              entry_wait [WAIT_ENTRIES];
-  logic [1:0]              push_index;
-  logic [1:0]              pop_index;
+  localparam int INDEX_W = $clog2(WAIT_ENTRIES);
+
+  logic [INDEX_W-1:0]      push_index;
+  logic [INDEX_W-1:0]      pop_index;
   logic [WAIT_ENTRIES-1:0] release_now;
 
   assign full = &valid;
@@ -38,7 +40,7 @@ module ule_wait_buffer
     push_index = '0;
     for (int i = WAIT_ENTRIES - 1; i >= 0; i--) begin
       if (!valid[i]) begin
-        push_index = 2'(i);
+        push_index = INDEX_W'(i);
       end
     end
   end
@@ -47,7 +49,7 @@ module ule_wait_buffer
     pop_index = '0;
     for (int i = WAIT_ENTRIES - 1; i >= 0; i--) begin
       if (released[i]) begin
-        pop_index = 2'(i);
+        pop_index = INDEX_W'(i);
       end
     end
   end
@@ -66,10 +68,10 @@ module ule_wait_buffer
       released <= '0;
     end else begin
       for (int i = 0; i < WAIT_ENTRIES; i++) begin
-        if (push && push_index == 2'(i)) begin
+        if (push && push_index == INDEX_W'(i)) begin
           valid[i] <= 1'b1;
           released[i] <= free_event && free_index == push_entry;
-        end else if (pop && pop_index == 2'(i)) begin
+        end else if (pop && pop_index == INDEX_W'(i)) begin
           valid[i] <= 1'b0;
           released[i] <= 1'b0;
         end else if (valid[i] && release_now[i]) begin
@@ -81,7 +83,7 @@ module ule_wait_buffer
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WAIT_ENTRIES; i++) begin
-      if (push && push_index == 2'(i)) begin
+      if (push && push_index == INDEX_W'(i)) begin
         entry_tid[i] <= push_tid;
         entry_addr[i] <= push_addr;
         entry_wait[i] <= push_entry;
