@@ -12,10 +12,6 @@ proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
 
-proc balance_clock_tree {args} {
-  repair_clock_tree {*}$args
-}
-
 proc extract_for_timing {args} {
   extract_parasitics {*}$args -for_timing
 }
