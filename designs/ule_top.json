@@ -79,6 +79,7 @@
       "+test=commits",
       "+test=overflow",
       "+test=stalls",
+      "+test=parked",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",

@@ -11,6 +11,10 @@ cover each one: runs of the slice testbench (``tb/ule_slice_tb.sv``) and the
 top testbench (``tb/ule_top_tb.sv``), the message, pipeline and reference
 models in ``model/``, and layout runs.
 
+Finding 19 came later, from the slice's mutant check, whose survivors
+included the third and fourth entries of the read wait buffer, which no input
+could fill.
+
 Findings
 --------
 
@@ -60,9 +64,11 @@ Findings
    host channel gives each slice one store every          one line a cycle. The top measures the rate
    4 cycles, so the repeat-store rate cannot              with at most two channels at a time, the
    show at the top.                                       slice at its own ports.
-11 A read of a line with a pending first store   medium   A four-entry read wait buffer, so the input  Slice run ``collisions`` parks reads (two at
-   stalls its slice for about 140 cycles and,             stalls only when it is full.                 most, one a credit); no run measures the
-   through the credits, every other slice.                                                             other slices' rate during the wait
+11 A read of a line with a pending first store   medium   A read wait buffer, so the input stalls only Slice run ``collisions`` parks reads (two at
+   stalls its slice for about 140 cycles and,             when it is full (two entries, finding 19).   most, one a credit), and top run ``parked``
+   through the credits, every other slice.                                                             holds two reads parked in one slice at the
+                                                                                                       64-cycle latency while two other slices
+                                                                                                       keep one repeat store every 2 cycles
 12 With a marker in one ring and not in another, medium   Committed means a marker in all four rings.  Reference model's recovery and top run
    recovery ring by ring tears the transaction.           Entries carry sequence numbers and a CRC,    ``powerfail``
                                                           and recovery stops at the first break.
@@ -81,6 +87,10 @@ Findings
 18 A first store's way write collides with the   low      The filter port is arbitrated. A slice takes Sustained workload
    next request's lookup on the single-port               at most one request every 2 cycles, which
    filter.                                                leaves a cycle.
+19 The read wait buffer has four entries, but a  low      The buffer has two entries, one per egress   Slice run ``collisions`` fills both entries,
+   read parks only with an egress credit and the          credit (``WAIT_ENTRIES`` =                   top run ``parked``, and the slice's mutant
+   top grants two, so two entries can never be            ``EGRESS_LINES``).                           check on the two-entry design
+   filled and their cells serve no function.
 == ============================================= ======== ============================================ ============================================
 
 Layout runs

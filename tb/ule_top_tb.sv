@@ -232,6 +232,11 @@ module ule_top_tb;
   localparam logic [11:0] SLICE_CONFLICT = 12'h1C;
   localparam beat_addr_t RING_AREA = 41'h180_0000_0000;
 
+  // A request taken at the host port reaches its slice's input register four edges later
+  // when nothing waits (skid entry, table read, decision, broadcast register). A wait in
+  // the top can only lengthen the repeat-store latency measured with it.
+  localparam int INGRESS_CYCLES = 4;
+
   class top_bench;
 
     // values the driver puts on the host ports at the next edge
@@ -305,6 +310,15 @@ module ule_top_tb;
     longint write_times [4][$];
     longint read_times [4][$];
     bit in_burst [4];
+
+    // last write taken at the host port and last data write on each channel
+    longint write_taken [4];
+    line_addr_t write_taken_line [4];
+    bit burst_data [4];
+    line_addr_t burst_line [4];
+    longint data_end [4];
+    line_addr_t data_end_line [4];
+    longint read_answered [256];
 
     function logic [11:0] slice_reg(int n, logic [11:0] offset);
       return 12'h100 + 12'(n * 12'h40) + offset;
@@ -485,6 +499,8 @@ module ule_top_tb;
         end
         if (model.last_completed != null)
           check_completion(model.last_completed);
+        if (host_rsp_kind == RSP_READ_DATA)
+          read_answered[host_rsp_tid] = cycle;
         last_progress = cycle;
       end
       held_valid = host_rsp_valid === 1'b1 && host_rsp_ready !== 1'b1;
@@ -500,6 +516,10 @@ module ule_top_tb;
         queued[item.tid]--;
         if (rst_n === 1'b1 && reset_edges == 0)
           take_request(item);
+        if (item.op == HOST_WRITE) begin
+          write_taken[item.addr[1:0]] = cycle;
+          write_taken_line[item.addr[1:0]] = item.addr;
+        end
         last_progress = cycle;
       end
 
@@ -577,6 +597,14 @@ module ule_top_tb;
               read_times[n].push_back(cycle);
             if (dram_req_op[n] == DRAM_WRITE && !in_ring(n, dram_req_addr[n]))
               write_times[n].push_back(cycle);
+          end
+          if (!in_burst[n]) begin
+            burst_data[n] = dram_req_op[n] == DRAM_WRITE && !in_ring(n, dram_req_addr[n]);
+            burst_line[n] = dram_req_addr[n][BEAT_ADDR_W-1:1];
+          end
+          if (burst_data[n] && dram_req_last[n] === 1'b1) begin
+            data_end[n] = cycle;
+            data_end_line[n] = burst_line[n];
           end
           in_burst[n] = dram_req_op[n] == DRAM_WRITE && !dram_req_last[n];
         end
@@ -1220,6 +1248,13 @@ module ule_top_tb;
       real interval;
       int pairs [4][2];
       int stores;
+      line_addr_t line;
+      int latency;
+      int worst_latency;
+      int reads;
+      real rate;
+      real worst_rate;
+      real loop;
       start(16'h0001, 1, 32'h0010_0000);
       reg_read(REG_CAPS, caps);
       entries = caps[5:0];
@@ -1256,6 +1291,24 @@ module ule_top_tb;
             worst_repeat = interval;
         end
       end
+
+      // repeat-store latency, one store at a time with the design otherwise idle
+      worst_latency = 0;
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 8; i++) begin
+          line = pool_line(1, 10 + n, rng.below(16), n);
+          push_gap(rng.range(1, 4));
+          push_write(line, 8'(10 + n), random_be(), rng.line());
+          wait_quiet();
+          if (write_taken_line[n] !== line || data_end_line[n] !== line || data_end[n] <= write_taken[n]) begin
+            fail($sformatf("repeat store to line %h: no data write of it seen after it was taken", line));
+            continue;
+          end
+          latency = int'(data_end[n] - write_taken[n]) - INGRESS_CYCLES;
+          if (latency > worst_latency)
+            worst_latency = latency;
+        end
+      $display("repeat-store latency: last data beat at most %0d cycles after the slice takes the store", worst_latency);
       for (int n = 0; n < 4; n++)
         push_commit(8'(10 + n));
       wait_quiet();
@@ -1285,6 +1338,34 @@ module ule_top_tb;
         push_commit(8'(20 + n));
       wait_quiet();
 
+      // host reads alone, to all four channels
+      for (int n = 0; n < 4; n++)
+        read_times[n].delete();
+      reads = 48;
+      measuring = 1;
+      for (int k = 0; k < reads; k++)
+        for (int n = 0; n < 4; n++)
+          push_read(pool_line(2, 20 + n, k, n), rng.next());
+      wait_quiet();
+      measuring = 0;
+      worst_rate = 1000.0;
+      loop = 0.0;
+      for (int n = 0; n < 4; n++) begin
+        interval = steady_interval(read_times[n], reads / 4);
+        if (read_times[n].size() != reads || interval <= 0.0) begin
+          fail($sformatf("channel %0d issued %0d reads for %0d host reads", n, read_times[n].size(), reads));
+          continue;
+        end
+        rate = 1000.0 / interval;
+        $display("host reads: slice %0d every %.3f cycles, %.1f lines per kcycle", n, interval, rate);
+        if (rate < worst_rate) begin
+          worst_rate = rate;
+          loop = interval * EGRESS_LINES;
+        end
+      end
+      $display("host reads: an egress credit comes back every %.1f cycles, so %0d egress lines per slice would carry a read every 4 cycles and %0d every 2",
+               loop, int'($ceil(loop / 4.0)), int'($ceil(loop / 2.0)));
+
       // ordinary traffic
       traffic_tids = 16;
       traffic_lines = 24;
@@ -1296,6 +1377,8 @@ module ule_top_tb;
       finish_checks();
       $display("FIGURE repeat_store_cycles %.3f", worst_repeat);
       $display("FIGURE first_store_cycles %.3f", worst_first);
+      $display("FIGURE repeat_store_latency_cycles %0d", worst_latency);
+      $display("FIGURE read_lines_per_kcycle_per_slice %.1f", worst_rate);
     endtask
 
     task test_collisions();
@@ -1845,6 +1928,88 @@ module ule_top_tb;
       finish_checks();
     endtask
 
+    // reads parked on a pending first store in one slice while two others take repeat stores
+    task test_parked();
+      int stalled;
+      int pair [2];
+      int stores;
+      line_addr_t parked;
+      logic [TID_W-1:0] reader [2];
+      longint parked_from;
+      longint released;
+      longint while_parked [$];
+      real interval;
+      real worst;
+      start(16'h000D, 1, 32'h0001_0000);
+      for (int n = 0; n < 4; n++)
+        drams[n].set_latency(64);
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 16; i++)
+          push_write(pool_line(4, 30 + n, i, n), 8'(30 + n), '1, rng.line());
+      wait_quiet();
+
+      stores = 52;
+      worst = 0.0;
+      for (int phase = 0; phase < 4; phase++) begin
+        stalled = phase;
+        pair = '{(phase + 1) % 4, (phase + 2) % 4};
+        parked = pool_line(5, 40, phase, stalled);
+        reader = '{8'(200 + 2 * phase), 8'(201 + 2 * phase)};
+        for (int n = 0; n < 4; n++) begin
+          write_times[n].delete();
+          read_times[n].delete();
+        end
+        measuring = 1;
+
+        // Two reads park behind the first store, and the stores behind them are more than
+        // the slice's four credits, so a slice that stalled on the reads would stop the top.
+        push_write(parked, 8'd40, '1, rng.line());
+        push_read(parked, reader[0]);
+        push_read(parked, reader[1]);
+        for (int k = 0; k < 8; k++)
+          push_write(pool_line(4, 30 + stalled, k, stalled), 8'(30 + stalled), random_be(), rng.line());
+
+        for (int k = 0; k < stores; k++)
+          for (int j = 0; j < 2; j++)
+            push_write(pool_line(4, 30 + pair[j], k % 16, pair[j]), 8'(30 + pair[j]), random_be(), rng.line());
+        wait_quiet();
+        measuring = 0;
+
+        // the stores of the two slices must all be written while the reads are parked
+        if (read_times[stalled].size() != 3) begin
+          fail($sformatf("channel %0d read %0d lines for one first store and two host reads", stalled, read_times[stalled].size()));
+          continue;
+        end
+        parked_from = read_times[stalled][0];
+        released = read_times[stalled][1];
+        if (read_answered[reader[0]] <= released || read_answered[reader[1]] <= released)
+          fail($sformatf("the reads parked in slice %0d were not answered after they left", stalled));
+        for (int j = 0; j < 2; j++) begin
+          while_parked.delete();
+          foreach (write_times[pair[j]][i])
+            if (write_times[pair[j]][i] > parked_from && write_times[pair[j]][i] < released)
+              while_parked.push_back(write_times[pair[j]][i]);
+          // a slice that wrote only some of its stores meanwhile is given the parked time shared among them
+          if (while_parked.size() == stores)
+            interval = steady_interval(while_parked, stores / 8);
+          else
+            interval = real'(released - parked_from) / real'(while_parked.size() + 1);
+          $display("reads parked in slice %0d from cycle %0d to %0d: slice %0d wrote %0d of %0d stores meanwhile, one every %.3f cycles",
+                   stalled, parked_from, released, pair[j], while_parked.size(), write_times[pair[j]].size(), interval);
+          if (write_times[pair[j]].size() != stores || while_parked.size() != stores)
+            fail($sformatf("slice %0d wrote %0d of its %0d repeat stores while reads were parked in slice %0d",
+                           pair[j], while_parked.size(), stores, stalled));
+          if (interval > 2.0 + 1.0e-6)
+            fail($sformatf("slice %0d took a repeat store every %.3f cycles while reads were parked in slice %0d (2 expected)",
+                           pair[j], interval, stalled));
+          if (interval > worst)
+            worst = interval;
+        end
+      end
+      finish_checks();
+      $display("FIGURE parked_read_repeat_store_cycles %.3f", worst);
+    endtask
+
     task test_random();
       start(16'h0006, 1, 32'h0001_0000);
       for (int n = 0; n < 4; n++) begin
@@ -2309,7 +2474,15 @@ module ule_top_tb;
         overflow_seen[n] = 0;
         conflict_expect[n] = 0;
         in_burst[n] = 0;
+        write_taken[n] = 0;
+        write_taken_line[n] = '0;
+        burst_data[n] = 0;
+        burst_line[n] = '0;
+        data_end[n] = 0;
+        data_end_line[n] = '0;
       end
+      for (int t = 0; t < 256; t++)
+        read_answered[t] = 0;
       cycle_limit = 2_000_000;
 
       if (!$value$plusargs("test=%s", test_name))
@@ -2326,6 +2499,7 @@ module ule_top_tb;
         "commits": test_commits();
         "overflow": test_overflow();
         "stalls": test_stalls();
+        "parked": test_parked();
         "random": test_random();
         "resets": test_resets();
         "powerfail": test_powerfail();
