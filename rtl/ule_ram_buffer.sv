@@ -51,7 +51,28 @@ module ule_ram_buffer (
     read_data <= macro_data;
   end
 
+  // rows written since they were last read, for the assertions alone
+  logic [63:0] unread;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+    end else begin
+      for (int r = 0; r < 64; r++) begin
+        if (write_enable && write_row == 6'(r)) begin
+          unread[r] <= 1'b1;
+        end else if (read_enable && read_row == 6'(r)) begin
+          unread[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // the macro does not define a read of the row written at the same edge
   assert property (@(posedge clk) disable iff (!check_enable) write_enable && read_enable |-> write_row != read_row);
+
+  // Each hold slot and staging row is read once for every line written into it, so a
+  // read of a row that holds nothing new is an enable with no use.
+  assert property (@(posedge clk) disable iff (!check_enable) read_enable |-> unread[read_row]);
 
 endmodule

@@ -16,4 +16,26 @@ module ule_ram_filter (
     .rd_out  (read_data)
   );
 
+  // The wrapper has no reset, and every reset is followed by a sweep of all 256 sets,
+  // so its assertions start at the first sweep's last write. Only they read these flops.
+  logic       swept = 1'b0;
+  logic       looked_up;
+  logic [7:0] looked_up_set;
+
+  always_ff @(posedge clk) begin
+    if (enable && write && write_data == '0 && set == 8'd255) begin
+      swept <= 1'b1;
+    end
+    if (enable) begin
+      looked_up <= !write;
+      looked_up_set <= set;
+    end
+  end
+
+  // a lookup leaves the next cycle free for its way write
+  assert property (@(posedge clk) disable iff (!swept) enable && !write |=> !enable || write);
+
+  // a write of other data than zeros (a sweep) is the read-modify-write of the set looked up last
+  assert property (@(posedge clk) disable iff (!swept) enable && write && write_data != '0 |-> looked_up && set == looked_up_set);
+
 endmodule

@@ -557,6 +557,7 @@ module ule_slice_tb;
       if (finished)
         return;
       finished = 1;
+      $display("run %s ended in cycle %0d", test_name, cycle);
       if (ring_order_faults > 1)
         $display("%0d writes or reports in all went ahead of an unacknowledged earlier ring entry", ring_order_faults);
       if (total_errors() == 0) begin
@@ -1672,6 +1673,7 @@ module ule_slice_tb;
       stall_permille = 0;
       host_stall_permille = 0;
       wait_quiet();
+      resource_check();
       retry_deferred(1);
       foreach (must_refuse[i])
         if (must_refuse[i].status != REFUSED)
@@ -1700,6 +1702,128 @@ module ule_slice_tb;
         if (u_dram.persistent.get_line(addr) != actual)
           fail($sformatf("persistent line %h differs from the visible one after every acknowledgement", addr));
       end
+    endtask
+
+    // resources returned
+
+    function automatic logic [TID_W-1:0] idle_tid();
+      for (int t = 200; t < FOREIGN_TID; t++)
+        if (tid_state[t] == IDLE && !tid_flag[t] && !pending_report(TID_W'(t)))
+          return TID_W'(t);
+      fail("bench: no idle TID left for the resource check");
+      return '0;
+    endfunction
+
+    // waits until the slice has taken every request sent, as the returned credits show
+    task automatic wait_taken(input int limit, output bit taken);
+      longint start;
+      start = cycle;
+      while (credits != INPUT_LINES && cycle - start < limit)
+        @(tick);
+      taken = credits == INPUT_LINES;
+    endtask
+
+    // A slice that leaks an input line, egress credit, wait entry, scoreboard entry or hold
+    // slot still passes runs that never need it again, so once the slice is quiet each is
+    // taken again at the ports, as many as ule_pkg gives, and every request must be taken
+    // without a stall. Each entry owns fixed staging rows, so its record checks them.
+    task automatic resource_check();
+      line_addr_t addr;
+      line_addr_t again;
+      logic [TID_W-1:0] tid;
+      write_item item;
+      int outcome;
+      bit taken;
+      longint start;
+      int number;
+      int records;
+      commit_all();
+      wait_quiet();
+      if (credits != INPUT_LINES)
+        fail($sformatf("%0d of %0d request credits returned once the slice is quiet", credits, INPUT_LINES));
+      u_dram.set_latency(16);
+      u_dram.set_ready(100);
+      u_dram.set_read_gaps(0);
+      host_delay_min = 0;
+      host_delay_max = 2;
+      stimulus.cfg_enable = 1'b1;
+      if (cfg_ring_size < 4096)
+        stimulus.cfg_ring_size = 4096;
+      stimulus.cfg_ring_tail = ring_head;
+      u_dram.set_ring(RING_BASE, stimulus.cfg_ring_size, 1);
+      wait_quiet();
+      tid = idle_tid();
+      number = 0;
+
+      // egress credits: every read answered while the host keeps every response line
+      host_hold_until = cycle + 1000000;
+      for (int i = 0; i < EGRESS_LINES; i++)
+        host_read(line_at(900000 + number++), tid);
+      start = cycle;
+      while (reads.size() != 0 && cycle - start < 400)
+        @(tick);
+      if (reads.size() != 0)
+        fail($sformatf("%0d of %0d reads answered while the host held every egress credit",
+                       EGRESS_LINES - reads.size(), EGRESS_LINES));
+      host_hold_until = cycle;
+      wait_quiet();
+
+      // read wait entries: reads parked behind a pending first store leave the input at once
+      again = line_at(900000 + number++);
+      host_write(again, tid, '1, rng.line(), outcome);
+      wait_quiet();
+      u_dram.hold_acks(1);
+      addr = line_at(900000 + number++);
+      host_write(addr, tid, random_be(), rng.line(), outcome);
+      item = writes[$];
+      wait_recorded(item);
+      for (int i = 0; i < WAIT_ENTRIES; i++)
+        host_read(addr, TID_W'(tid + i));
+      wait_taken(60, taken);
+      if (!taken)
+        fail($sformatf("the input stalled on %0d reads parked behind a pending first store, one for each wait entry",
+                       WAIT_ENTRIES));
+      else if (reads.size() != WAIT_ENTRIES)
+        fail($sformatf("%0d of %0d reads answered before the first store they wait for was written",
+                       WAIT_ENTRIES - reads.size(), WAIT_ENTRIES));
+      u_dram.release_acks(0);
+      wait_quiet();
+
+      // scoreboard entries, their staging rows and hold slots: every entry pending at once.
+      // Each new entry's line is merged into at once, by a write whose own slot is then the
+      // lowest free one, so that the merges pass through each slot in turn.
+      u_dram.hold_acks(1);
+      records = entries_in_use;
+      for (int i = 0; i < SB_ENTRIES; i++) begin
+        addr = line_at(900000 + number++);
+        host_write(addr, tid, random_be(), rng.line(), outcome);
+        if (i + 1 < HOLD_SLOTS)
+          host_write(addr, tid, random_be(), rng.line(), outcome);
+      end
+      start = cycle;
+      while (entries_in_use - records < SB_ENTRIES && cycle - start < 40 * SB_ENTRIES + 400)
+        @(tick);
+      wait_taken(60, taken);
+      if (entries_in_use - records != SB_ENTRIES || !taken)
+        fail($sformatf("%0d of %0d first stores logged while every acknowledgement was held%s",
+                       entries_in_use - records, SB_ENTRIES, taken ? "" : ", and the input stalled"));
+      else begin
+        // one more first store finds no entry; with as many entries as slots, a repeat
+        // store finds no hold slot
+        if (SB_ENTRIES < HOLD_SLOTS)
+          host_write(line_at(900000 + number++), tid, random_be(), rng.line(), outcome);
+        else
+          host_write(again, tid, random_be(), rng.line(), outcome);
+        wait_taken(60, taken);
+        if (taken)
+          fail($sformatf("a %s was taken with all %0d scoreboard entries pending%s",
+                         SB_ENTRIES < HOLD_SLOTS ? "first store" : "repeat store", SB_ENTRIES,
+                         SB_ENTRIES < HOLD_SLOTS ? "" : " and every hold slot held by them"));
+      end
+      u_dram.release_acks(0);
+      wait_quiet();
+      host_commit(tid);
+      wait_quiet();
     endtask
 
     // power-up: reset from time 0 at its minimum length, then the credits
@@ -2339,15 +2463,20 @@ module ule_slice_tb;
 
     // back-pressure from the DRAM port and the egress
 
-    // Every entry pending and the issue queue full of repeat stores behind a stopped port
-    // take 25 of the 32 hold slots. With cut set, a read puts an odd beat into the stopped
-    // port, so that a repeat store stops between its beats and holds one more slot. That
-    // gives 26, the most that traffic can reach (16 entries, 8 queued, the cut write and the head).
+    // At 16 entries, every entry pending and the issue queue full of repeat stores behind a
+    // stopped port take 25 of the 32 hold slots. With cut set, a read puts an odd beat into the
+    // stopped port, so that a repeat store stops between its beats and holds one more slot. That
+    // gives 26, the most that traffic can reach at 16 entries (16 entries, 8 queued, the cut write
+    // and the head). From 22 entries on, the entries and the repeat stores take every slot.
     task automatic slot_fill(input logic [TID_W-1:0] tid, input bit cut);
       write_item items[$];
       int outcome;
+      int repeats;
+      // Past 21 entries the repeat stores would need more slots than the entries leave, and
+      // one without a slot waits at the input for acknowledgements that are still held.
+      repeats = SB_ENTRIES + 11 > HOLD_SLOTS ? HOLD_SLOTS - SB_ENTRIES : 11;
       wait_quiet();
-      for (int i = 0; i < 11; i++)
+      for (int i = 0; i < repeats; i++)
         host_write(line_at(6000 + i), tid, '1, rng.line(), outcome);
       wait_quiet();
       u_dram.hold_acks(1);
@@ -2360,7 +2489,7 @@ module ule_slice_tb;
       u_dram.hold_ready(1);
       if (cut)
         host_read(line_at(6050), 8'd92);
-      for (int i = 0; i < 11; i++)
+      for (int i = 0; i < repeats; i++)
         host_write(line_at(6000 + i), tid, random_be(), rng.line(), outcome);
       wait_cycles(60);
       u_dram.hold_ready(0);
@@ -2838,7 +2967,8 @@ module ule_slice_tb;
     u_dram.state.prefix_rule = 0;
     case (test_name)
       "workload": begin watchdog = 120000; bench.test_workload(); end
-      "collisions": begin watchdog = 80000; bench.test_collisions(); end
+      // the entry sweep grows with the square of the scoreboard size
+      "collisions": begin watchdog = 80000 * SB_ENTRIES * SB_ENTRIES / 256; bench.test_collisions(); end
       "commits": begin watchdog = 60000; bench.test_commits(); end
       "overflow": begin watchdog = 80000; bench.test_overflow(); end
       "backpressure": begin watchdog = 150000; bench.test_backpressure(); end
