@@ -14,6 +14,9 @@ create_clock -name pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# clock-path transition, which both trees meet at SS
+set_max_transition 60 -clock_path [get_clocks {clk pclk}]
+
 # test mode
 # scan_en selects the scan data of every flop and opens every clock gate, so it is held for the whole mode
 set_case_analysis $shift [get_ports scan_en]

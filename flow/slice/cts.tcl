@@ -46,9 +46,18 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off the clock net: [llength $macro_clock_iterms]"
 
+# clock gates
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $clock_gate_cell
+    incr gates
+  }
+}
+puts "clock gates sized to $clock_gate_cell: $gates"
+
 # clock tree
-set_max_transition $clock_max_slew -clock_path [all_clocks]
-clock_tree_synthesis
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_slew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # register leaves: nets of tree cells that clock flops, reached from the clock port through
 # buffers and an even number of inverters, with no clock gate on the way
@@ -167,19 +176,23 @@ dict for {memory iterms} $memory_pins {
       replace_cell $buffer_name $cell
       estimate_parasitics -placement
       set gap [expr {abs([pin_arrival [lindex $pins 0] SS] - $target)}]
-      set slew [get_property [lindex $pins 0] slew_max]
-      if {$slew <= $clock_max_slew && ($choice eq "" || $gap < [lindex $choice 0])} {
+      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max])}]
+      if {$slew <= $clock_slew_aim && ($choice eq "" || $gap < [lindex $choice 0])} {
         set choice [list $gap $feed $cell]
       }
     }
   }
-  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_max_slew ps"
+  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_slew_aim ps"
   lassign $choice gap feed cell
   $input disconnect
   $input connect $feed
   replace_cell $buffer_name $cell
   puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %.1f $gap] ps from the registers' mean at SS"
 }
+
+source $script_dir/scan_order.tcl
+order_scan_chains
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -191,7 +204,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 # repair on the tree
 repair_design
 repair_scan_enable
-repair_timing -setup_margin $setup_margin_cts -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin_cts
 detailed_placement
 check_placement -verbose
 

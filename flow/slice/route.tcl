@@ -17,7 +17,10 @@ if {$step eq "global"} {
   # repair on the routes
   global_route -start_incremental
   repair_design
-  repair_timing -setup_margin $setup_margin_route -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -setup -setup_margin $setup_margin_route
+  with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -verbose
@@ -54,7 +57,10 @@ corner_summary routed [repair_scenes]
 global_route -start_incremental
 repair_design
 repair_scan_enable
-repair_timing -setup_margin $setup_margin_route -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin_route
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin_routed -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -91,7 +91,7 @@ set setup_margin 0
 set report_path_count 20
 
 # timing views
-set view_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set view_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # stages
 set stage_floorplan 2_floorplan

@@ -19,17 +19,35 @@ set clock_ports {clk}
 # tree wires are estimated on M5, where the tree is routed, since the platform's
 # clock wire value (51 ohm/um) is well above M5's 19; the slew limit holds at SS, so TT keeps well inside 60 ps
 set clock_wire_layer M5
-set clock_max_slew 60
+# the constraints limit clock-path slew to 60 ps, and the tree and the cells hung on it after it is
+# built aim at 50, since routed wires come out slower than estimated
+set clock_slew_aim 50
+# the tree is built of SLVT buffers, which take its insertion from about 300 ps to about 230 ps at SS, and
+# the skew limit keeps the builder from spending skew on data paths, which left the port registers late
+set clock_max_skew 20
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_pattern {ICG*}
+# The RTL's gates are x1 cells, which need two more levels of tree below them. An x4 SLVT gate drives its
+# branch with one level fewer, and the rest of the tree, balanced to the gated branches, shortens with it.
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set clock_cell_pattern {^(BUF|INV|HB)}
-set memory_clock_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # repair
 set setup_margin_cts 15
 set setup_margin_route 5
+# Hold is repaired once with this margin on the global routes, whose estimates come close to
+# extraction, and the routed stage mends only what falls below the smaller margin, which keeps
+# room for the 4 to 6 ps that flat timing across the hierarchy reads worse than the block alone.
 set hold_margin 10
+set hold_margin_routed 6
 set hold_buffer_percent 40
+# The platform bars the HB delay cells with the other small cells. Hold repair alone may use them,
+# since one does the work of about three buffers.
+set hold_cells {HB*xp67_ASAP7_75t_*}
 set scan_enable_slew_margin 20
 
 # global route
@@ -113,6 +131,13 @@ proc repair_scan_enable {} {
   }
   repair_design -slew_margin $scan_enable_slew_margin -cap_margin $scan_enable_slew_margin
   read_modes
+}
+
+proc with_hold_cells {script} {
+  global hold_cells dont_use
+  unset_dont_use [get_lib_cells */$hold_cells]
+  uplevel 1 $script
+  set_dont_use $dont_use
 }
 
 proc save_backend_stage {stage} {

@@ -35,21 +35,23 @@ foreach master $memory_masters {
 }
 puts "memory clock pins taken off the clock net: [dict size $memory_pins]"
 
+# clock gates
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $clock_gate_cell
+    incr gates
+  }
+}
+puts "clock gates sized to $clock_gate_cell: $gates"
+
 # tree over the registers and the slice clock pins
 # The builder counts each slice clock pin with the insertion delay that the slice's view gives.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew {*}[clock_tree_options]
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_slew_aim -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer {*}[clock_tree_options]
 
 # register leaves: nets of tree cells that clock flops, reached from the clock port through
 # buffers and an even number of inverters, with no clock gate on the way
-proc driver_input {driver} {
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 proc tree_cell {iterm} {
   global clock_cell_pattern clock_gate_pattern
   set master [[[$iterm getInst] getMaster] getName]
@@ -72,10 +74,6 @@ proc upright_leaf {net} {
     }
   }
   expr {$inverters % 2 == 0}
-}
-
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set leaves {}
@@ -139,12 +137,13 @@ dict for {memory iterm} $memory_pins {
       replace_cell $buffer_name $cell
       estimate_parasitics -placement
       set gap [expr {abs([pin_arrival $pin SS] - $target)}]
-      if {[get_property $pin slew_max] <= $clock_max_slew && ($choice eq "" || $gap < [lindex $choice 0])} {
+      set slew [expr {max([get_property $pin slew_max], [get_property [get_pins $buffer_name/A] slew_max])}]
+      if {$slew <= $clock_slew_aim && ($choice eq "" || $gap < [lindex $choice 0])} {
         set choice [list $gap $feed $cell]
       }
     }
   }
-  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_max_slew ps"
+  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_slew_aim ps"
   lassign $choice gap feed cell
   $input disconnect
   $input connect $feed
@@ -156,9 +155,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock gates with late enables
-# A clock gate whose enable misses setup takes its clock one level further down the tree. The buffer that
-# it drives moves above it, and the gate is sized up to drive that buffer's loads.
-proc lower_clock_gate {inst cell} {
+# A clock gate whose enable misses setup takes its clock one level further down the tree, and the buffer
+# that it drives moves above it.
+proc lower_clock_gate {inst} {
   set clock [$inst findITerm CLK]
   set output [$inst findITerm GCLK]
   set gated [$output getNet]
@@ -181,7 +180,6 @@ proc lower_clock_gate {inst cell} {
   [$buffer findITerm Y] connect $gated
   $clock connect $gated
   $output connect $below
-  replace_cell [$inst getName] $cell
   return 1
 }
 
@@ -193,14 +191,18 @@ foreach inst [$block getInsts] {
   set enable [get_pins [$inst getName]/ENA]
   set slack [get_property $enable slack_max]
   if {$slack < 0} {
-    set cell [regsub {x1_} $master $late_gate_size]
-    if {[lower_clock_gate $inst $cell]} {
+    if {[lower_clock_gate $inst]} {
       estimate_parasitics -placement
-      puts [format "%s: enable at %.1f ps, clock taken one level down as %s, now %.1f ps" [$inst getName] $slack \
-        $cell [get_property $enable slack_max]]
+      puts [format "%s: enable at %.1f ps, clock taken one level down, now %.1f ps" [$inst getName] $slack \
+        [get_property $enable slack_max]]
     }
   }
 }
+detailed_placement
+estimate_parasitics -placement
+
+# slices against the top's registers
+balance_slices -placement
 detailed_placement
 estimate_parasitics -placement
 

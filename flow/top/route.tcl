@@ -23,11 +23,10 @@ if {$step eq "global"} {
     -congestion_report_file $reports/${stage_groute}_congestion.rpt
   estimate_parasitics -global_routing
 
-  # Global routes move the top's deep tree more than the slices' short branches, so the tree is evened
-  # out again, slices and all, before the repair.
+  # Global routes move the top's deep tree more than the slices' short feeds, so the feeds are chosen
+  # again on the routes before the repair.
   global_route -start_incremental
-  balance_clock_tree
-  estimate_parasitics -global_routing
+  balance_slices -global_routing
   tree_evened $repair_corners
   corner_summary routes $repair_corners
 
@@ -65,10 +64,7 @@ detailed_route -output_drc $reports/${stage_route}_drc.rpt -droute_end_iter $dro
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 puts "router violations after routing: [router_violations $reports/${stage_route}_drc.rpt]"
 
-# The estimates of global routing put the top's registers late against the slices, whose inputs from the
-# DRAM ports then miss hold, so the tree is evened out once more on extracted wires.
 set extraction [list -ext_model_file $extraction_rules]
-balance_clock_tree -extract_args $extraction
 extract_for_timing {*}$extraction
 tree_evened $repair_corners
 corner_summary routes $repair_corners

@@ -14,13 +14,26 @@ set backend_mode func
 # tree wires are estimated on M5, where the trunk runs, since the platform's clock wire value (51 ohm/um) is well above M5's 19
 set clock_wire_layer M5
 set clock_max_skew 25
-set clock_max_slew 60
+# the constraints limit clock-path slew to 60 ps, and the tree and the cells hung on it after it is
+# built aim at 50, since routed wires come out slower than estimated
+set clock_slew_aim 50
+# SLVT buffers, as in the slice, keep the top's tree near the slices' own insertion
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+# cells for the buffer at each slice clock pin, whose sizes and thresholds give steps of a few ps,
+# and how far down the tree its feed may move
+set slice_feed_levels_below 3
+set slice_clock_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_cell_pattern {^(BUF|INV|HB)}
 set clock_gate_pattern {ICG*}
+# The RTL's gates are x1 cells, which need two more levels of tree below them. An x4 SLVT gate drives its
+# branch with one level fewer, and the rest of the tree, balanced to the gated branches, shortens with it.
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set memory_clock_pin clk
-# clock gates whose enable comes late are sized from x1 to this as they move down the tree
-set late_gate_size x4_
-set memory_clock_cells {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # repair
 set setup_margin_cts 15
@@ -145,6 +158,129 @@ proc pin_arrival {pin corner} {
     error "no rising clock arrival at [get_full_name $pin]: $text"
   }
   expr {($early + $late) / 2}
+}
+
+proc driver_input {driver} {
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# slice clock feeds
+# Each slice clock pin has a buffer of its own. Its feed, the net that it hangs on or any net above it up to the
+# clock port, or one of the tree buffers' nets below it nearest to the slice, and its cell are chosen so that the
+# slice's registers, at the pin's arrival plus the insertion that the slice's view gives, land nearest the top
+# registers' mean arrival at SS. The buffer stands beside the feed's driver, so that the feed carries no long
+# wire to the slice, which would slow the whole tree below it.
+proc feed_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [box_centre [[$driver getInst] getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      return [box_centre [$pin getBBox]]
+    }
+  }
+  error "net [$net getName] has neither driver nor port"
+}
+
+proc balance_slices {args} {
+  global slice_master slice_clock_cells clock_slew_aim slice_feed_levels_below
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # the mean reads 0 unless the tree counts as built, which is so by the time this runs
+  set ::clock_tree_built 1
+  foreach name [instances_of $slice_master] {
+    set pin [get_pins $name/clk]
+    set iterm [[$block findInst $name] findITerm clk]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match slice_clock* [[$driver getInst] getName]]} {
+      set inst [$driver getInst]
+    } else {
+      lassign [box_centre [$iterm getBBox]] x y
+      set buffer [insert_buffer -buffer_cell [lindex $slice_clock_cells 0] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slice_clock -net_name slice_clock]
+      set inst [$block findInst [get_full_name $buffer]]
+    }
+    set input [$inst findITerm A]
+
+    # feeds below the buffer's present one, down the tree buffers nearest to the slice, and above it up to
+    # the clock port, through buffers alone so that the edge keeps its sense
+    lassign [box_centre [$iterm getBBox]] x y
+    set feeds {}
+    set net [$input getNet]
+    for {set level 0} {$level < $slice_feed_levels_below} {incr level} {
+      set nearest ""
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || $cell eq $inst || ![string match BUF* [[$cell getMaster] getName]]} {
+          continue
+        }
+        lassign [box_centre [$cell getBBox]] cell_x cell_y
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $cell
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        break
+      }
+      set net [[$nearest findITerm Y] getNet]
+      lappend feeds $net
+    }
+    set net [$input getNet]
+    while {$net ne "NULL"} {
+      lappend feeds $net
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set above [$net getFirstOutput]
+      if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      set net [driver_input $above]
+    }
+
+    # the registers' mean moves with the load on the feed, so it is taken again for each feed
+    set choice {}
+    foreach feed $feeds {
+      $input disconnect
+      $input connect $feed
+      lassign [feed_location $feed] feed_x feed_y
+      $inst setLocation $feed_x $feed_y
+      estimate_parasitics {*}$args
+      set target [mean_clock_arrival clk SS]
+      require {$target > 0} "no mean register clock arrival at SS"
+      foreach cell $slice_clock_cells {
+        replace_cell [$inst getName] $cell
+        estimate_parasitics {*}$args
+        set slew [get_property $pin slew_max]
+        set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
+        set gap [expr {[pin_arrival $pin SS] + [slice_insertion SS $slew] - $target}]
+        if {max($slew, $feed_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+          set choice [list $gap $feed $cell $feed_x $feed_y]
+        }
+      }
+    }
+    require {[llength $choice] > 0} "no feed of $name keeps the clock slew within $clock_slew_aim ps"
+    lassign $choice gap feed cell feed_x feed_y
+    $input disconnect
+    $input connect $feed
+    $inst setLocation $feed_x $feed_y
+    replace_cell [$inst getName] $cell
+    puts [format "%s: clock pin behind a %s from %s, registers %+.1f ps from the top registers' mean at SS" \
+      $name $cell [$feed getName] $gap]
+  }
+  estimate_parasitics {*}$args
 }
 
 # slice clock pins: arrival at the pin, insertion inside from the view, and their sum against the top's registers
