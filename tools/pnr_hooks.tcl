@@ -20,6 +20,6 @@ proc repair_on_routes {args} {
   repair_routed_timing {*}$args
 }
 
-proc clock_tree_options {} {
-  return {-no_gate_clones}
+proc clock_tree_options {max_skew max_slew} {
+  return [list -no_gate_clones -max_skew $max_skew -max_slew $max_slew]
 }
