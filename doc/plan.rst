@@ -23,7 +23,10 @@ The top registers each host request at the west edge and looks up its TID in
 the transaction table, which gives the TID's state and 16-bit epoch. A write
 or read is then broadcast on the spine with the epoch, and the slice that owns
 the channel (line address bits [1:0]) takes it. Flow control to each slice is
-by credits, so ``host_req_ready`` can come from a register.
+by credits, so ``host_req_ready`` can come from a register. With nothing
+waiting, a request taken at the host port reaches its slice's input register
+four clock edges later: the ingress entry, the table read, the decision and
+the broadcast register.
 
 In the slice, the logged-line filter tells whether a write is its
 transaction's first store to the line. A repeat store is written in place at
@@ -73,7 +76,8 @@ slice Logged-line filter      Two ways of 256 sets, by line address, TID and epo
 slice Scoreboard              ``SB_ENTRIES`` pending first stores, each compared with
                               each request in the decision cycle
 slice Hold buffer             32 line slots with per-slot byte strobes
-slice Read wait buffer        Four reads parked behind pending first stores
+slice Read wait buffer        Two reads parked behind pending first stores, one per
+                              egress credit
 slice Issue queue             Host reads, old-line reads and repeat-store data writes in
                               decision order
 slice Staging and formatter   64 rows for returned old lines, and the record header with
@@ -103,7 +107,11 @@ A request passes these stages in the slice.
 
    - A read that matches a pending entry is parked in the read wait buffer
      and issued after that entry's data write. The input stalls only while the
-     wait buffer is full.
+     wait buffer is full. A read parks only with an egress credit in hand,
+     the credit that its response will use, and the top grants each slice
+     ``EGRESS_LINES`` (2) credits. No more than two reads can therefore wait at
+     once, and the buffer has two entries (``WAIT_ENTRIES`` =
+     ``EGRESS_LINES``). A third entry could never be filled.
    - A write that matches a pending entry of the same TID, whose data write
      has not started its first hold-buffer read, merges its bytes into the
      entry's hold slot with two masked writes and ORs its byte enables into the
@@ -428,6 +436,73 @@ bound.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``SE`` driven by
 ``scan_en``. The enable of each gate includes the reset, so that gated registers
 see their synchronous reset.
+
+Clock tree limits
+~~~~~~~~~~~~~~~~~
+
+The limits below hold in both modes and at every corner. Insertion is counted
+from a level's clock port to each register and memory clock pin, and skew is
+the latest of these arrivals less the earliest. The top's limits apply to
+``pclk`` as well as to its own ``clk`` sinks.
+
+==================== ========= ========= ==============
+Scope                Slew (ps) Skew (ps) Insertion (ps)
+==================== ========= ========= ==============
+``ule_slice``        60        30        230
+``ule_top`` sinks    60        30        400
+Across the hierarchy 60        60        400
+==================== ========= ========= ==============
+
+The constraints of both levels limit the transition on clock paths to 60 ps.
+The limit applies to all pins of the clock network, from the clock port
+through the buffers and clock gates to the register and memory clock pins,
+and the trees are built to meet it at SS, where clock slews are about half as
+long again as at TT. 60 ps is 6% of the period, and the sign-off command holds
+register clock pins to the same figure at TT. The scan flop's timing tables
+step the clock transition from 40 to 80 ps, and over that step its
+clock-to-output at SS grows by about 11 ps and its hold constraint by about
+10 ps. At 60 ps the cost against a 40 ps edge is therefore about 5 ps of
+each, and it doubles at 80 ps. The slice as routed before the limit was set
+was over 60 ps at SS on 24 of its 13,095 clock-network pins (74.1 ps at
+worst, behind a memory clock buffer) and under 49 ps at TT. The trees and
+the buffers hung on them after the tree now aim at 50 ps, which leaves room
+for the routed wires.
+
+The port budgets of each level count from the mean clock arrival at its
+registers, and the sign-off command holds the registers on port paths within
+30 ps of that mean at every corner (Host input). The slice has port
+registers on its spine and DRAM edges, and the top on all four of its edges,
+so each level holds its whole tree to 30 ps of skew. Any register then lies
+within 30 ps of the mean wherever it stands. The top brings the slices'
+registers to the mean of its own, so all sinks of the flat design lie within
+30 ps of that mean and the skew across the hierarchy is at most 60 ps. This
+is half of the 120 ps that the spine crossing keeps for the skew between the
+two levels (Spine crossing). The setup and hold uncertainties of 30 and 8 ps
+stay in the constraints once the clocks are propagated, so the skew is timed
+in addition to them.
+
+The 5% early and late derates charge a pair of registers 10% of the clock
+path that the two do not share, on setup at SS and on hold at FF. The clock
+paths to the top's registers and to the slices' registers separate near the
+clock port, so on the spine crossing the charge is about a tenth of the
+insertion across the hierarchy. Of the crossing's 120 ps, 60 ps is given to
+skew and 40 ps to this charge, which limits the insertion across the
+hierarchy to 400 ps at SS, and 20 ps is left for the estimates of the two
+sides. The top's own sinks are balanced to the slices' registers, so they
+have the same limit. The top's tree needs about 350 ps at SS to bring the
+clock from the west edge to registers at the far corners of the die, with
+the clock gates' branches below them. The slice clock pins are fed at about
+170 ps from tree nets beside the slices' spine edges, which leaves the
+slice's own tree 400 - 170 = 230 ps, counted from its clock pin as its timing
+view hands it to the top. A longer slice tree would have to be fed from
+higher up the top's tree, over a longer wire. The insertion limits are
+derived at SS and hold at the faster corners too.
+
+How the top meets them: each slice clock pin and each of the top's memory
+clock pins has a buffer of its own, and its feed and cell are chosen after the
+tree, and again on the global routes, so that the slice's registers (the
+pin's arrival plus the insertion that the slice's view gives at the pin's
+slew) or the memory's clock land nearest the top registers' mean arrival.
 
 Test
 ----

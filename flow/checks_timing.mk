@@ -18,9 +18,17 @@ CLOCK_CORNERS := SS TT FF
 # latest database from the clock tree on, with estimated parasitics
 CHECK_STAGE ?= final
 
-# limits in ps, none when empty
-CLOCK_SKEW_LIMIT ?=
-CLOCK_INSERTION_LIMIT ?=
+# clock-tree limits in ps, held at every corner: the slice alone, the top's own sinks, and all sinks of
+# the flat design
+CLOCK_SKEW_LIMIT_SLICE ?= 30
+CLOCK_INSERTION_LIMIT_SLICE ?= 230
+CLOCK_SKEW_LIMIT_TOP ?= 30
+CLOCK_INSERTION_LIMIT_TOP ?= 400
+CLOCK_SKEW_LIMIT_FLAT ?= 60
+CLOCK_INSERTION_LIMIT_FLAT ?= 400
+CLOCK_LIMITS = CLOCK_SKEW_LIMIT_SLICE='$(CLOCK_SKEW_LIMIT_SLICE)' CLOCK_INSERTION_LIMIT_SLICE='$(CLOCK_INSERTION_LIMIT_SLICE)' \
+  CLOCK_SKEW_LIMIT_TOP='$(CLOCK_SKEW_LIMIT_TOP)' CLOCK_INSERTION_LIMIT_TOP='$(CLOCK_INSERTION_LIMIT_TOP)' \
+  CLOCK_SKEW_LIMIT_FLAT='$(CLOCK_SKEW_LIMIT_FLAT)' CLOCK_INSERTION_LIMIT_FLAT='$(CLOCK_INSERTION_LIMIT_FLAT)'
 
 # shares of the static drop on each rail, in percent of the supply
 IR_SLICE_SHARE ?= 1.0
@@ -86,11 +94,11 @@ flat-timing: check-estimates
 
 clock-tree-slice: check-estimates
 	$(call check_sessions,clock tree of the slice,flow/clock_tree.tcl,$(CHECKS_TIMING)/clock_slice,$(CLOCK_CORNERS), \
-	  CLOCK_SCOPE=slice CLOCK_SKEW_LIMIT='$(CLOCK_SKEW_LIMIT)' CLOCK_INSERTION_LIMIT='$(CLOCK_INSERTION_LIMIT)')
+	  CLOCK_SCOPE=slice $(CLOCK_LIMITS))
 
 clock-tree-top: check-estimates
 	$(call check_sessions,clock tree of the top,flow/clock_tree.tcl,$(CHECKS_TIMING)/clock_top,$(CLOCK_CORNERS), \
-	  CLOCK_SCOPE=top CLOCK_SKEW_LIMIT='$(CLOCK_SKEW_LIMIT)' CLOCK_INSERTION_LIMIT='$(CLOCK_INSERTION_LIMIT)')
+	  CLOCK_SCOPE=top $(CLOCK_LIMITS))
 
 ir-split:
 	python3 flow/ir_split.py --signoff $(CHECK_SIGNOFF) \

@@ -15,11 +15,14 @@ flat-timing       ``flow/flat_timing.tcl``       Negative setup or hold slack in
                                                  parasitics, a cell without a timing model, a
                                                  missing netlist, SPEF or Liberty file
 clock-tree-slice  ``flow/clock_tree.tcl``        A sink without a clock arrival, skew or
-                                                 insertion over ``CLOCK_SKEW_LIMIT`` or
-                                                 ``CLOCK_INSERTION_LIMIT`` (ps), clock-tree slew
-                                                 over the SDC's clock-path limit
-clock-tree-top    ``flow/clock_tree.tcl``        As above, for the top's own sinks and for all
-                                                 sinks of the flat design
+                                                 insertion over ``CLOCK_SKEW_LIMIT_SLICE`` or
+                                                 ``CLOCK_INSERTION_LIMIT_SLICE`` (ps), a pin of
+                                                 the clock network over the SDC's clock-path
+                                                 transition limit or without a slew, a clock
+                                                 without that limit or without pins
+clock-tree-top    ``flow/clock_tree.tcl``        As above, for the top's own sinks (``_TOP``)
+                                                 and for all sinks of the flat design
+                                                 (``_FLAT``)
 ir-split          ``flow/ir_split.py``           A level over its share (slice 1%, top 2%), the
                                                  two over 3% on VDD or VSS, a missing report,
                                                  net or ir check, a report of another layout
@@ -42,7 +45,7 @@ Target       Figures                                                        Resu
 flat-timing  ``func`` SS: setup -30.0 ps (TNS -1,331.7 ps), hold met.       fail
              ``func`` FF and ``shift`` FF: hold -2.3 ps (TNS -19.9 ps),
              setup met. ``shift`` SS: met
-clock-tree   slice at SS: 11,916 sinks, 273.4 to 298.4 ps, skew 25.0 ps;   pass
+clock-tree   slice at SS: 11,916 sinks, 273.4 to 298.4 ps, skew 25.0 ps;    pass
              at FF 146.6 to 165.6 ps, skew 19.0 ps. Top at SS: 10,167
              sinks, 312.1 to 387.5 ps, skew 75.4 ps; across the hierarchy
              57,831 sinks, 312.1 to 412.9 ps, skew 100.8 ps. At FF:
@@ -73,6 +76,90 @@ about 109 ps at SS, close to the root, and their registers 56 ps after a top
 mean that had moved to 340 ps. The slices' own insertion of about 290 ps at
 SS sets that floor, so the cure needs a longer tree at the top or a shorter
 one in the slice.
+
+Clock-tree limits and slew
+--------------------------
+
+The clock-tree check holds each level to the limits derived in the Lumby-ULE
+design plan (Clock tree limits). They are make variables with these
+defaults, in ps, held at every corner and in both modes:
+
+=============== =============================== ==================================
+Scope           Skew                            Insertion
+=============== =============================== ==================================
+Slice           ``CLOCK_SKEW_LIMIT_SLICE`` 30   ``CLOCK_INSERTION_LIMIT_SLICE`` 230
+Top's own sinks ``CLOCK_SKEW_LIMIT_TOP`` 30     ``CLOCK_INSERTION_LIMIT_TOP`` 400
+Flat design     ``CLOCK_SKEW_LIMIT_FLAT`` 60    ``CLOCK_INSERTION_LIMIT_FLAT`` 400
+=============== =============================== ==================================
+
+The top's limits apply to ``pclk`` too. A limit that is empty or not a
+number fails the session. The runs below on the old trees were judged
+against the first insertion limits of 190, 300 and 300 ps, which gave the
+top's tree no room to reach the slices' clock pins before their registers;
+the plan's split of the spine crossing now gives 40 ps to the derates'
+charge, so 400 ps across the hierarchy and 230 ps for the slice.
+
+The slew is read at every pin that a clock passes through (the clock port,
+the inputs and outputs of buffers and clock gates, and register and memory
+clock pins), rise and fall, from the late analysis. The flat session reads every such pin inside the slices too. The
+slices' clock pins are hierarchical and have no slew of their own, so each is
+reported by the load behind it, the slice's root buffer ``clkbuf_0_clk``. A clock gate's
+enable is a data pin and is not read. The limit is the one that the timer
+holds: each session writes the constraints back from the timer
+(``MODE_CORNER.sdc`` beside the summary) and reads the ``-clock_path``
+limits of every clock from that copy, by edge. A clock without such a limit,
+a clock network with no pins beyond its port, and a pin without a slew each
+fail. The timer's own slew check on the same sessions found the same number
+of violations, 24 in the slice and 464 in the flat design at SS.
+
+The runs on the layouts of the last sign-off read the slice from
+``build/signoff/ule_slice_full`` (``CHECK_SLICE_LAYOUT``, since
+``build/ule_slice`` held no finished layout while its tree was rebuilt) and
+the top from ``build/ule_top`` with the sign-off run ``ule_top_full``. They
+took 12 s for the slice's six sessions and 93 s for the top's. ``shift``
+gave the same figures as ``func``, and both fail:
+
+========= ====== ============== ========= ===================== ========== ============================
+Scope     Corner Insertion (ps) Skew (ps) Worst slew, rise/fall Pins over  Faults
+                                          (ps)                  60 ps
+========= ====== ============== ========= ===================== ========== ============================
+ule_slice SS     298.4          25.0      74.1 / 56.5           24         insertion, slew
+ule_slice TT     213.2          20.1      48.8 / 40.1           0          insertion
+ule_slice FF     165.6          19.0      37.3 / 36.3           0          none
+ule_top   SS     387.5          75.4      212.5 / 157.9         368        skew, insertion, slew
+ule_top   TT     281.9          51.1      142.1 / 115.9         57         skew, slew
+ule_top   FF     225.1          38.1      107.5 / 94.5          17         skew, slew
+across    SS     412.9          100.8     212.5 / 157.9         464        skew, insertion, slew
+across    TT     306.7          75.8      142.1 / 115.9         57         skew, insertion, slew
+across    FF     247.8          60.8      107.5 / 94.5          17         skew, slew
+========= ====== ============== ========= ===================== ========== ============================
+
+The top's worst pins are the inputs of the 15 leaf buffers on
+``clknet_0__11755_``, which the clock gate ``u_decide.u_read_icg.u_cell``
+(``ICGx4_ASAP7_75t_R``) drives alone::
+
+  clk slew over: 212.5 ps rise, 157.9 ps fall at clkbuf_leaf_14__11755_/A
+  clk slew over: 212.3 ps rise, 157.6 ps fall at clkbuf_leaf_0__11755_/A
+
+In the slice the worst pins are a memory clock buffer and the leaf buffers
+beside it (``memory_clock5794/Y`` at 74.1 ps, ``clkbuf_leaf_69_clk/A`` at
+67.3 ps). The slices' clock pins see 30.0 to 33.2 ps at SS, and ``pclk``
+stays under 32.1 ps. The skew and insertion misses are those of the old
+trees, which the rebuilt trees must cure. The top has not been checked on a
+rebuilt tree.
+
+The rebuilt slice that ``build/ule_slice`` held at 23:59, timed with the
+layout flow's own extraction (no sign-off run had extracted it yet), fails as
+well, on insertion at SS and TT and on slew at SS:
+
+========= ====== ============== ========= ===================== ==========
+Scope     Corner Insertion (ps) Skew (ps) Worst slew, rise/fall Pins over
+                                          (ps)                  60 ps
+========= ====== ============== ========= ===================== ==========
+ule_slice SS     249.7          19.4      62.5 / 49.3           18
+ule_slice TT     194.9          16.4      45.5 / 40.7           0
+ule_slice FF     166.1          16.4      41.0 / 41.0           0
+========= ====== ============== ========= ===================== ==========
 
 The sections below record the first runs, on an earlier top.
 
@@ -221,7 +308,10 @@ has no sign-off run, so the target fails::
 Checks seen to fail
 -------------------
 
-Every bad input was built under ``build/checks_timing/demo/``.
+Every bad input was built under ``build/checks_timing/demo/``, and those of
+the clock-tree check under ``build/clock_check/demo/``, where each was run in
+``func`` at SS alone (``CHECK_MODES=func CLOCK_CORNERS=SS``) on the layouts of
+the last sign-off.
 
 ===================================================== ===================================================
 Input                                                 Result
@@ -234,12 +324,25 @@ Sign-off run with ``SS.spef`` only, no flow SPEF      SS sessions timed as above
                                                       ``ule_slice has no routed netlist and FF
                                                       parasitics``
 No routed top under ``build/ule_top``                 FAIL, as quoted above
-``CLOCK_SKEW_LIMIT=20``                               clock-tree-slice FAIL at SS (23.6 ps) and FF
-                                                      (22.9 ps), PASS at TT (20.0 ps)
-``CLOCK_INSERTION_LIMIT=500``                         clock-tree-top FAIL at SS, ``across clk
-                                                      insertion 507.2 ps is over 500 ps``
-SDC with ``set_max_transition -clock_path 40``        clock-tree-slice FAIL, 7,194 of 13,472 tree pins
-                                                      over 40 ps at SS, 35 at TT, 8 at FF
+Slice limits 26 ps skew and 300 ps insertion, SDC   clock-tree-slice PASS at SS, worst slew 74.1 ps
+with a clock-path limit of 80 ps
+Slice limits 24 ps and 290 ps, SDC limit 70 ps        clock-tree-slice FAIL at SS: ``skew 25.0 ps is
+                                                      over 24 ps``, ``insertion 298.4 ps is over 290
+                                                      ps``, ``1 of 13095 clock-network pins of clk
+                                                      are over the slew limit``
+SDC with 80 ps on rising and 50 ps on falling edges   clock-tree-slice FAIL at SS, 17 pins over on the
+                                                      fall (56.5 ps at ``memory_clock5794/Y``)
+SDC without a clock-path limit                        clock-tree-slice FAIL: ``the constraints set no
+                                                      clock-path transition limit on clk``
+``CLOCK_SKEW_LIMIT_SLICE=`` (empty)                   clock-tree-slice FAIL: ``CLOCK_SKEW_LIMIT_SLICE
+                                                      is '', not a limit in ps``
+Top limits 80 and 400 ps, flat 110 and 420 ps, SDC    clock-tree-top PASS at SS
+limit 220 ps
+Top skew 75 ps, flat insertion 410 ps, SDC limit      clock-tree-top FAIL at SS: ``ule_top clk skew
+200 ps                                                75.4 ps is over 75 ps``, ``across clk insertion
+                                                      412.9 ps is over 410 ps``, ``16 of 63436
+                                                      clock-network pins of clk are over the slew
+                                                      limit``
 Reports with the slice's VDD at 1.4% and the top's    ir-split FAIL: the slice over its 1% share, VDD at
 at 1.7%                                               3.1% in all
 The same with the slice's VDD at 0.8%                 ir-split PASS, 2.5% on VDD and 1.72% on VSS
