@@ -78,8 +78,8 @@ Findings
    window of the port registers.                          straight into flops at the pins.
 15 The hold cells for the macros' 50 ps hold are medium   About 45 ps on about 1,270 pins per slice,   Routed hold of ``ule_slice`` at FF
    missing from the area.                                 counted, with room beside each pin edge.
-16 A top chain holds ``clk`` and ``pclk`` flops  medium   No chain mixes clocks. The ``pclk``          Scan shift simulation through every chain,
-   and shifts across asynchronous clocks.                 registers have a chain of their own.         and the crossing check in ``shift``
+16 A top chain holds ``clk`` and ``pclk`` flops  medium   No chain mixes clocks. The ``pclk``          Scan shift simulation through every chain;
+   and shifts across asynchronous clocks.                 registers have a chain of their own.         the crossing check leaves ``shift`` out
 17 After a core reset, responses to earlier      medium   Reset longer than the response bound,        Top run ``resets``: each reset alone, in
    requests reuse tags, full credits let a write          responses dropped in reset, the DRAM port    mid-traffic, at minimum length, together,
    reach a slice still in reset, and gated                reset with the core, credits from zero, gate from a random start, and in each cycle of an
