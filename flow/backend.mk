@@ -8,7 +8,7 @@ BACKEND_VIEWS := $(BACKEND_BUILD)/views
 BACKEND_CORNERS := SS TT FF
 BACKEND_PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 BACKEND_SETTINGS = $(BACKEND_PNR_VERSION) threads=$(THREADS)
-BACKEND_COMMON = $(BACKEND_FLOW)/settings.tcl $(BACKEND_FLOW)/settings_backend.tcl $(BACKEND_FLOW)/load.tcl \
+BACKEND_COMMON = $(BACKEND_FLOW)/settings.tcl $(BACKEND_FLOW)/settings_backend.tcl flow/backend_common.tcl $(BACKEND_FLOW)/load.tcl \
   $(SLICE_SDC) /opt/signoff/sdc.tcl $(BUILD)/platform/asap7.sha256
 
 # one session of the router on a stage script, from the previous stage's database
@@ -20,7 +20,7 @@ SLICE_BUILD=$(BACKEND_BUILD) $(2) $(PNR) -exit -no_splash -threads $(THREADS) $(
 endef
 
 # stage inputs
-$(BACKEND_BUILD)/7_cts.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/6_place.odb $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/scan_order.tcl
+$(BACKEND_BUILD)/7_cts.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/6_place.odb $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/scan_order.tcl $(PNR_HOOKS)
 $(BACKEND_BUILD)/8_groute.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/7_cts.odb $(BACKEND_FLOW)/route.tcl
 $(BACKEND_BUILD)/9_route.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/8_groute.odb $(BACKEND_FLOW)/route.tcl
 $(BACKEND_BUILD)/final.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/9_route.odb $(BACKEND_FLOW)/finish.tcl

@@ -14,7 +14,7 @@ export TOP_BUILD TOP_SLICE_LEF TOP_SLICE_LIB
 
 TOP_PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 TOP_SETTINGS = $(TOP_PNR_VERSION) threads=$(THREADS)
-TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
+TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(PNR_HOOKS) $(TOP_SDC) /opt/signoff/sdc.tcl \
   $(BUILD)/platform/asap7.sha256 $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 # one session of the router on a stage script, from the previous stage's database

@@ -8,7 +8,7 @@ TOP_REPAIR_CORNERS := SS FF
 TOP_SLICE_VIEWS = $(foreach corner,$(TOP_REPAIR_CORNERS),$(subst _SS.lib,_$(corner).lib,$(TOP_SLICE_LIB)))
 export TOP_SLICE_GDS
 
-TOP_BACKEND_COMMON = $(TOP_COMMON) $(TOP_FLOW)/settings_backend.tcl $(filter-out $(TOP_SLICE_LIB),$(TOP_SLICE_VIEWS))
+TOP_BACKEND_COMMON = $(TOP_COMMON) $(TOP_FLOW)/settings_backend.tcl flow/backend_common.tcl $(filter-out $(TOP_SLICE_LIB),$(TOP_SLICE_VIEWS))
 
 # one session of the router on a stage script, with settings in the environment and a log of its own
 define top_backend_run

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source $::env(PNR_HOOKS)
 source $script_dir/settings_backend.tcl
 
 open_corners $stage_place 0
@@ -47,75 +48,13 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off the clock net: [llength $macro_clock_iterms]"
 
 # clock gates
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-    replace_cell [$inst getName] $clock_gate_cell
-    incr gates
-  }
-}
-puts "clock gates sized to $clock_gate_cell: $gates"
+size_clock_gates $clock_gate_pattern $clock_gate_cell
 
 # clock tree
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_slew_aim -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[clock_tree_options $clock_max_skew $clock_slew_aim]
 
-# register leaves: nets of tree cells that clock flops, reached from the clock port through
-# buffers and an even number of inverters, with no clock gate on the way
-proc leaf_phase {net} {
-  global clock_cell_pattern clock_gate_pattern
-  set inverters 0
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return -1
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match $clock_gate_pattern [$master getName]] || ![regexp $clock_cell_pattern [$master getName]]} {
-      return -1
-    }
-    if {[string match INV* [$master getName]]} {
-      incr inverters
-    }
-    set net [driver_input $driver]
-    if {$net eq "NULL"} {
-      return -1
-    }
-  }
-  return [expr {$inverters % 2}]
-}
-
-proc driver_input {driver} {
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp $clock_cell_pattern [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set clocks_flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
-      set clocks_flops 1
-      break
-    }
-  }
-  if {$clocks_flops && [leaf_phase $net] == 0} {
-    lappend leaves $driver [box_centre [[$driver getInst] getBBox]]
-  }
-}
-puts "register leaves free of clock gates: [expr {[llength $leaves] / 2}]"
-require {[llength $leaves] > 0} "the tree has no register leaf outside the clock gates"
+set leaves [register_leaves]
 
 # constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -125,14 +64,6 @@ read_modes
 # a memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own near the
 # nearest register leaf, fed from that leaf's net, its input or the net above; of the pairs of feed and cell
 # that keep the tree's slew limit at SS, the one whose arrival lies nearest the registers' mean is kept
-proc pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]: $text"
-  }
-  expr {($early + $late) / 2}
-}
-
 set memory_pins {}
 foreach iterm $macro_clock_iterms {
   dict lappend memory_pins [[$iterm getInst] getName] $iterm
@@ -142,16 +73,7 @@ estimate_parasitics -placement
 set target [mean_clock_arrival clk SS]
 dict for {memory iterms} $memory_pins {
   lassign [box_centre [[lindex $iterms 0] getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach {driver place} $leaves {
-    lassign $place leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
+  set best [nearest_leaf $leaves $x $y]
   set feeds [list [$best getNet] [driver_input $best]]
   set above [[lindex $feeds 1] getFirstOutput]
   if {$above ne "NULL" && [regexp $clock_cell_pattern [[[$above getInst] getMaster] getName]]} {
@@ -187,6 +109,14 @@ dict for {memory iterms} $memory_pins {
   $input disconnect
   $input connect $feed
   replace_cell $buffer_name $cell
+
+  # A memory clock buffer switches the memory's clock pins every cycle. Left at the row's end beside the
+  # macro, its current runs along the rail to the strap and made the worst static drop of the slice, so it
+  # moves to the nearest M5 strap of the cell grid.
+  set inst [$block findInst $buffer_name]
+  lassign [box_centre [$inst getBBox]] buffer_x buffer_y
+  set strap_x [nearest_strap $power_net $strap_layer $buffer_x $buffer_y [expr {$macro_halo_x + 1.0}]]
+  $inst setLocation [expr {$strap_x - [[$inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
   puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %.1f $gap] ps from the registers' mean at SS"
 }
 

@@ -1,3 +1,5 @@
+source [file join $script_dir .. backend_common.tcl]
+
 # stages
 set stage_cts 7_cts
 set stage_groute 8_groute
@@ -29,8 +31,8 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_pattern {ICG*}
-# The RTL's gates are x1 cells, which need two more levels of tree below them. An x4 SLVT gate drives its
-# branch with one level fewer, and the rest of the tree, balanced to the gated branches, shortens with it.
+set strap_layer M5
+# the RTL's x1 clock gates are sized up before the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set clock_cell_pattern {^(BUF|INV|HB)}
@@ -131,45 +133,6 @@ proc repair_scan_enable {} {
   }
   repair_design -slew_margin $scan_enable_slew_margin -cap_margin $scan_enable_slew_margin
   read_modes
-}
-
-proc with_hold_cells {script} {
-  global hold_cells dont_use
-  unset_dont_use [get_lib_cells */$hold_cells]
-  uplevel 1 $script
-  set_dont_use $dont_use
-}
-
-proc save_backend_stage {stage} {
-  global build_dir
-  save_stage $stage
-  write_verilog $build_dir/$stage.v
-}
-
-# markers in a report of the router's checker
-proc router_violations {report} {
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
-# timing by scene, in ps
-proc corner_summary {stage scenes} {
-  set lines {}
-  foreach name $scenes {
-    set scene [sta::find_scene $name]
-    set line [format "%s %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $stage $name \
-      [expr {min(0.0, [sta::worst_slack_scene $scene max]) * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {min(0.0, [sta::worst_slack_scene $scene min]) * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-    append line [format " worst setup %.1f hold %.1f" \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-    puts $line
-    lappend lines $line
-  }
-  return $lines
 }
 
 proc stage_reports {stage scenes} {

@@ -36,125 +36,46 @@ foreach master $memory_masters {
 puts "memory clock pins taken off the clock net: [dict size $memory_pins]"
 
 # clock gates
-set gates 0
-foreach inst [$block getInsts] {
-  if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-    replace_cell [$inst getName] $clock_gate_cell
-    incr gates
-  }
-}
-puts "clock gates sized to $clock_gate_cell: $gates"
+size_clock_gates $clock_gate_pattern $clock_gate_cell
 
 # tree over the registers and the slice clock pins
 # The builder counts each slice clock pin with the insertion delay that the slice's view gives.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_slew_aim -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer {*}[clock_tree_options]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[clock_tree_options $clock_max_skew $clock_slew_aim]
 
-# register leaves: nets of tree cells that clock flops, reached from the clock port through
-# buffers and an even number of inverters, with no clock gate on the way
-proc tree_cell {iterm} {
-  global clock_cell_pattern clock_gate_pattern
-  set master [[[$iterm getInst] getMaster] getName]
-  expr {[regexp $clock_cell_pattern $master] && ![string match $clock_gate_pattern $master]}
-}
-
-proc upright_leaf {net} {
-  set inverters 0
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![tree_cell $driver]} {
-      return 0
-    }
-    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
-      incr inverters
-    }
-    set net [driver_input $driver]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  expr {$inverters % 2 == 0}
-}
-
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![tree_cell $driver]} {
-    continue
-  }
-  set clocks_flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^S?DF} [[[$iterm getInst] getMaster] getName]]} {
-      set clocks_flops 1
-      break
-    }
-  }
-  if {$clocks_flops && [upright_leaf $net]} {
-    lappend leaves $driver [box_centre [[$driver getInst] getBBox]]
-  }
-}
-puts "register leaves free of clock gates: [expr {[llength $leaves] / 2}]"
-require {[llength $leaves] > 0} "the tree has no register leaf outside the clock gates"
+set leaves [register_leaves]
 
 # constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_backend_constraints
 
-# A memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own near
-# the nearest register leaf, fed from that leaf's net, its input or the net above. Of the pairs of feed and
-# cell that keep the tree's slew limit at SS, the one whose arrival lies nearest the registers' mean is kept.
-estimate_parasitics -placement
-set target [mean_clock_arrival clk SS]
+# A memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own, first hung
+# on the register leaf nearest to it and then moved to the feed and cell that put the memory's clock nearest
+# the registers' mean arrival, among the nets of the nearest leaves and those above and below them.
 dict for {memory iterm} $memory_pins {
   lassign [box_centre [$iterm getBBox]] x y
-  set nearest ""
-  foreach {driver place} $leaves {
-    lassign $place leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
+  set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
+  $iterm connect [[lindex $near 0] getNet]
+  set more_feeds {}
+  foreach driver $near {
+    lappend more_feeds [$driver getNet]
+    if {[driver_input $driver] ne "NULL"} {
+      lappend more_feeds [driver_input $driver]
     }
   }
-  set feeds [list [$nearest getNet] [driver_input $nearest]]
-  set above [[lindex $feeds 1] getFirstOutput]
-  if {$above ne "NULL" && [tree_cell $above]} {
-    lappend feeds [driver_input $above]
-  }
-
-  $iterm connect [lindex $feeds 0]
-  set pin [get_pins $memory/$memory_clock_pin]
-  set buffer [insert_buffer -buffer_cell [lindex $memory_clock_cells 0] -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
-  set buffer_name [get_full_name $buffer]
-  set input [[$block findInst $buffer_name] findITerm A]
-
-  set choice {}
-  foreach feed $feeds {
-    $input disconnect
-    $input connect $feed
-    foreach cell $memory_clock_cells {
-      replace_cell $buffer_name $cell
-      estimate_parasitics -placement
-      set gap [expr {abs([pin_arrival $pin SS] - $target)}]
-      set slew [expr {max([get_property $pin slew_max], [get_property [get_pins $buffer_name/A] slew_max])}]
-      if {$slew <= $clock_slew_aim && ($choice eq "" || $gap < [lindex $choice 0])} {
-        set choice [list $gap $feed $cell]
-      }
-    }
-  }
-  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_slew_aim ps"
-  lassign $choice gap feed cell
-  $input disconnect
-  $input connect $feed
-  replace_cell $buffer_name $cell
-  puts [format "%s: clock pin behind a %s from %s, %.1f ps from the registers' mean at SS" $memory $cell [$feed getName] $gap]
+  feed_clock_pin $memory $memory_clock_pin memory_clock $memory_clock_cells no_insertion -placement $more_feeds
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # clock gates with late enables
+proc tree_cell {iterm} {
+  global clock_cell_pattern clock_gate_pattern
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[regexp $clock_cell_pattern $master] && ![string match $clock_gate_pattern $master]}
+}
+
 # A clock gate whose enable misses setup takes its clock one level further down the tree, and the buffer
 # that it drives moves above it.
 proc lower_clock_gate {inst} {
@@ -222,9 +143,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 # repair on the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts
-with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-}
 detailed_placement
 check_placement -verbose
 

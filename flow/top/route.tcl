@@ -71,7 +71,7 @@ corner_summary routes $repair_corners
 
 # repair on extracted wires, each round routed again
 with_hold_cells {
-  repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin \
+  repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin_routed \
     -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
 }
 check_routes $reports/${stage_route}_drc.rpt

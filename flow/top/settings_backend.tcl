@@ -1,3 +1,5 @@
+source [file join $script_dir .. backend_common.tcl]
+
 # stages
 set stage_cts 7_cts
 set stage_shift 7_shift
@@ -22,23 +24,28 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 # cells for the buffer at each slice clock pin, whose sizes and thresholds give steps of a few ps,
-# and how far down the tree its feed may move
-set slice_feed_levels_below 3
+# and how far down the tree the feed of a slice or memory may move
+set clock_feed_levels_below 3
 set slice_clock_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_cell_pattern {^(BUF|INV|HB)}
 set clock_gate_pattern {ICG*}
-# The RTL's gates are x1 cells, which need two more levels of tree below them. An x4 SLVT gate drives its
-# branch with one level fewer, and the rest of the tree, balanced to the gated branches, shortens with it.
+# the RTL's x1 clock gates are sized up before the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set memory_clock_pin clk
-set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set memory_leaf_choices 6
+set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_SL}
 
 # repair
 set setup_margin_cts 15
 set setup_margin_route 5
+# Functional hold is repaired once with this margin on the global routes, whose estimates come close to
+# extraction, and the routed stage mends only what falls below the smaller margin. The shift-mode stage
+# after the tree repairs the scan paths with the larger one.
 set hold_margin 10
+set hold_margin_routed 6
 set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells to ease congestion, which the spine
 # does not need. Hold repair alone may use them, since one does the work of about three buffers.
@@ -115,13 +122,6 @@ proc read_backend_constraints {} {
   set_false_path -from [get_ports $scan_enable_port]
 }
 
-proc with_hold_cells {script} {
-  global hold_cells dont_use
-  unset_dont_use [get_lib_cells */$hold_cells]
-  uplevel 1 $script
-  set_dont_use $dont_use
-}
-
 proc open_corners {stage corners {tree_built 1}} {
   global build_dir
   define_corners {*}$corners
@@ -138,47 +138,13 @@ proc open_corners {stage corners {tree_built 1}} {
   set_layers
 }
 
-proc save_backend_stage {stage} {
-  global build_dir
-  save_stage $stage
-  write_verilog $build_dir/$stage.v
-}
-
-proc router_violations {report} {
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
-# rising clock arrival at a pin, midway between early and late, in ps
-proc pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at [get_full_name $pin]: $text"
-  }
-  expr {($early + $late) / 2}
-}
-
-proc driver_input {driver} {
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc box_centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# slice clock feeds
-# Each slice clock pin has a buffer of its own. Its feed, the net that it hangs on or any net above it up to the
-# clock port, or one of the tree buffers' nets below it nearest to the slice, and its cell are chosen so that the
-# slice's registers, at the pin's arrival plus the insertion that the slice's view gives, land nearest the top
-# registers' mean arrival at SS. The buffer stands beside the feed's driver, so that the feed carries no long
-# wire to the slice, which would slow the whole tree below it.
+# clock feeds of the memories and slices
+# Each memory and slice clock pin has a buffer of its own. Its feed, the net that it hangs on or any net above it
+# up to the clock port, or one of the tree buffers' nets below it nearest to the block, and its cell are chosen
+# so that the block's registers, at the pin's arrival plus the insertion inside the block, land nearest the top
+# registers' mean arrival at SS. The buffer stands beside the feed's driver, so that the feed carries no long wire
+# to the block, which would slow the whole tree below it, or beside the pin, whichever serves better. The mean
+# moves with the load on the feed, so it is taken again for each place.
 proc feed_location {net} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -192,93 +158,106 @@ proc feed_location {net} {
   error "net [$net getName] has neither driver nor port"
 }
 
-proc balance_slices {args} {
-  global slice_master slice_clock_cells clock_slew_aim slice_feed_levels_below
+proc no_insertion {slew} {
+  return 0.0
+}
+
+proc slice_insertion_at_ss {slew} {
+  slice_insertion SS $slew
+}
+
+proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {}}} {
+  global clock_slew_aim clock_feed_levels_below
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set pin [get_pins $name/$pin_name]
+  set iterm [[$block findInst $name] findITerm $pin_name]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
+    set inst [$driver getInst]
+  } else {
+    lassign [box_centre [$iterm getBBox]] x y
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name $prefix]
+    set inst [$block findInst [get_full_name $buffer]]
+  }
+  set input [$inst findITerm A]
+
+  # feeds through buffers alone, so that the edge keeps its sense
+  lassign [box_centre [$iterm getBBox]] x y
+  set feeds {}
+  set net [$input getNet]
+  for {set level 0} {$level < $clock_feed_levels_below} {incr level} {
+    set nearest ""
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || $cell eq $inst || ![string match BUF* [[$cell getMaster] getName]]} {
+        continue
+      }
+      lassign [box_centre [$cell getBBox]] cell_x cell_y
+      set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $cell
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      break
+    }
+    set net [[$nearest findITerm Y] getNet]
+    lappend feeds $net
+  }
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    lappend feeds $net
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set above [$net getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    set net [driver_input $above]
+  }
+
+  set choice {}
+  foreach feed [lsort -unique [concat $feeds $more_feeds]] {
+    $input disconnect
+    $input connect $feed
+    foreach place [list [feed_location $feed] [list $x $y]] {
+      lassign $place place_x place_y
+      $inst setLocation $place_x $place_y
+      estimate_parasitics {*}$estimate
+      set target [mean_clock_arrival clk SS]
+      require {$target > 0} "no mean register clock arrival at SS"
+      foreach cell $cells {
+        replace_cell [$inst getName] $cell
+        estimate_parasitics {*}$estimate
+        set slew [get_property $pin slew_max]
+        set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
+        set gap [expr {[pin_arrival $pin SS] + [$insertion $slew] - $target}]
+        if {max($slew, $feed_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+          set choice [list $gap $feed $cell $place_x $place_y]
+        }
+      }
+    }
+  }
+  require {[llength $choice] > 0} "no feed of $name keeps the clock slew within $clock_slew_aim ps"
+  lassign $choice gap feed cell place_x place_y
+  $input disconnect
+  $input connect $feed
+  $inst setLocation $place_x $place_y
+  replace_cell [$inst getName] $cell
+  puts [format "%s: clock pin behind a %s from %s, registers %+.1f ps from the top registers' mean at SS" \
+    $name $cell [$feed getName] $gap]
+}
+
+proc balance_slices {args} {
+  global slice_master slice_clock_cells
   # the mean reads 0 unless the tree counts as built, which is so by the time this runs
   set ::clock_tree_built 1
   foreach name [instances_of $slice_master] {
-    set pin [get_pins $name/clk]
-    set iterm [[$block findInst $name] findITerm clk]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match slice_clock* [[$driver getInst] getName]]} {
-      set inst [$driver getInst]
-    } else {
-      lassign [box_centre [$iterm getBBox]] x y
-      set buffer [insert_buffer -buffer_cell [lindex $slice_clock_cells 0] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slice_clock -net_name slice_clock]
-      set inst [$block findInst [get_full_name $buffer]]
-    }
-    set input [$inst findITerm A]
-
-    # feeds below the buffer's present one, down the tree buffers nearest to the slice, and above it up to
-    # the clock port, through buffers alone so that the edge keeps its sense
-    lassign [box_centre [$iterm getBBox]] x y
-    set feeds {}
-    set net [$input getNet]
-    for {set level 0} {$level < $slice_feed_levels_below} {incr level} {
-      set nearest ""
-      foreach load [$net getITerms] {
-        set cell [$load getInst]
-        if {![$load isInputSignal] || $cell eq $inst || ![string match BUF* [[$cell getMaster] getName]]} {
-          continue
-        }
-        lassign [box_centre [$cell getBBox]] cell_x cell_y
-        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $cell
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest eq ""} {
-        break
-      }
-      set net [[$nearest findITerm Y] getNet]
-      lappend feeds $net
-    }
-    set net [$input getNet]
-    while {$net ne "NULL"} {
-      lappend feeds $net
-      if {[llength [$net getBTerms]] > 0} {
-        break
-      }
-      set above [$net getFirstOutput]
-      if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
-        break
-      }
-      set net [driver_input $above]
-    }
-
-    # the registers' mean moves with the load on the feed, so it is taken again for each feed
-    set choice {}
-    foreach feed $feeds {
-      $input disconnect
-      $input connect $feed
-      lassign [feed_location $feed] feed_x feed_y
-      $inst setLocation $feed_x $feed_y
-      estimate_parasitics {*}$args
-      set target [mean_clock_arrival clk SS]
-      require {$target > 0} "no mean register clock arrival at SS"
-      foreach cell $slice_clock_cells {
-        replace_cell [$inst getName] $cell
-        estimate_parasitics {*}$args
-        set slew [get_property $pin slew_max]
-        set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
-        set gap [expr {[pin_arrival $pin SS] + [slice_insertion SS $slew] - $target}]
-        if {max($slew, $feed_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
-          set choice [list $gap $feed $cell $feed_x $feed_y]
-        }
-      }
-    }
-    require {[llength $choice] > 0} "no feed of $name keeps the clock slew within $clock_slew_aim ps"
-    lassign $choice gap feed cell feed_x feed_y
-    $input disconnect
-    $input connect $feed
-    $inst setLocation $feed_x $feed_y
-    replace_cell [$inst getName] $cell
-    puts [format "%s: clock pin behind a %s from %s, registers %+.1f ps from the top registers' mean at SS" \
-      $name $cell [$feed getName] $gap]
+    feed_clock_pin $name clk slice_clock $slice_clock_cells slice_insertion_at_ss $args
   }
   estimate_parasitics {*}$args
 }
@@ -330,22 +309,6 @@ proc interpolate {xs ys x} {
   set y0 [lindex $ys $i]
   set y1 [lindex $ys [expr {$i + 1}]]
   expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
-}
-
-# timing by corner, in ps
-proc corner_summary {stage corners} {
-  set lines {}
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-    set line [format "%s %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f worst setup %.1f hold %.1f" $stage $corner \
-      [expr {min(0.0, $setup)}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {min(0.0, $hold)}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] $setup $hold]
-    puts $line
-    lappend lines $line
-  }
-  return $lines
 }
 
 proc stage_reports {stage corners} {
