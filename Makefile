@@ -93,6 +93,7 @@ SLICE_LEF ?=
 -include flow/top_backend.mk
 -include flow/checks.mk
 -include flow/checks_timing.mk
+-include flow/views.mk
 -include model/model.mk
 
 # synthesis
@@ -169,6 +170,15 @@ check-withdrawn: $(SLICE_NETLIST) $(TOP_NETLIST)
 
 slvt: $(SLICE_NETLIST) $(TOP_NETLIST)
 	python3 flow/slvt_share.py $^ $(PLACED_NETLISTS)
+
+# placed cells by kind, from each level's final database
+CELL_COUNTS := $(BUILD)/checks/cell_count
+.PHONY: cell-count
+cell-count:
+	@mkdir -p $(CELL_COUNTS)
+	COUNT_DB=$(BUILD)/ule_slice/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_slice.txt $(PNR) -exit -no_splash flow/cell_count.tcl
+	COUNT_DB=$(BUILD)/ule_top/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_top.txt $(PNR) -exit -no_splash flow/cell_count.tcl
+	@for level in ule_slice ule_top; do echo $$level; cat $(CELL_COUNTS)/$$level.txt; done
 
 # equivalence of the slice with its RTL
 EQ := $(BUILD)/eq
@@ -268,7 +278,7 @@ test:
 ROUTED_SLICE_VIEWS = TOP_SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib TOP_SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
 SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top \
   scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
-  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan
+  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan cell-count
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 .PHONY: signoff
