@@ -25,7 +25,8 @@ $(TOP_BUILD)/7_cts.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/6_place.od
 $(TOP_BUILD)/7_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/shift_hold.tcl
 $(TOP_BUILD)/8_groute.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_shift.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/9_route.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/8_groute.odb $(TOP_FLOW)/route.tcl
-$(TOP_BUILD)/final.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_route.odb $(TOP_FLOW)/finish.tcl
+$(TOP_BUILD)/9_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_route.odb $(TOP_FLOW)/shift_hold.tcl
+$(TOP_BUILD)/final.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_shift.odb $(TOP_FLOW)/finish.tcl
 $(TOP_BUILD)/gds.sha256 $(TOP_BUILD)/final.gds: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/final.odb $(TOP_FLOW)/finish.tcl $(TOP_SLICE_GDS)
 
 # content stamps, each behind the stage that it follows
@@ -33,7 +34,8 @@ $(TOP_BUILD)/7_cts.sha256: FORCE | $(TOP_BUILD)/6_place.odb $(TOP_SLICE_VIEWS)
 $(TOP_BUILD)/7_shift.sha256: FORCE | $(TOP_BUILD)/7_cts.odb
 $(TOP_BUILD)/8_groute.sha256: FORCE | $(TOP_BUILD)/7_shift.odb
 $(TOP_BUILD)/9_route.sha256: FORCE | $(TOP_BUILD)/8_groute.odb
-$(TOP_BUILD)/final.sha256: FORCE | $(TOP_BUILD)/9_route.odb
+$(TOP_BUILD)/9_shift.sha256: FORCE | $(TOP_BUILD)/9_route.odb
+$(TOP_BUILD)/final.sha256: FORCE | $(TOP_BUILD)/9_shift.odb
 $(TOP_BUILD)/gds.sha256: FORCE | $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 
 # stages
@@ -42,7 +44,7 @@ $(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.def $(TOP_BUILD)/7_cts.v &: $(TOP_BUIL
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/7_shift.odb $(TOP_BUILD)/7_shift.def $(TOP_BUILD)/7_shift.v &: $(TOP_BUILD)/7_shift.sha256
-	$(call top_backend_run,shift_hold)
+	$(call top_backend_run,shift_hold,TOP_SHIFT_STEP=tree,_tree)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
 # this stage fails, and detailed routing waits, while global routing overflows or timing is far off
@@ -52,6 +54,10 @@ $(TOP_BUILD)/8_groute.odb $(TOP_BUILD)/8_groute.def &: $(TOP_BUILD)/8_groute.sha
 
 $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.def $(TOP_BUILD)/9_route.v &: $(TOP_BUILD)/9_route.sha256
 	$(call top_backend_run,route,TOP_ROUTE_STEP=detailed,_detailed)
+	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/9_shift.odb $(TOP_BUILD)/9_shift.def $(TOP_BUILD)/9_shift.v &: $(TOP_BUILD)/9_shift.sha256
+	$(call top_backend_run,shift_hold,TOP_SHIFT_STEP=routed,_routed)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.sha256

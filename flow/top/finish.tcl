@@ -16,7 +16,7 @@ if {$step eq "gds"} {
 }
 
 require {$step eq "final"} "TOP_FINISH_STEP is $step, not final or gds"
-open_corners $stage_route $repair_corners
+open_corners $stage_shift_routed $repair_corners
 
 # antennas
 set antennas [check_antennas -report_file $reports/${stage_final}_antenna.rpt]

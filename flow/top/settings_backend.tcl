@@ -5,6 +5,7 @@ set stage_cts 7_cts
 set stage_shift 7_shift
 set stage_groute 8_groute
 set stage_route 9_route
+set stage_shift_routed 9_shift
 set stage_final final
 
 # corners: setup is repaired at SS, hold at both
@@ -26,6 +27,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 # cells for the buffer at each slice clock pin, whose sizes and thresholds give steps of a few ps,
 # and how far down the tree the feed of a slice or memory may move
 set clock_feed_levels_below 3
+# Detailed routing and extraction moved the slices' registers 2 to 14 ps later against the top's than the
+# global routes had put them, so the feeds aim that much early, and the flat design's mean, which the port
+# budgets count from, stays on the top's own
+set slice_clock_aim -7
 set slice_clock_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
@@ -46,6 +51,8 @@ set setup_margin_route 5
 # after the tree repairs the scan paths with the larger one.
 set hold_margin 10
 set hold_margin_routed 6
+# the routed shift-mode stage mends only what fails there, with this much kept for sign-off's extraction
+set hold_margin_shift_routed 3
 set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells to ease congestion, which the spine
 # does not need. Hold repair alone may use them, since one does the work of about three buffers.
@@ -163,7 +170,8 @@ proc no_insertion {slew} {
 }
 
 proc slice_insertion_at_ss {slew} {
-  slice_insertion SS $slew
+  global slice_clock_aim
+  expr {[slice_insertion SS $slew] - $slice_clock_aim}
 }
 
 proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {}}} {
@@ -248,8 +256,7 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
   $input connect $feed
   $inst setLocation $place_x $place_y
   replace_cell [$inst getName] $cell
-  puts [format "%s: clock pin behind a %s from %s, registers %+.1f ps from the top registers' mean at SS" \
-    $name $cell [$feed getName] $gap]
+  puts [format "%s: clock pin behind a %s from %s, %+.1f ps from its aim at SS" $name $cell [$feed getName] $gap]
 }
 
 proc balance_slices {args} {

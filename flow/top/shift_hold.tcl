@@ -1,21 +1,49 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $script_dir/settings_backend.tcl
 
+set step $::env(TOP_SHIFT_STEP)
+set reports $build_dir/reports
+file mkdir $reports
+set backend_mode shift
+
 # The functional mode holds the scan inputs at 0, so no stage before this one sees hold from
 # scan_in to the chain heads. The tree is built, and the later stages move it only a little.
-set backend_mode shift
-open_corners $stage_cts $repair_corners
-estimate_parasitics -placement
-corner_summary shift_tree $repair_corners
+if {$step eq "tree"} {
+  open_corners $stage_cts $repair_corners
+  estimate_parasitics -placement
+  corner_summary shift_tree $repair_corners
 
-# hold repair in shift
-with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  # hold repair in shift
+  with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  detailed_placement
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  stage_reports $stage_shift $repair_corners
+  save_backend_stage $stage_shift
+  exit
 }
-detailed_placement
-check_placement -verbose
 
-estimate_parasitics -placement
-stage_reports $stage_shift $repair_corners
-save_backend_stage $stage_shift
+# Routing moves the scan paths' hold by some ps, and the functional stages after the tree never see
+# them, so the routed database is mended once more in shift on extracted wires.
+require {$step eq "routed"} "TOP_SHIFT_STEP is $step, not tree or routed"
+open_corners $stage_route $repair_corners
+set_propagated_clock [all_clocks]
+set extraction [list -ext_model_file $extraction_rules]
+extract_for_timing {*}$extraction
+corner_summary shift_routes $repair_corners
+
+with_hold_cells {
+  repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin_shift_routed \
+    -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
+}
+check_routes $reports/${stage_shift_routed}_drc.rpt
+puts "router violations after repair: [router_violations $reports/${stage_shift_routed}_drc.rpt]"
+
+# the database is written before extraction, which drops the router's patches
+save_backend_stage $stage_shift_routed
+extract_for_timing {*}$extraction
+stage_reports $stage_shift_routed $repair_corners
 exit
