@@ -276,7 +276,7 @@ test:
 # The top is laid out on the routed slice's views. Every step runs even when
 # an earlier one failed, and the last line counts them.
 ROUTED_SLICE_VIEWS = TOP_SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib TOP_SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
-SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top \
+SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top views \
   scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
   flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan cell-count
 SIGNOFF_LOGS := $(BUILD)/signoff_all
@@ -287,7 +287,7 @@ signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "$$step: started $$(date +%T)"; \
-	  case $$step in *top*|flat-timing) views="$(ROUTED_SLICE_VIEWS)";; *) views="";; esac; \
+	  case $$step in *top*|flat-timing|views) views="$(ROUTED_SLICE_VIEWS)";; *) views="";; esac; \
 	  if $(MAKE) --no-print-directory $$step $$views > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	  then passed=$$((passed + 1)); echo "$$step: pass"; \
 	  else failed=$$((failed + 1)); failures+=" $$step"; echo "$$step: fail"; tail -20 $(SIGNOFF_LOGS)/$$step.log; fi; \

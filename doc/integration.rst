@@ -9,47 +9,202 @@ registers and their outcomes are given in the Lumby-ULE interface
 specification. The design, floorplan and budgets are given in the Lumby-ULE
 design plan.
 
-Hand-off views
---------------
+Floorplan
+---------
 
-The Makefile's hand-off target builds every view from a clean checkout under
-``build/handoff/``, one folder for each level (``ule_top`` and
-``ule_slice``).
+The die of ``ule_top`` is 301.536 x 414.72 um. The slice is 148.608 x
+149.04 um and is placed four times in a 2x2 array. Each slice's DRAM edge
+faces the die edge and its spine edge faces the spine, so the south pair is
+mirrored about the x axis.
 
-========== ================================================================================
-View       Contents
-========== ================================================================================
-GDS        ``ule_top`` with the four slices merged in, and the slice on its own
-LEF        Abstract of each level: size, pins, routing and power layers, obstructions
-Liberty    Timing of each level at SS and FF, for the ``func`` mode
-Netlist    Verilog after routing, with scan chains and clock gates
-SPEF       Parasitics of each level at each corner
-SDC        Constraints of each level, one file for each mode (``func``, ``shift``)
-========== ================================================================================
+========== ========== ======= =========== ======================
+Instance   Position   Channel Orientation Origin in the DEF (um)
+========== ========== ======= =========== ======================
+u_slice0   north-west 0       R0 (N)      (0, 261.36)
+u_slice1   north-east 1       R0 (N)      (152.928, 261.36)
+u_slice2   south-west 2       MX (FS)     (0, 4.32)
+u_slice3   south-east 3       MX (FS)     (152.928, 4.32)
+========== ========== ======= =========== ======================
 
-The SRAM macros have typical-only views, so timing through them is an
-estimate, and so is every Liberty figure that rests on them. No view contains
-the withdrawn ``fakeram7_64x256``.
+The west and east slices stand 4.32 um apart. The spine between the two rows
+is 108 um high (y = 153.36 to 261.36 um) and holds the top's logic and its two
+memories at the west end. A band of rows 4.32 um high lies between each
+slice's DRAM edge and the die edge and holds the buffers and hold cells of
+the DRAM ports.
 
-Clocks and resets
------------------
+Pins
+----
 
-============== ====== ========================================================================
-Pin            Edge   Requirement
-============== ====== ========================================================================
-clk            west   1.0 GHz, running through every reset
-apb_pclk       east   100 MHz, asynchronous to ``clk``, running through every reset
-rst_n          west   Asserted asynchronously, low for at least 128 ``clk`` cycles
-apb_presetn    east   Asserted asynchronously, low for at least 4 ``apb_pclk`` cycles
-test_mode      east   0 in functional operation, 1 bypasses the reset synchronizers
-scan_en        east   0 in functional operation, 1 to shift
-============== ====== ========================================================================
+Every signal pin of the slice is on M5. Its power pins are VDD and VSS
+straps on M6 across the whole block.
 
-Both resets are synchronized inside the block, and either may be asserted
-alone. After ``rst_n`` is released, ``host_req_ready`` stays 0 for 256 cycles
-while the transaction table is cleared. The slices accept traffic only after
-their filter sweep and ``dram_init_done``, so the first requests taken wait
-in the top.
+============================================== ============ ===== =====
+Slice pins                                     Edge         Layer Count
+============================================== ============ ===== =====
+``req_*``, ``rsp_*``, ``cmt_*``, ``cfg_*``,    south, spine M5    1,138
+``sts_*``, ``scan_*``, ``clk``, ``rst_n``
+``dram_*``                                     north, DRAM  M5    614
+VDD, VSS                                       whole block  M6
+============================================== ============ ===== =====
+
+The slice's edges are named in its own frame. In ``u_slice2`` and
+``u_slice3`` the spine edge faces north. The slice's ``clk`` and ``rst_n``
+pins lie next to each other near the middle of its spine edge.
+
+The top's pins are on the die edges. Its power pins are 28 vertical straps
+on M9 for each of VDD and VSS, 1.6 um wide and running the full height of
+the die.
+
+================================================= ============ ======== =====
+Top pins                                          Edge         Layers   Count
+================================================= ============ ======== =====
+``host_req_*``, ``host_rsp_*``, ``clk``,          west         M4, M6   1,154
+``rst_n``
+``dram0_*``, ``dram1_*``                          north        M5       1,228
+``dram2_*``, ``dram3_*``                          south        M5       1,228
+``apb_*``, ``scan_en``, ``test_mode``,            east         M4, M6   165
+``scan_in``, ``scan_out``
+VDD, VSS                                          whole die    M9
+================================================= ============ ======== =====
+
+Each ``dramN_`` group lies in line with the pins of its slice, so the top
+adds only a short wire to them. Signals route on M1 to M7 and M8 and M9 carry
+power only, so no chip signal can be routed over the block.
+
+Clocks
+------
+
+============= ====== =================================================================
+Pin           Edge   Requirement
+============= ====== =================================================================
+``clk``       west   1.0 GHz in ``func``, 100 MHz in ``shift``, running through every
+                     reset
+``apb_pclk``  east   100 MHz, asynchronous to ``clk``, running through every reset
+============= ====== =================================================================
+
+Both SDCs limit the transition on every clock path to 60 ps
+(``set_max_transition -clock_path``). The trees of both levels are built at
+SS to meet it, which leaves margin at TT and FF.
+
+The slice's own tree is balanced to within about 25 ps. The top's tree drives the
+top's registers, its clock gates and the four slice ``clk`` pins. It counts
+each slice with the insertion delay that the slice's Liberty view gives at
+that pin (about 290 ps at SS and 160 ps at FF), so that the slices' registers
+land near the mean arrival of the top's own registers. The tree is evened
+out again after global routing and once more on the extracted wires after
+detailed routing. The two top memories are taken off the tree before it is
+built and hung on buffers of their own near the registers' mean arrival,
+as are the nine memories inside each slice.
+
+Insertion delay is counted from the level's ``clk`` port, with the SDC's
+driver, to every register and memory clock pin, midway between the early and
+late arrival. Skew is the latest arrival minus the earliest.
+
+=================== ====== ================= ============ ==========================
+Level               Corner Insertion (ps)    Skew (ps)    Run
+=================== ====== ================= ============ ==========================
+ule_slice           SS     273.4 to 298.4    25.0         make-signoff-1, layout 4
+ule_slice           FF     146.6 to 165.6    19.0         make-signoff-1, layout 4
+ule_top, own sinks  SS     312.1 to 387.5    75.4         make-signoff-1, run 11
+ule_top, own sinks  FF     187.0 to 225.1    38.1         make-signoff-1, run 11
+across the levels   SS     312.1 to 412.9    100.8        make-signoff-1, run 11
+across the levels   FF     187.0 to 247.8    60.8         make-signoff-1, run 11
+=================== ====== ================= ============ ==========================
+
+In the same run the slices' registers lie 42 to 55 ps after the mean of the
+top's own registers at SS and 21 to 30 ps after it at FF. The worst
+clock-pin transition read on the slice's routed views was 56.1 ps at SS,
+37.5 ps at TT and 31.6 ps at FF (route of layout 3). These runs are recorded
+in "Flat timing, clock trees and the IR split", "Slice clock tree and routing
+runs" and "Top-level back-end runs".
+
+Port timing budgets
+-------------------
+
+Every budget is the delay outside the block, counted from the mean clock
+arrival at the level's own registers. The written SDCs name the register
+clock pin nearest that mean as the ``-reference_pin`` of each port delay.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. The
+uncertainty is 30 ps for setup and 8 ps for hold, and cell and net delays
+carry 5% early and late derates (10% on the memories' cells). The minimum
+delay of every port is 0 ps.
+
+================================================ ======== =========== ============
+Top ports                                        Clock    ``func``    ``shift``
+================================================ ======== =========== ============
+``host_*``                                       clk      650 ps      3 ns
+``dram0_*`` to ``dram3_*``                       clk      450 ps      3 ns
+``apb_psel``, ``apb_penable``, ``apb_pwrite``,   pclk     4 ns        4 ns
+``apb_paddr``, ``apb_pwdata``, APB outputs
+``scan_in[38:0]``, ``scan_out[38:0]``,           clk      not timed   3 ns
+``scan_en``, ``test_mode``
+``scan_in[39]``, ``scan_out[39]``                pclk     not timed   3 ns
+``rst_n``, ``apb_presetn``                       none     1 ns from   1 ns from
+                                                          the pin     the pin
+================================================ ======== =========== ============
+
+In ``func`` the scan inputs, ``scan_en`` and ``test_mode`` are held at 0 by
+case analysis, and ``scan_out`` is not timed because the tester strobes it
+only while shifting. The slice's scan ports are treated the same way. In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1 and
+``clk`` has a 10 ns period. The resets are asynchronous inputs with a 1 ns
+bound on their wire and no hold check. Paths between ``clk`` and ``pclk``
+are bounded at 1 ns in each direction and have no hold check.
+
+================================================ ======== =========== ============
+Slice ports                                      Clock    ``func``    ``shift``
+================================================ ======== =========== ============
+``req_*``, ``rsp_credit``, ``cfg_*``, ``rst_n``  clk      700 ps      3 ns
+``req_credit``, ``rsp_*``, ``cmt_*``, ``sts_*``  clk      700 ps      3 ns
+``dram_*``                                       clk      450 ps      3 ns
+``scan_en``, ``scan_in``, ``scan_out``           clk      not timed   3 ns
+================================================ ======== =========== ============
+
+The slice's spine budget of 700 ps is the top's share of the one-cycle
+crossing from the top's west-end registers to the slice's input flops, as
+derived in the design plan (Spine crossing).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB interface. Each
+is asserted asynchronously and released through a two-flop synchronizer in
+its own clock domain, two cycles after the pin. No order between them is
+required. Either may be asserted alone, both may be asserted together, and
+both clocks must run throughout a reset.
+
+=============== ======================= ===============================================
+Reset           Minimum length          Covers
+=============== ======================= ===============================================
+``rst_n``       128 ``clk`` cycles      The synchronizers, the pipelined reset tree to
+                                        the slices, the 64-cycle DRAM response bound
+                                        and three ``apb_pclk`` cycles for the APB side
+``apb_presetn`` 4 ``apb_pclk`` cycles   The APB synchronizer
+=============== ======================= ===============================================
+
+======================= ====================================================================
+Reset                   Effect
+======================= ====================================================================
+``rst_n`` alone         Every core register, credit, counter, pipeline and buffer returns to
+                        its reset value. Open transactions, responses owed and requests
+                        taken are lost. ``host_req_ready`` is 0 from the third ``clk`` edge
+                        after assertion until the transaction table has been cleared after
+                        release (256 cycles). An APB access during the reset ends with
+                        ``apb_pslverr`` = 1 and no effect.
+``apb_presetn`` alone   Only the APB interface is reset. An access cut by it may or may
+                        not have taken effect. Core traffic is not disturbed.
+Both                    As ``rst_n``. The APB side is ready once both are released.
+======================= ====================================================================
+
+After ``rst_n`` is released each slice invalidates its filter (256 cycles),
+waits for its channel's ``dram_init_done`` and then grants its request
+credits. Requests taken before then wait in the top.
+
+The DRAM controllers take part in every core reset. Each controller's port is
+reset by ``rst_n``. It discards partial bursts and every response owed, and
+raises ``dram_init_done`` only when it has done so. Responses that reach a
+slice while it is in reset are dropped. With ``test_mode`` = 1 the
+synchronizers are bypassed and both resets act directly, which is for test
+only.
 
 DRAM controller
 ---------------
@@ -65,20 +220,15 @@ Each channel's controller must meet these obligations.
 - It takes the one to three beats of a write on successive transfers.
 - It acknowledges a write only when the whole write is persistent in the
   power-fail-protected domain.
-- It resets its port with ``rst_n``, discarding partial bursts and every
-  response owed, and raises ``dram_init_done`` only when it has done so.
+- It resets its port with ``rst_n`` as given above.
 
 The throughput figures hold while reads return and writes are acknowledged
-within 64 cycles. The DRAM pins have 450 ps of the cycle outside the block,
-in and out, with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The top's
-``dram0_`` and ``dram1_`` pins are on the north edge and ``dram2_`` and
-``dram3_`` on the south edge, each in line with its slice.
+within 64 cycles.
 
 Host and software
 -----------------
 
-The host interface has 650 ps of the cycle outside the block, in and out, and
-APB 4 ns. The host and its software must keep these rules.
+The host and its software must keep these rules.
 
 - Two open transactions never write the same line.
 - No transaction writes the lines of a transaction whose commit failed until
@@ -93,17 +243,43 @@ APB 4 ns. The host and its software must keep these rules.
 
 The recovery procedure is given in the interface specification (Recovery).
 
-Power
------
+Power grid
+----------
 
-The block's power pins are on M9, over a grid on M7 to M9 that reaches the
-slices' M6 pins. Signals route on M1 to M7, and M8 and M9 carry power only,
-so no chip signal is routed over the block. Static IR drop is at most 3% per
-rail from the block's power pins to every cell, of which 1% is inside a slice
-and 2% in the top. The chip's grid above the pins
-is outside that budget. The analysis takes 1.5 mW per ``fakeregfile_64x64``,
-4 mW per ``fakeram_256x128``, 3 mW per ``fakeram_256x64`` and 2 mW per
-``fakeram7_256x32``, with logic power from the sustained workload's activity.
+The slice carries its own grid on M5 and M6 and presents VDD and VSS as M6
+straps. The top's grid runs on M7 to M9 over the whole die. M7 straps every
+5.4 um drop onto the slices' M6 straps, M8 straps 2.0 um wide run every
+10.8 um, and the M9 straps are the block's power pins. The memories' power
+pins are on M4 and are strapped from the grid of the level that holds them.
+
+Static IR drop is at most 3% per rail (18.9 mV at 0.63 V) from the top's M9
+pins to every cell. The drops of the two levels add, so 1% is allowed inside
+a slice and 2% in the top. The chip's grid above the M9 pins is outside this
+budget. The figures below are static, with ideal supplies on the M9 pin
+shapes, and count each slice copy with the power of the slice's own run.
+
+========= ============ ============ ====== ================================
+Rail      Slice        Top          Sum    Runs
+========= ============ ============ ====== ================================
+VDD       0.823%       1.481%       2.304% signoff-slice-5, signoff-top-2
+VSS       0.782%       1.532%       2.315% signoff-slice-5, signoff-top-2
+========= ============ ============ ====== ================================
+
+The analysis takes these figures for the memories, which have no power data
+of their own that the project could use.
+
+===================== ===== ====== ===========
+Memory                Level Count  Power
+===================== ===== ====== ===========
+``fakeregfile_64x64`` slice 8      1.5 mW each
+``fakeram_256x128``   slice 1      4 mW
+``fakeram_256x64``    top   1      3 mW
+``fakeram7_256x32``   top   1      2 mW
+===================== ===== ====== ===========
+
+That is 16 mW of memories in each slice and 5 mW in the top. The power at
+the sustained workload was 76.3 mW for one slice and 324.8 mW for the top
+with its four slices (signoff-slice-5 and signoff-top-2).
 
 Scan
 ----
@@ -111,7 +287,141 @@ Scan
 The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 ``scan_out[39:0]``). Chains 0 to 31 are the slices' (chain ``8n+k`` is chain
 ``k`` of ``u_slice<n>``), chains 32 to 38 hold the top's ``clk`` registers and
-chain 39 its ``apb_pclk`` registers. To shift, ``scan_en`` and ``test_mode``
-are held at 1 and both clocks run at up to 100 MHz. The scan pins have 3 ns
-of the cycle outside the block in shift. The chain lengths are in the scan
-report of the build.
+chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
+``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
+100 MHz. The routed top holds 57,846 scan flops, and its longest chain 1,488
+(make-signoff-1). The chain order is in ``scan_chains.txt`` of each level's
+build folder.
+
+Hand-off views
+--------------
+
+``make views`` collects and writes the views of both levels under
+``build/views/ule_slice`` and ``build/views/ule_top`` from the routed
+databases that the layout flow leaves. It never starts a layout stage, so
+the layouts are built first (``make backend-slice``, then ``make
+backend-top`` on the slice's routed views). Like every stage of the flow it
+reruns only when the content of its inputs changes.
+
+======================== ==================================================================
+ule_slice                Contents
+======================== ==================================================================
+``ule_slice.gds``        Layout with the standard cells merged, memories as empty cells
+``ule_slice.lef``        Abstract: size, pins on M5, VDD and VSS on M6, obstructions over
+                         the whole block on M1 to M6
+``ule_slice_SS.lib``,    Timing model at each corner: setup and hold of every input,
+``_TT.lib``, ``_FF.lib`` clock-to-output arcs, the clock insertion delay
+                         (``min_clock_tree_path``, ``max_clock_tree_path``), minimum pulse
+                         width and period
+``ule_slice.v``          Routed netlist with scan chains, clock gates, taps and fill cells
+``ule_slice_SS.spef``,   Parasitics of the routed slice
+``_TT``, ``_FF``
+``ule_slice_func.sdc``,  Constraints of each mode, written by the timer
+``ule_slice_shift.sdc``
+======================== ==================================================================
+
+======================== ==================================================================
+ule_top                  Contents
+======================== ==================================================================
+``ule_top.gds``          Layout with the standard cells and the four slices merged,
+                         memories as empty cells
+``ule_top.v``            Routed netlist in which ``u_slice0`` to ``u_slice3`` are instances
+                         of the block ``ule_slice``, with no module of their own
+``ule_top_SS.spef``,     Parasitics of the top's own wiring; the slices' come from
+``_TT``, ``_FF``         ``ule_slice_*.spef``, read once for each instance
+``ule_top_func.sdc``,    Constraints of each mode, written by the timer
+``ule_top_shift.sdc``
+======================== ==================================================================
+
+Each folder also holds ``SHA256SUMS`` of its views and, in ``logs``, the
+sessions that wrote them. SDC times are in ps and capacitances in fF, the
+units of the PDK's libraries.
+
+The views are made as follows.
+
+- The GDS, the netlist and the LEF and Liberty views of the slice are the
+  layout flow's own. The slice's Liberty views are written one corner a
+  session from the routed database and its extraction, with the constraints
+  of the ``func`` mode and no driving cell at the inputs, because the top's
+  own cells drive them. They are the views that the top was laid out
+  against. The top's GDS already holds the slice's layout, merged by the
+  top's flow, and the views target checks that its ``ule_slice`` cell has the
+  shapes and instances of the slice's own GDS and is placed four times.
+- The PDK's extraction rules hold a single process model, so the flow
+  extracts each level once and the corners differ only in their cell
+  libraries. That one extraction is handed off under the name of each corner.
+  The sign-off command's own extraction of the same layouts does the same,
+  and its three files are identical.
+- The SDC of each mode is written by the router's timer (``write_sdc``) after
+  the level's constraints are read on the routed database, with the mode
+  fixed, the SS and FF libraries loaded and the clock tree propagated. The
+  port budgets' reference register is then fixed, and the written file needs
+  none of the helpers that the constraints source. The driving cell's
+  library name is left out, as it names the slow corner. Each written SDC is
+  read back in a new session, and its worst setup and hold slack and total
+  negative slack at SS and FF must equal those of the constraints it came
+  from.
+- Every hand-off netlist is checked for the withdrawn ``fakeram7_64x256``.
+- The stamps that the layout stages leave must still hold for the layout
+  files they name, so the views of a level come from one layout run and the
+  top's from the slice views and GDS handed off with it. Every stage stamp
+  back to synthesis must also hold for the checkout's sources. Where it does
+  not, ``make views`` stops and lists the sources that changed, and with
+  ``VIEWS_ACCEPT_STALE=1`` it hands the views off with that list in a file
+  ``STALE``.
+
+The memories have LEF and Liberty views only in the PDK, so both GDS files
+hold ``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeram_256x64`` and
+``fakeram7_256x32`` as empty cells. Integration must merge the memories' own
+layouts into these cells by name, and their pins lie on M4 along one edge as
+in the LEF. The memories' Liberty views are typical only and are used at
+every corner with a 10% derate. Every figure that rests on them, all timing
+through the memories and the slice's Liberty arcs that pass through them
+among it, is an estimate.
+
+The Liberty views leave out these points.
+
+- They carry no power data. Power comes from the sign-off runs above.
+- They are written in the ``func`` mode, so ``scan_in`` and ``scan_en`` have
+  no arcs. Scan timing across the hierarchy is checked on the flat netlists.
+- They describe the slice alone and count no crosstalk, and the project's
+  timing treats coupling capacitance as grounded throughout.
+- The ``area`` of the cell is the slice's cell area, not its outline, which
+  the LEF gives.
+
+Known limits
+------------
+
+Host reads are limited by the egress credits. Each slice may hold two reads
+at a time, one for each egress credit that the top grants it, and a credit
+returns only after the top has moved the read's answer from that slice's
+egress line into its output buffer. The read rate of one channel is therefore at most two reads for
+each round trip through the DRAM, a little under one read every 32 cycles at
+the 64-cycle latency of the budgets. Reads spread over the four channels
+scale with the channels.
+
+============================================ ==============================================
+Figure                                       Value
+============================================ ==============================================
+Host reads per channel, DRAM latency 64      not yet measured; to come from the top
+cycles (top testbench)                       testbench
+============================================ ==============================================
+
+Other limits known at hand-off:
+
+- Flat timing of the four slices inside the top missed setup at SS by up to
+  30.0 ps on host and ``dram*_req_ready`` inputs and hold at FF by up to
+  2.3 ps on ten ``host_rsp_data`` outputs (make-signoff-1). The top's own
+  timing met. The misses come from the port budgets' reference, because the
+  flat design takes the mean arrival of all registers, which the slices'
+  later registers move.
+- Both levels were last signed off as OPEN, not PASS (signoff-slice-5 and
+  signoff-top-2).
+- The router's extraction, which is handed off, and the sign-off command's
+  extraction of the same slice differ by about 12% in the median total
+  capacitance of a net, the sign-off command's being the lower.
+- The slice's LEF obstructs the threshold-voltage implant layers as well as
+  M1 to M6 over the whole block.
+
+The clock and drop figures above come from the runs named beside them. The
+layouts are being rebuilt, and each figure holds only for the run it names.
