@@ -161,8 +161,8 @@ $(SYN)/ule_slice_sb%/ule_slice.v: $(SYN)/ule_slice_sb%/ule_pkg.sv $(SYN)/ule_sli
 .PHONY: synth-entries
 synth-entries: $(foreach entries,16 24 32,$(SYN)/ule_slice_sb$(entries)/ule_slice.v)
 
-# withdrawn macro and threshold mix, on every netlist at hand
-PLACED_NETLISTS = $(wildcard $(SLICE_PLACED_NETLIST) $(TOP_PLACED_NETLIST))
+# withdrawn macro and threshold mix, on every netlist at hand, the routed ones included
+PLACED_NETLISTS = $(wildcard $(SLICE_PLACED_NETLIST) $(TOP_PLACED_NETLIST) $(BUILD)/ule_slice/final.v $(BUILD)/ule_top/final.v)
 
 .PHONY: check-withdrawn slvt
 check-withdrawn: $(SLICE_NETLIST) $(TOP_NETLIST)
