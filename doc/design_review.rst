@@ -102,18 +102,20 @@ levels. The run names are those of ``runs/runs.csv``.
 == =================================================================================================
 #  Run and result
 == =================================================================================================
-9  In the top's whole run signoff-top-2, the gate simulation of the workload on the routed netlist
-   (cells without delay) gives one first store every 8.937 cycles in each slice at 16 entries, from
-   all four starts, as the RTL does, and setup is met at SS on the same layout (+15.5 ps).
-14 The host ports meet setup and hold at every corner in both modes in signoff-top-2, with the
-   650 ps budget counted from the top's registers' mean clock arrival. Counted from the mean of
-   all registers, the slices' included, the host inputs miss setup at SS by up to 30.0 ps and ten
-   outputs miss hold at FF by up to 2.3 ps (flat timing, make-signoff-1).
-15 Hold at FF of the routed slice, memory inputs included, is met in signoff-slice-5 (+12.1 ps).
-   ``runs/route_slice.rst`` counts the hold cells.
-16 The scan flush of make-signoff-1 shifts a pattern through all 40 chains of the routed top with
-   the routed slices. The crossing check in ``shift`` was not made: the sign-off command searches
-   only the functional mode and notes that ``shift`` only shifts chains. No chain mixes clocks by
+9  In the release run make-signoff-2, the top's gate simulation of the workload on the routed
+   netlist (cells without delay) passes from all four starts, the workload gives one first store
+   every 8.937 cycles in each slice at 16 entries, as the RTL does, and setup is met at SS on the
+   same layout (+24.7 ps).
+14 The host ports meet setup and hold at every corner in both modes in make-signoff-2, with the
+   650 ps budget counted from the top's registers' mean clock arrival. Flat timing of the four
+   slices inside the top, which counts from the mean of all registers, meets setup at SS by
+   +19.2 ps and hold at FF by +9.4 ps (+8.4 ps in ``shift``), after the top's tree was balanced
+   against the slices' insertion (``runs/closure.rst``).
+15 Hold at FF of the routed slice, memory inputs included, is met in make-signoff-2 (+10.3 ps).
+   ``runs/closure.rst`` counts the hold cells (3,400).
+16 The scan flush of make-signoff-2 shifts a pattern through all 40 chains of the routed top with
+   the routed slices. The crossing check leaves ``shift`` out and judges no scan path, which
+   ``signoff/pending`` records (``hierarchy:shift-crossings``). No chain mixes clocks by
    construction (``runs/place_top.rst``, Scan).
 == =================================================================================================
 

@@ -86,37 +86,43 @@ Both SDCs limit the transition on every clock path to 60 ps
 (``set_max_transition -clock_path``). The trees of both levels are built at
 SS to meet it, which leaves margin at TT and FF.
 
-The slice's own tree is balanced to within about 25 ps. The top's tree drives the
-top's registers, its clock gates and the four slice ``clk`` pins. It counts
-each slice with the insertion delay that the slice's Liberty view gives at
-that pin (about 290 ps at SS and 160 ps at FF), so that the slices' registers
-land near the mean arrival of the top's own registers. The tree is evened
-out again after global routing and once more on the extracted wires after
-detailed routing. The two top memories are taken off the tree before it is
-built and hung on buffers of their own near the registers' mean arrival,
-as are the nine memories inside each slice.
+Both trees are built of SLVT buffers under a skew bound, and the RTL's x1
+clock gates are sized to ``ICGx4_ASAP7_75t_SL`` before the tree, which takes
+two levels out of the gated branches. The slice's tree is balanced to within
+20 ps. The top's tree drives the top's registers and clock gates. Each slice
+``clk`` pin and each top memory clock pin has a buffer of its own, whose feed
+(a net of the top's tree near the block, or above or below it) and cell are
+chosen after the tree and again on the global routes, so that the slice's
+registers, at the pin's arrival plus the insertion delay that the slice's
+Liberty view gives at the pin's slew, land on the mean arrival of the top's
+own registers. The feeds aim 7 ps early, because detailed routing moved the
+slices' registers that much later in the runs. The nine memories inside each
+slice hang on buffers of their own in the same way, placed at an M5 strap.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and
-late arrival. Skew is the latest arrival minus the earliest.
+late arrival. Skew is the latest arrival minus the earliest. The limits are
+derived in the design plan (Clock tree limits), and ``make clock-tree-slice
+clock-tree-top`` fails on any figure over them.
 
-=================== ====== ================= ============ ==========================
-Level               Corner Insertion (ps)    Skew (ps)    Run
-=================== ====== ================= ============ ==========================
-ule_slice           SS     273.4 to 298.4    25.0         make-signoff-1, layout 4
-ule_slice           FF     146.6 to 165.6    19.0         make-signoff-1, layout 4
-ule_top, own sinks  SS     312.1 to 387.5    75.4         make-signoff-1, run 11
-ule_top, own sinks  FF     187.0 to 225.1    38.1         make-signoff-1, run 11
-across the levels   SS     312.1 to 412.9    100.8        make-signoff-1, run 11
-across the levels   FF     187.0 to 247.8    60.8         make-signoff-1, run 11
-=================== ====== ================= ============ ==========================
+=================== ====== ================= ============ ===== ============
+Level               Corner Insertion (ps)    Skew (ps)    Limit Run
+=================== ====== ================= ============ ===== ============
+ule_slice           SS     196.0 to 216.7    20.7         230   make-signoff-2
+ule_slice           FF     129.8 to 146.1    16.3         230   make-signoff-2
+ule_top, own sinks  SS     333.3 to 357.9    24.7         400   make-signoff-2
+ule_top, own sinks  FF     218.4 to 237.5    19.1         400   make-signoff-2
+across the levels   SS     333.3 to 361.6    28.3         400   make-signoff-2
+across the levels   FF     218.4 to 250.4    32.0         400   make-signoff-2
+=================== ====== ================= ============ ===== ============
 
-In the same run the slices' registers lie 42 to 55 ps after the mean of the
-top's own registers at SS and 21 to 30 ps after it at FF. The worst
-clock-pin transition read on the slice's routed views was 56.1 ps at SS,
-37.5 ps at TT and 31.6 ps at FF (route of layout 3). These runs are recorded
-in "Flat timing, clock trees and the IR split", "Slice clock tree and routing
-runs" and "Top-level back-end runs".
+The figures are read with the sign-off command's extraction. The skew
+limits are 30 ps for each level and 60 ps across the levels. The layout
+flow's own extraction puts the slices' registers 5.5 to 7.5 ps after the
+mean of the top's own registers at SS and 10.5 to 12.8 ps after it at FF.
+The worst transition on any pin of the clock networks was 50.9 ps at SS in
+the top and 48.6 ps in the slice, against the limit of 60 ps. The slice's timing view hands the top
+a mean register arrival of 192.9 ps at SS, 152.0 ps at TT and 130.8 ps at FF.
 
 Port timing budgets
 -------------------
@@ -261,8 +267,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.823%       1.481%       2.304% signoff-slice-5, signoff-top-2
-VSS       0.782%       1.532%       2.315% signoff-slice-5, signoff-top-2
+VDD       0.679%       1.469%       2.148% make-signoff-2
+VSS       0.611%       1.520%       2.131% make-signoff-2
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -278,8 +284,9 @@ Memory                Level Count  Power
 ===================== ===== ====== ===========
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
-the sustained workload was 76.3 mW for one slice and 324.8 mW for the top
-with its four slices (signoff-slice-5 and signoff-top-2).
+the sustained workload was 75.7 mW for one slice and 321.7 mW for the top
+with its four slices (make-signoff-2). Both are estimates, since the
+memories' power is the figure above.
 
 Scan
 ----
@@ -395,33 +402,46 @@ Known limits
 Host reads are limited by the egress credits. Each slice may hold two reads
 at a time, one for each egress credit that the top grants it, and a credit
 returns only after the top has moved the read's answer from that slice's
-egress line into its output buffer. The read rate of one channel is therefore at most two reads for
-each round trip through the DRAM, a little under one read every 32 cycles at
-the 64-cycle latency of the budgets. Reads spread over the four channels
+egress line into its output buffer. The read rate of one channel is
+therefore at most two reads for each round trip, which at the 64-cycle DRAM
+latency of the budgets takes 73 cycles. Reads spread over the four channels
 scale with the channels.
 
 ============================================ ==============================================
 Figure                                       Value
 ============================================ ==============================================
-Host reads per channel, DRAM latency 64      not yet measured; to come from the top
-cycles (top testbench)                       testbench
+Host reads per channel, DRAM latency 64      27.4 lines per 1,000 cycles, one every 36.5
+cycles (top testbench, workload run)         cycles (``FIGURE read_lines_per_kcycle_per_slice``)
+Egress lines per slice for one read every    19
+4 cycles
+Egress lines per slice for one read every    37, the most that a slice's two-beat response
+2 cycles                                     port can carry
 ============================================ ==============================================
+
+A deeper egress would need more lines at the top, a matching read wait
+buffer and a wider credit counter in the slice (3 bits today).
 
 Other limits known at hand-off:
 
-- Flat timing of the four slices inside the top missed setup at SS by up to
-  30.0 ps on host and ``dram*_req_ready`` inputs and hold at FF by up to
-  2.3 ps on ten ``host_rsp_data`` outputs (make-signoff-1). The top's own
-  timing met. The misses come from the port budgets' reference, because the
-  flat design takes the mean arrival of all registers, which the slices'
-  later registers move.
-- Both levels were last signed off as OPEN, not PASS (signoff-slice-5 and
-  signoff-top-2).
+- The slice's mutant check catches 24 of 30 (85% is needed), so neither level
+  is signed off; ``signoff/pending`` gives each survivor and its reason.
+- The slice's Liberty views are written in ``func``, with ``scan_en`` held at
+  0, so ``scan_in`` and ``scan_en`` have no timing arcs. The top's own timing
+  of ``shift`` therefore does not see the slices' scan pins, and only flat
+  timing (``make flat-timing``) covers the scan paths across a slice's edge.
+- The Liberty views give the slice's cell area (about 11,200 um2), not its
+  outline of 22,148 um2.
+- The slice's LEF obstructs the threshold-voltage implant layers as well as
+  M1 to M6 over the whole block, its pins' layer included.
+- The hand-off netlists contain the tap and fill cells, which have no
+  Liberty.
 - The router's extraction, which is handed off, and the sign-off command's
   extraction of the same slice differ by about 12% in the median total
   capacitance of a net, the sign-off command's being the lower.
-- The slice's LEF obstructs the threshold-voltage implant layers as well as
-  M1 to M6 over the whole block.
+- The written SDCs are checked only by reading them back and comparing the
+  worst slack and total negative slack at SS and FF.
+- The memories have LEF only in the kit, so both GDS files hold them as empty
+  cells (``fakeregfile_64x64``, ``fakeram_256x128``, ``fakeram_256x64``,
+  ``fakeram7_256x32``). Integration must merge the memories' layouts.
 
-The clock and drop figures above come from the runs named beside them. The
-layouts are being rebuilt, and each figure holds only for the run it names.
+The clock and drop figures above come from the runs named beside them.

@@ -12,9 +12,14 @@ times, one instance for each channel: ``u_slice0`` (north-west) and
 ``u_slice1`` (north-east) serve channels 0 and 1, ``u_slice2`` (south-west)
 and ``u_slice3`` (south-east) channels 2 and 3. ``ule_top`` holds the shared
 ingress and egress, the transaction table, the commit sequencer and the APB
-register file. About 27,000 cells are expected in each slice and 18,000 in
-the top, with 38 SRAM macros in all. What is seen at the ports and registers
-is given in the Lumby-ULE interface specification.
+register file, with 38 SRAM macros in all. Synthesis at the slow corner with
+16 scoreboard entries gives 35,280 cells in each slice and 21,517 in the top
+besides its six blocks. The estimate made before the design, 27,000 and
+18,000, left out the slice's input buffer (about 3,200 flops), the hold
+slots' byte strobes (2,048 flops) and the DRAM port and response registers.
+Nothing was padded or cut to meet it. The cells that layout adds are counted
+under Cell count. What is seen at the ports and registers is given in the
+Lumby-ULE interface specification.
 
 Operation
 ---------
@@ -403,6 +408,40 @@ two levels add, so 1% (6.3 mV) is allowed inside a slice and 2% (12.6 mV) in
 the top. The analysis uses 1.5 mW per ``fakeregfile_64x64``, 4 mW per
 ``fakeram_256x128``, 3 mW per ``fakeram_256x64`` and 2 mW per
 ``fakeram7_256x32``, so 16 mW of macros in each slice and 5 mW in the top.
+
+Cell count
+~~~~~~~~~~
+
+Layout adds buffers, hold cells, the clock tree and taps to the synthesized
+cells. ``make cell-count`` counts each level's final database by kind (fill
+cells aside); the figures below are those of the layouts that sign-off
+judges, and every kind serves the function:
+
+=================== ========= ======================================================
+Kind                ule_slice ule_top (its blocks counted once each)
+=================== ========= ======================================================
+Synthesized logic   35,026    21,340
+Repair buffers      3,322     11,850, mostly on the spine's broadcast and response
+                              wires, which cross the die
+Hold cells          3,400     3,489
+Port buffers        144       3,769, one at each top port
+Clock tree          745       670
+Clock gates         56        23
+Scan-out buffers    8
+Taps                3,551     3,490
+Macros and blocks   9         6 (two memories, four slices)
+Placed, taps and    42,701    41,141
+macros aside
+=================== ========= ======================================================
+
+Four slices and the top place about 212,000 cells in all, taps and macros aside. About 1,000 input
+registers of each slice take three hold cells each, because the slice's own
+budget holds its inputs to 0 ps after the mean clock arrival, with the 5%
+derate on the whole unshared clock path. The top drives these pins from its
+registers and band buffers, and in flat timing the paths across a slice's
+edge keep 18.8 ps or more of hold slack at FF with these cells in place. How
+many of them a budget taken from the top's clock-to-output would save was not
+measured.
 
 Clocks and resets
 -----------------

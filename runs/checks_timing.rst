@@ -77,6 +77,32 @@ mean that had moved to 340 ps. The slices' own insertion of about 290 ps at
 SS sets that floor, so the cure needs a longer tree at the top or a shorter
 one in the slice.
 
+Runs on the rebuilt layouts
+---------------------------
+
+On the layouts of the release run (slice layout 6, top route-top-12, both
+byte for byte those that make-signoff-2 built) and with the sign-off
+command's extraction, the three targets pass:
+
+============ ================================================================ ======
+Target       Figures                                                          Result
+============ ================================================================ ======
+flat-timing  ``func`` SS: setup +19.2 ps, hold +24.6 ps. ``func`` FF: setup   pass
+             +144.8 ps, hold +9.4 ps. ``shift`` SS: setup +40.2 ps.
+             ``shift`` FF: hold +8.4 ps
+clock-tree   slice at SS 196.0 to 216.7 ps, skew 20.7 ps; top's own sinks     pass
+             333.3 to 357.9 ps, skew 24.7 ps; across the hierarchy 333.3 to
+             361.6 ps, skew 28.3 ps (32.0 ps at FF); worst clock-network slew
+             50.9 ps at SS, against 60 ps
+ir-split     VDD 0.679% + 1.469% = 2.148%, VSS 0.611% + 1.520% = 2.131%,      pass
+             against 3%
+============ ================================================================ ======
+
+``runs/closure.rst`` gives the changes that brought these figures. The worst
+paths across a slice's edge are the ``dram*_req_ready`` inputs for setup
+(39.3 ps and more of slack at SS, about 257 ps at FF) and the DRAM read data
+and acknowledge inputs into ``u_response`` for hold (18.8 ps and more at FF).
+
 Clock-tree limits and slew
 --------------------------
 

@@ -18,3 +18,9 @@ route-top-11,2026-12-25,557c51f,ule_top,detailed route,0.0164,0,0.0158,74,0,,493
 signoff-slice-5,2026-12-25,557c51f,ule_slice,sign-off,0.0326,0,0.0121,,0,7985,36189,"whole run in make signoff on layout 4 with the bench of 61d7420: SIGNOFF OPEN, 27 checks pass; open only mutants 23/30; IR 0.82%, 76.3 mW; figures recorded in runs/signoff.csv"
 signoff-top-2,2026-12-25,557c51f,ule_top,sign-off,0.0155,0,0.0157,,0,6946,21547,"whole run in make signoff on route-top-11: SIGNOFF OPEN, 28 checks pass; open only levels (the slice's run is OPEN); IR 1.48% VDD, 1.53% VSS with the slices' power; 324.8 mW with the slices; figures recorded in runs/signoff.csv"
 make-signoff-1,2026-12-25,557c51f,both,project checks,-0.0300,-1.3317,-0.0023,,,,,"make signoff after the whole runs: scan flush, four-state of the slice, skew and insertion, IR split, withdrawn macro, SLVT and floorplan pass; flat timing fails setup at SS by 30.0 ps on host and dram*_req_ready inputs and hold at FF by 2.3 ps on host_rsp_data outputs; four-state of the top's RTL failed for a missing cell model, passed with the fix of fafb407 (runs/checks.rst)"
+synth-3,2026-12-26,a2a6441,ule_slice,synthesis,,,,,,9134,35280,"SS, ideal clocks, read wait buffer of two entries and the memory wrappers' assertions (no cells); build/syn/ule_slice/cells.txt"
+trial-slice-tree,2026-12-26,uncommitted,ule_slice,clock tree,,,,,,,,"copies of the tree stage on one placed database: RVT or SLVT buffers, skew bound, early input registers, x4 SLVT clock gates, hold repair once on the routes, scan chains ordered by leaf; runs/closure.rst"
+route-slice-6,2026-12-26,75b992c,ule_slice,detailed route,0.0355,0,0.0107,,0,,46261,"layout 6, the flow's own extraction: SLVT tree with a 20 ps skew bound, x4 SLVT gates, chains ordered by leaf, hold once on the routes, memory clock buffers at the M5 straps; 3,400 hold cells; runs/closure.rst"
+signoff-slice-6,2026-12-26,75b992c,ule_slice,sign-off,0.0371,0,0.0103,,0,7430,35271,"whole run on layout 6 without --record: 27 checks pass, mutants open 24/30 (control 19/20), record fails against the figures of layout 4; IR 0.679% VDD, 0.611% VSS; 75.66 mW; coverage 100/100"
+route-top-12,2026-12-26,b7d2da8,ule_top,detailed route,0.0218,0,0.0099,,0,,44637,"the flow's own extraction, on the routed views of layout 6: slice feeds balanced at the tree and the global routes, routed shift-mode hold stage; 3,489 hold cells; runs/closure.rst"
+check-top-12,2026-12-26,b7d2da8,both,project checks,0.0182,0,0.0066,,,,,"flat timing, clock trees on route-slice-6 and route-top-12 with the flow's own extraction: flat setup +18.2 ps at SS, hold +9.9 ps (func FF) and +6.6 ps (shift FF); skew 19.7 ps in the slice, 24.3 ps at the top, 27.5 ps across at SS; all pass"
