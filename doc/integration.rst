@@ -296,8 +296,9 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 ``k`` of ``u_slice<n>``), chains 32 to 38 hold the top's ``clk`` registers and
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
-100 MHz. The routed top holds 57,846 scan flops, and its longest chain 1,488
-(make-signoff-1). The chain order is in ``scan_chains.txt`` of each level's
+100 MHz. The routed top holds 57,406 scan flops, and its longest chain 1,474
+(make-signoff-2). The slice's chains are ordered by clock leaf after the
+tree, so the order differs between layouts. The chain order is in ``scan_chains.txt`` of each level's
 build folder.
 
 Hand-off views

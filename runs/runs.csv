@@ -24,3 +24,6 @@ route-slice-6,2026-12-26,75b992c,ule_slice,detailed route,0.0355,0,0.0107,,0,,46
 signoff-slice-6,2026-12-26,75b992c,ule_slice,sign-off,0.0371,0,0.0103,,0,7430,35271,"whole run on layout 6 without --record: 27 checks pass, mutants open 24/30 (control 19/20), record fails against the figures of layout 4; IR 0.679% VDD, 0.611% VSS; 75.66 mW; coverage 100/100"
 route-top-12,2026-12-26,b7d2da8,ule_top,detailed route,0.0218,0,0.0099,,0,,44637,"the flow's own extraction, on the routed views of layout 6: slice feeds balanced at the tree and the global routes, routed shift-mode hold stage; 3,489 hold cells; runs/closure.rst"
 check-top-12,2026-12-26,b7d2da8,both,project checks,0.0182,0,0.0066,,,,,"flat timing, clock trees on route-slice-6 and route-top-12 with the flow's own extraction: flat setup +18.2 ps at SS, hold +9.9 ps (func FF) and +6.6 ps (shift FF); skew 19.7 ps in the slice, 24.3 ps at the top, 27.5 ps across at SS; all pass"
+make-signoff-2,2026-12-26,4390db4,both,release,0.0192,0,0.0084,,0,,,"release 1.0: make signoff from a fresh clone with an empty build folder, 2 h 15 min, 17 of 17 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF OPEN (levels); layouts byte for byte those of route-slice-6 and route-top-12; flat setup +19.2 ps at SS, hold +9.4 ps (func FF) and +8.4 ps (shift FF); runs/release-1.0.rst"
+signoff-slice-7,2026-12-26,4390db4,ule_slice,sign-off,0.0371,0,0.0103,,0,7430,35271,"whole run in make-signoff-2 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30 (control 19/20); IR 0.679% VDD, 0.611% VSS; 75.66 mW; coverage 100/100; placed 42,701"
+signoff-top-3,2026-12-26,4390db4,ule_top,sign-off,0.0247,0,0.0084,,0,6443,21517,"whole run in make-signoff-2 with --record: SIGNOFF OPEN, 28 checks pass, levels open; IR 1.469% VDD, 1.520% VSS with the slices' power; 321.7 mW with the slices; mutants 96.7%/90%; coverage 98.7%/97.4%; placed 41,141"
