@@ -15,16 +15,15 @@ make-signoff-1 failed flat timing on port paths only: setup at SS by up to
 30.0 ps on host and ``dram*_req_ready`` inputs, hold at FF by up to 2.3 ps on
 ten ``host_rsp_data`` outputs. The port budgets count from the mean clock
 arrival of the registers, and in the flat design that mean takes in the
-slices' registers, which stood 42 to 55 ps after the top's own at SS::
+slices' registers, which stood 42 to 55 ps after the top's own at SS.
 
-  SS u_slice0 clock pin 108.9 ps, insertion 287.3 ps, registers at 396.3 ps, top registers' mean 340.1 ps, difference +56.2 ps
-  FF u_slice0 clock pin 76.2 ps, insertion 159.1 ps, registers at 235.3 ps, top registers' mean 200.6 ps, difference +34.8 ps
-
-The tree builder had balanced them at the tree (within 3 ps at SS, counting
-each slice by the insertion in its view). The step that evened the tree out
-again on the global routes and on the extracted wires then shortened the
-top's own registers from 475 to 340 ps at SS, while the slices' clock pins
-could only move from 180 to 109 ps, because the slices' own 287 ps of
+The tree builder counted each slice by the insertion in its view when it
+built the tree. The step that evened the tree out again on the global routes
+and on the extracted wires then moved the top's own registers earlier: in
+run 9 their mean arrival at SS went from 516.6 ps after the tree to 414.4 ps
+at the end (``runs/route_top.rst``), and in the trial recorded in
+``runs/checks_timing.rst`` the top's mean moved to 340 ps while the slices'
+clock pins could come no earlier than about 109 ps, because the slices' own
 insertion stood behind them. The slice's tree was long for a block of 145 um:
 seven to nine levels of RVT buffers, and below each of its 56 ``ICGx1`` clock
 gates two more levels, to which the rest of the tree was balanced.
@@ -41,6 +40,8 @@ Trial: RVT buffers, skew bound 20 ps             360.6 to 374.9        10       
 Trial: SLVT buffers, skew bound 20 ps            232.3 to 243.1        8            -46,236
 Layout 5: SLVT buffers, skew bound, x4 SLVT      214.4 to 224.5        7            -36,960
 gates, scan chains ordered by leaf
+Layout 6: as layout 5, memory clock buffers at   214.4 to 224.5        7            -36,979
+the M5 straps
 ================================================ ===================== ============ ==============
 
 The skew bound stops the builder from spending skew on data paths, which had
@@ -65,8 +66,9 @@ Figure at SS                                make-signoff-1        check-top-12
 Slice tree, insertion and skew              273.4 to 298.4, 25.0  195.2 to 214.9, 19.7
 Top's own sinks, insertion and skew         312.1 to 387.5, 75.4  330.8 to 355.2, 24.3
 Across the hierarchy, insertion and skew    312.1 to 412.9, 100.8 330.8 to 358.4, 27.5
-Slices' registers against the top's mean    +42 to +55            +5.5 to +7.5
-Worst clock-path slew                       212.5 (top), 74.1     52.7 (top), 50.0
+Slices' registers against the top's mean    +42 to +55 (flat,     +5.5 to +7.5 (flow
+                                            sign-off extraction)  extraction)
+Worst clock-path slew                       212.5 (top), 74.1     51.6 (top), 50.0
                                             (slice)               (slice)
 Flat timing, setup at SS                    -30.0                 +18.2
 Flat timing, hold at FF (func, shift)       -2.3, -2.3            +9.9, +6.6
@@ -78,19 +80,26 @@ Two further misses were met on the way and mended:
   ``pclk`` chain head (``scan_in[39]`` into ``u_reset.u_apb_sync.stage1``),
   which the shift-mode stage had repaired before routing. A routed
   shift-mode stage (``9_shift``) now mends such paths on extracted wires
-  with a 3 ps margin. At the 6 ps margin of the functional stages it had
-  added 1,929 hold cells for that one path; at 3 ps it added 184.
+  with a 3 ps margin. At the 6 ps margin of the functional stages the stage
+  added 1,929 hold cells, to every shift path within 6 ps, where one path
+  failed; at 3 ps it added 184. The 3 ps lies below the 4 to 6 ps by which
+  flat timing has read a block's hold worse than the block alone; flat
+  timing in ``shift`` at FF came out at +6.6 ps (flow extraction) and +8.4 ps
+  (make-signoff-2).
 - Detailed routing moved the slices' registers 2 to 14 ps later against the
-  top's than the global routes had put them, which took 1 to 5 ps off the
-  host inputs' setup in flat timing. The feeds now aim 7 ps early at the
-  global routes.
+  top's than the global routes had put them (in three runs). In one of them
+  the flat design's host inputs kept 1.4 ps of setup slack where the top's
+  own timing read 6.2 ps. The feeds now aim 7 ps early at the global routes;
+  the 7 ps is taken from those runs, not derived.
 
 The slice's first rebuild failed the static drop at 1.0141% against its 1%
 share, at a memory clock buffer that legalization had put at the end of a
-row beside a macro (``memory_clock5568`` at 55.8, 127.2 um, 7.1 mV), 4.7 um
-from the nearest strap that reaches the cell rails. The memories' clock
-buffers now stand at the nearest M5 strap of the cell grid clear of the
-macros, and the drop is 0.679% (VDD) and 0.611% (VSS) in signoff-slice-6.
+row beside a macro (``memory_clock5568`` at 55.8, 127.2 um, 7.1 mV); the
+next worst points were two other memory clock buffers. This was read as the
+buffers' current running along the rail to a distant strap, which was not
+measured itself. The memories' clock buffers now stand at the nearest M5
+strap of the cell grid clear of the macros, and the drop is 0.679% (VDD) and
+0.611% (VSS) in signoff-slice-6 and make-signoff-2.
 
 Hold cost
 ---------

@@ -69,16 +69,5 @@ extract_for_timing {*}$extraction
 tree_evened $repair_corners
 corner_summary routes $repair_corners
 
-# repair on extracted wires, each round routed again
-with_hold_cells {
-  repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin_routed \
-    -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
-}
-check_routes $reports/${stage_route}_drc.rpt
-puts "router violations after repair: [router_violations $reports/${stage_route}_drc.rpt]"
-
-# the database is written before extraction, which drops the router's patches
-save_backend_stage $stage_route
-extract_for_timing {*}$extraction
-stage_reports $stage_route $repair_corners
+repair_routed_stage $stage_route $hold_margin_routed
 exit

@@ -145,6 +145,24 @@ proc open_corners {stage corners {tree_built 1}} {
   set_layers
 }
 
+# repair on extracted wires, each round routed again, then the stage saved and reported
+proc repair_routed_stage {stage hold_margin} {
+  global build_dir extraction_rules routed_timing_rounds setup_margin_route hold_buffer_percent repair_corners
+  set reports $build_dir/reports
+  set extraction [list -ext_model_file $extraction_rules]
+  with_hold_cells {
+    repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin \
+      -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
+  }
+  check_routes $reports/${stage}_drc.rpt
+  puts "router violations after repair: [router_violations $reports/${stage}_drc.rpt]"
+
+  # the database is written before extraction, which drops the router's patches
+  save_backend_stage $stage
+  extract_for_timing {*}$extraction
+  stage_reports $stage $repair_corners
+}
+
 # clock feeds of the memories and slices
 # Each memory and slice clock pin has a buffer of its own. Its feed, the net that it hangs on or any net above it
 # up to the clock port, or one of the tree buffers' nets below it nearest to the block, and its cell are chosen

@@ -2,8 +2,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 source $script_dir/settings_backend.tcl
 
 set step $::env(TOP_SHIFT_STEP)
-set reports $build_dir/reports
-file mkdir $reports
+file mkdir $build_dir/reports
 set backend_mode shift
 
 # The functional mode holds the scan inputs at 0, so no stage before this one sees hold from
@@ -35,15 +34,5 @@ set extraction [list -ext_model_file $extraction_rules]
 extract_for_timing {*}$extraction
 corner_summary shift_routes $repair_corners
 
-with_hold_cells {
-  repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin_shift_routed \
-    -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
-}
-check_routes $reports/${stage_shift_routed}_drc.rpt
-puts "router violations after repair: [router_violations $reports/${stage_shift_routed}_drc.rpt]"
-
-# the database is written before extraction, which drops the router's patches
-save_backend_stage $stage_shift_routed
-extract_for_timing {*}$extraction
-stage_reports $stage_shift_routed $repair_corners
+repair_routed_stage $stage_shift_routed $hold_margin_shift_routed
 exit

@@ -68,7 +68,7 @@ routed netlists too; none of them changes an input of the layouts.
 | Gate simulation, synthesized and final netlists | pass | 22 of 22 | 24 of 24 | make-signoff-2 |
 | Scan flush of every chain, routed netlists | pass | 8 chains | 40 chains | make-signoff-2 |
 | Four-state reset, RTL and netlist | no unknown control output | pass | pass | make-signoff-2 |
-| Host reads per slice at 64-cycle DRAM latency (a limit, not a target) | | | 27.4 lines per 1,000 cycles | top bench, workload run |
+| Host reads per slice at 64-cycle DRAM latency (a limit, not a target) | | | 27.4 lines per 1,000 cycles | make-signoff-2 (top bench, workload run) |
 
 Open items:
 
