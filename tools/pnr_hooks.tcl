@@ -23,3 +23,9 @@ proc repair_on_routes {args} {
 proc clock_tree_options {max_skew max_slew} {
   return [list -no_gate_clones -max_skew $max_skew -max_slew $max_slew]
 }
+
+# The router's repairs also buffer nets into and over hardened blocks against switching neighbours,
+# which no limit of the constraints asks for. The setting is kept in the database.
+proc repair_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
