@@ -1,4 +1,5 @@
 set platform_dir $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 set signoff_dir $::env(CHECK_SIGNOFF)
 set estimate_dir $::env(CHECK_ESTIMATES)
 set check_stage $::env(CHECK_STAGE)
@@ -199,9 +200,11 @@ if {[info exists ::env(CHECK_ESTIMATE_DB)]} {
   require_file $database "database"
   read_libraries SS
   read_db $database
-  source $platform_dir/setRC.tcl
+  source [file join $flow_dir rc_layers.tcl]
   if {[string match 9_* [file tail $database]]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source [file join $flow_dir rc_extraction.tcl]
+    prepare_extraction
+    extract_parasitics -ext_model_file $extraction_rules
     write_spef $stem.spef
     set method "extracted from the detailed routes"
   } else {

@@ -20,7 +20,7 @@ proc microns {value} {
 
 # constraints in both modes: every line reads without a warning, so none matches nothing,
 # and every endpoint is timed in one mode at least (scan_in reaches SI only while shifting)
-source $platform_dir/setRC.tcl
+source [file join $script_dir .. rc_layers.tcl]
 set unconstrained {}
 foreach mode {func shift} {
   set ::SIGNOFF_MODE $mode

@@ -38,9 +38,9 @@ proc read_timing {corner} {
 }
 
 proc read_constraints {{flow_margins 1}} {
-  global sdc_file platform_dir dont_use flow_derate_cells flow_derate
+  global sdc_file platform_dir dont_use flow_derate_cells flow_derate script_dir
   read_sdc $sdc_file
-  source $platform_dir/setRC.tcl
+  source [file join $script_dir .. rc_layers.tcl]
   set_dont_use $dont_use
   if {!$flow_margins} {
     return

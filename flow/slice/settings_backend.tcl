@@ -18,9 +18,6 @@ set port_load_pattern {^(BUF|HB|S?DF)}
 set clock_ports {clk}
 
 # clock tree
-# tree wires are estimated on M5, where the tree is routed, since the platform's
-# clock wire value (51 ohm/um) is well above M5's 19; the slew limit holds at SS, so TT keeps well inside 60 ps
-set clock_wire_layer M5
 # the constraints limit clock-path slew to 60 ps, and the tree and the cells hung on it after it is
 # built aim at 50, since routed wires come out slower than estimated
 set clock_slew_aim 50
@@ -41,11 +38,10 @@ set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
 # repair
 set setup_margin_cts 15
 set setup_margin_route 5
-# Hold is repaired once with this margin on the global routes, whose estimates come close to
-# extraction, and the routed stage mends only what falls below the smaller margin, which keeps
-# room for the 4 to 6 ps that flat timing across the hierarchy reads worse than the block alone.
+# Hold is repaired on the global routes with a wider margin than the plan's (Hold margin), which the
+# slice's released layout was built with, and the routed stage mends what falls below the plan's.
 set hold_margin 10
-set hold_margin_routed 6
+set hold_margin_routed 7
 set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells. Hold repair alone may use them,
 # since one does the work of about three buffers.
@@ -65,7 +61,7 @@ set droute_iterations 64
 # decap cells carry M1 shapes that can break spacing to routed wires, so the rows get plain fillers only
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set antenna_margin 10
-set extraction_rules $platform_dir/rcx_patterns.rules
+source [file join $script_dir .. rc_extraction.tcl]
 
 # views
 set view_dir $build_dir/views
@@ -96,7 +92,7 @@ proc read_modes {} {
 }
 
 proc open_corners {stage {tree_built 1}} {
-  global build_dir sdc_file platform_dir dont_use clock_wire_layer repair_modes repair_corners
+  global build_dir sdc_file platform_dir dont_use repair_modes repair_corners script_dir
   set files {}
   foreach corner $repair_corners {
     foreach file [corner_liberty $corner] {
@@ -107,6 +103,7 @@ proc open_corners {stage {tree_built 1}} {
     }
   }
   read_db $build_dir/$stage.odb
+  prepare_extraction
 
   # port budgets count from the tree's mean arrival once it stands
   set ::clock_tree_built $tree_built
@@ -117,9 +114,8 @@ proc open_corners {stage {tree_built 1}} {
       define_scene [scene_name $mode $corner] -mode $mode -liberty [corner_liberty $corner]
     }
   }
-  source $platform_dir/setRC.tcl
+  source [file join $script_dir .. rc_layers.tcl]
   set_dont_use $dont_use
-  set_wire_rc -clock -layer $clock_wire_layer
   set_layers
 }
 

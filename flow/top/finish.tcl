@@ -41,8 +41,7 @@ puts "router violations: [router_violations $reports/${stage_final}_drc.rpt]"
 
 # the database is written before extraction, which drops the router's patches
 save_backend_stage $stage_final
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/$stage_final.spef
+extract_handoff $script_dir/load.tcl $build_dir/$stage_final.def $build_dir/$stage_final.spef
 read_spef $build_dir/$stage_final.spef
 stage_reports $stage_final $repair_corners
 exit

@@ -34,10 +34,10 @@ proc read_timing {} {
 }
 
 proc read_constraints {} {
-  global sdc_file platform_dir dont_use flow_derate_cells flow_derate power_layer_resistance
+  global sdc_file platform_dir dont_use flow_derate_cells flow_derate power_layer_resistance script_dir
   set ::env(SIGNOFF_MODE) func
   read_sdc $sdc_file
-  source $platform_dir/setRC.tcl
+  source [file join $script_dir .. rc_layers.tcl]
   foreach {layer resistance} $power_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
