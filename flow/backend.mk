@@ -20,7 +20,7 @@ SLICE_BUILD=$(BACKEND_BUILD) $(2) $(PNR) -exit -no_splash -threads $(THREADS) $(
 endef
 
 # stage inputs
-$(BACKEND_BUILD)/7_cts.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/6_place.odb $(BACKEND_FLOW)/cts.tcl $(BACKEND_FLOW)/scan_order.tcl $(PNR_HOOKS)
+$(BACKEND_BUILD)/7_cts.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/6_place.odb $(BACKEND_FLOW)/cts.tcl flow/scan_order.tcl $(PNR_HOOKS)
 $(BACKEND_BUILD)/8_groute.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/7_cts.odb $(BACKEND_FLOW)/route.tcl
 $(BACKEND_BUILD)/9_route.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/8_groute.odb $(BACKEND_FLOW)/route.tcl
 $(BACKEND_BUILD)/final.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/9_route.odb $(BACKEND_FLOW)/finish.tcl

@@ -120,8 +120,8 @@ dict for {memory iterms} $memory_pins {
   puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %.1f $gap] ps from the registers' mean at SS"
 }
 
-source $script_dir/scan_order.tcl
-order_scan_chains
+source [file join $script_dir .. scan_order.tcl]
+order_scan_chains [lsearch -all [lrepeat $scan_chains 0] 0] $scan_band_height
 
 global_connect
 detailed_placement
