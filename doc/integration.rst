@@ -316,11 +316,12 @@ ule_slice                Contents
 ======================== ==================================================================
 ``ule_slice.gds``        Layout with the standard cells merged, memories as empty cells
 ``ule_slice.lef``        Abstract: size, pins on M5, VDD and VSS on M6, obstructions over
-                         the whole block on M1 to M6
-``ule_slice_SS.lib``,    Timing model at each corner: setup and hold of every input,
-``_TT.lib``, ``_FF.lib`` clock-to-output arcs, the clock insertion delay
-                         (``min_clock_tree_path``, ``max_clock_tree_path``), minimum pulse
-                         width and period
+                         the whole block on M1 to M6, opened on M5 around each signal pin
+``ule_slice_SS.lib``,    Timing model at each corner, for both modes: setup and hold of
+``_TT.lib``, ``_FF.lib`` every input, ``scan_en`` and ``scan_in`` included, clock-to-output
+                         arcs, the clock insertion delay (``min_clock_tree_path``,
+                         ``max_clock_tree_path``), minimum pulse width and period, and the
+                         outline as the cell's area
 ``ule_slice.v``          Routed netlist with scan chains, clock gates, taps and fill cells
 ``ule_slice_SS.spef``,   Parasitics of the routed slice
 ``_TT``, ``_FF``
@@ -351,7 +352,11 @@ The views are made as follows.
   layout flow's own. The slice's Liberty views are written one corner a
   session from the routed database and its extraction, with the constraints
   of the ``func`` mode and no driving cell at the inputs, because the top's
-  own cells drive them. They are the views that the top was laid out
+  own cells drive them. The view session writes the constraints that it
+  holds (``reports/views_CORNER.sdc`` in the slice's build folder) and stops
+  if they still set a driving cell or hold ``scan_en``. The timing model
+  gives the cell area of the slice, so its ``area`` is replaced by the
+  outline (22,148.536 um2). These are the views that the top is laid out
   against. The top's GDS already holds the slice's layout, merged by the
   top's flow, and the views target checks that its ``ule_slice`` cell has the
   shapes and instances of the slice's own GDS and is placed four times.
@@ -370,6 +375,12 @@ The views are made as follows.
   negative slack at SS and FF must equal those of the constraints it came
   from.
 - Every hand-off netlist is checked for the withdrawn ``fakeram7_64x256``.
+- The slice's views are checked for their structure: no signal pin of the
+  LEF overlaps an obstruction on its own layer, the ``area`` of every
+  Liberty view equals the LEF's outline, and every Liberty view has setup
+  and hold arcs at ``scan_en`` and at each ``scan_in`` pin and a
+  clock-to-output arc at each ``scan_out`` pin, beside its clock and port
+  arcs.
 - The stamps that the layout stages leave must still hold for the layout
   files they name, so the views of a level come from one layout run and the
   top's from the slice views and GDS handed off with it. Every stage stamp
@@ -377,6 +388,31 @@ The views are made as follows.
   not, ``make views`` stops and lists the sources that changed, and with
   ``VIEWS_ACCEPT_STALE=1`` it hands the views off with that list in a file
   ``STALE``.
+
+The same Liberty view is used in both modes, both for the top's layout and
+for its sign-off. The ``func`` constraints hold ``scan_en`` and ``scan_in`` at
+0 and cut the paths to ``scan_out``, so the view session lifts these three
+exceptions before the model is written. The view then has the functional
+arcs beside setup and hold at ``scan_en`` and ``scan_in`` and the
+clock-to-output arcs of ``scan_out``. The top's own case analysis on
+``scan_en`` picks the mode. In ``func`` the top holds its ``scan_in`` ports at 0
+and cuts the paths to its ``scan_out`` ports, so the slices' scan arcs go
+untimed. In ``shift`` they are timed against the top's scan ports, and the
+functional arcs are timed at the shift clock's period. Against a view
+written with ``scan_en`` held at 0, one functional arc differs: the setup
+of ``req_tid[6]`` is up to 9 ps longer at SS and 4 ps at FF.
+
+The abstract keeps the layers that the slice uses obstructed over the whole
+block, so that the top routes no wire across it. On M5, the layer of the
+signal pins, the obstruction is opened around every pin by the layer's
+spacing and one track (0.024 um plus 0.048 um) on each side, so that a
+router that honours obstructions over pins reaches each pin from the block's
+edge. The M5 metal of other nets in that room stays obstructed, grown by
+the spacing. The pins' own wires are left open, because an obstruction that
+abuts a pin's inner end breaks the end-of-line keep-out rule (M5
+``EOLKEEPOUT``) of every wire that ends on the pin. The power
+pins on M6 stay under the M6 obstruction, since the top joins them only by
+vias from its M7 straps.
 
 The memories have LEF and Liberty views only in the PDK, so both GDS files
 hold ``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeram_256x64`` and
@@ -390,12 +426,8 @@ among it, is an estimate.
 The Liberty views leave out these points.
 
 - They carry no power data. Power comes from the sign-off runs above.
-- They are written in the ``func`` mode, so ``scan_in`` and ``scan_en`` have
-  no arcs. Scan timing across the hierarchy is checked on the flat netlists.
 - They describe the slice alone and count no crosstalk, and the project's
   timing treats coupling capacitance as grounded throughout.
-- The ``area`` of the cell is the slice's cell area, not its outline, which
-  the LEF gives.
 
 Known limits
 ------------
@@ -426,19 +458,18 @@ Other limits known at hand-off:
 
 - The slice's mutant check catches 24 of 30 (85% is needed), so neither level
   is signed off; ``signoff/pending`` gives each survivor and its reason.
-- The slice's Liberty views are written in ``func``, with ``scan_en`` held at
-  0, so ``scan_in`` and ``scan_en`` have no timing arcs. The top's own timing
-  of ``shift`` therefore does not see the slices' scan pins, and only flat
-  timing (``make flat-timing``) covers the scan paths across a slice's edge.
-- The Liberty views give the slice's cell area (about 11,200 um2), not its
-  outline of 22,148 um2.
 - The slice's LEF obstructs the threshold-voltage implant layers as well as
-  M1 to M6 over the whole block, its pins' layer included.
+  M1 to M6 over the whole block, with room left on M5 around the signal pins
+  only.
 - The hand-off netlists contain the tap and fill cells, which have no
   Liberty.
-- The router's extraction, which is handed off, and the sign-off command's
-  extraction of the same slice differ by about 12% in the median total
-  capacitance of a net, the sign-off command's being the lower.
+- The routed stages of the layout flow repair timing on the router's own
+  extraction, which reads about 13% more capacitance per net than the
+  sign-off command's. The handed-off SPEF is not that extraction: OpenROAD
+  writes it from the final DEF with the sign-off command's rules, cut
+  resistances and corner, and it equals the sign-off command's extraction
+  on every net (Parasitic correlation, in ``runs/``). Integration uses the
+  handed-off SPEF.
 - The written SDCs are checked only by reading them back and comparing the
   worst slack and total negative slack at SS and FF.
 - The memories have LEF only in the kit, so both GDS files hold them as empty

@@ -25,7 +25,8 @@ $(BACKEND_BUILD)/8_groute.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)
 $(BACKEND_BUILD)/9_route.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/8_groute.odb $(BACKEND_FLOW)/route.tcl
 $(BACKEND_BUILD)/final.%: BACKEND_INPUTS = $(BACKEND_COMMON) $(BACKEND_BUILD)/9_route.odb $(BACKEND_FLOW)/finish.tcl
 $(BACKEND_BUILD)/views_%.sha256 $(BACKEND_VIEWS)/ule_slice_%.lib: BACKEND_INPUTS = $(BACKEND_COMMON) \
-  $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef $(BACKEND_FLOW)/views.tcl
+  $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.spef $(BACKEND_BUILD)/final.gds $(BACKEND_FLOW)/views.tcl \
+  flow/abstract_access.py
 
 # content stamps, each behind the stage that it follows
 $(BACKEND_BUILD)/7_cts.sha256: FORCE | $(BACKEND_BUILD)/6_place.odb
@@ -36,7 +37,7 @@ $(BACKEND_BUILD)/9_route.sha256: FORCE | $(BACKEND_BUILD)/8_groute.odb
 	$(call content_stamp,$@,$(BACKEND_INPUTS),$(BACKEND_SETTINGS))
 $(BACKEND_BUILD)/final.sha256: FORCE | $(BACKEND_BUILD)/9_route.odb
 	$(call content_stamp,$@,$(BACKEND_INPUTS),$(BACKEND_SETTINGS))
-$(BACKEND_BUILD)/views_%.sha256: FORCE | $(BACKEND_BUILD)/final.odb
+$(BACKEND_BUILD)/views_%.sha256: FORCE | $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/final.gds
 	$(call content_stamp,$@,$(BACKEND_INPUTS),$(BACKEND_SETTINGS))
 
 # stages
@@ -82,8 +83,13 @@ $(BACKEND_BUILD)/final.gds: $(BACKEND_BUILD)/gds.sha256
 	$(call stamp_still_holds,$<,$(GDS_INPUTS),$(GDS_SETTINGS))
 
 # hand-off views, one session a corner
+# the slow corner's session also writes the abstract, whose obstructions are then opened around the pins
 $(BACKEND_VIEWS)/ule_slice_%.lib: $(BACKEND_BUILD)/views_%.sha256
 	$(call backend_run,views,SLICE_CORNER=$*,_$*)
+	$(if $(filter SS,$*),python3 flow/abstract_access.py --lef $(BACKEND_VIEWS)/ule_slice_whole.lef \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --gds $(BACKEND_BUILD)/final.gds \
+	  --out $(BACKEND_VIEWS)/ule_slice.lef > $(BACKEND_BUILD)/logs/views_abstract.log \
+	  || { cat $(BACKEND_BUILD)/logs/views_abstract.log; rm -f $(BACKEND_VIEWS)/ule_slice.lef; exit 1; })
 	$(call stamp_still_holds,$<,$(BACKEND_INPUTS),$(BACKEND_SETTINGS))
 
 $(BACKEND_VIEWS)/ule_slice.lef: $(BACKEND_VIEWS)/ule_slice_SS.lib

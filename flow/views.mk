@@ -126,7 +126,8 @@ endef
 define views_ule_slice_layout_check
 python3 $(VIEWS)/scripts/layout_check.py --level ule_slice --gds $(VIEWS_NEW)/ule_slice.gds \
   --lef $(VIEWS_NEW)/ule_slice.lef --lef-layers M1 M2 M3 M4 M5 M6 --power-layer M6 \
-  --liberty $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NEW)/ule_slice_$(corner).lib) | tee $(VIEWS_NEW)/logs/layout_check.txt
+  --liberty $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NEW)/ule_slice_$(corner).lib) \
+  --scan-inputs scan_en scan_in --scan-outputs scan_out | tee $(VIEWS_NEW)/logs/layout_check.txt
 endef
 
 # top views
@@ -219,8 +220,8 @@ close $channel
 endef
 
 # structure of the handed-off views: the memories are the only empty cells, the withdrawn macro is
-# absent, the abstract keeps to its layers, the timing views have their clock and port arcs, and the
-# top holds the slice's own layout
+# absent, the abstract keeps to its layers and leaves its signal pins clear, the timing views have
+# their clock, port and scan arcs and the outline's area, and the top holds the slice's own layout
 define views_layout_check_py
 import argparse
 import re
@@ -238,6 +239,8 @@ parser.add_argument("--lef")
 parser.add_argument("--lef-layers", nargs="*", default=[])
 parser.add_argument("--power-layer")
 parser.add_argument("--liberty", nargs="*", default=[])
+parser.add_argument("--scan-inputs", nargs="*", default=[])
+parser.add_argument("--scan-outputs", nargs="*", default=[])
 parser.add_argument("--slice-gds")
 parser.add_argument("--slice-count", type=int, default=0)
 args = parser.parse_args()
@@ -258,6 +261,30 @@ def own_shapes(layout, cell):
             info = layout.get_info(index)
             counts[(info.layer, info.datatype)] = size
     return counts
+
+
+def rectangles(text):
+    shapes = {}
+    layer = None
+    for line in text.splitlines():
+        named = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        rect = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if named:
+            layer = named.group(1)
+        elif rect:
+            shapes.setdefault(layer, db.Region()).insert(db.Box(*(round(float(value) * 1000) for value in rect.groups())))
+        elif re.match(r"\s*(POLYGON|VIA)\b", line):
+            faults.append(f"the abstract has a shape that this check does not read: {line.strip()}")
+    return shapes
+
+
+def group(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[start:index]
+    return text[start:]
 
 
 def children(cell):
@@ -295,11 +322,18 @@ if args.slice_gds:
         print(f"ule_slice placed {copies} times, with {sum(shapes.values())} shapes "
               f"and {merged.child_instances()} instances of its own ({original.child_instances()} in its layout)")
 
+outline = None
 if args.lef:
     layers = set()
     power = set()
+    blocked = {}
     with open(args.lef) as lef:
         text = lef.read()
+    size = re.search(r"\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text)
+    if size is None:
+        faults.append("the abstract has no size")
+    else:
+        outline = float(size.group(1)) * float(size.group(2))
     obstructions = re.search(r"\n\s*OBS\b(.*?)\n\s*END\b", text, re.S)
     if obstructions is None:
         faults.append("the abstract has no obstructions")
@@ -308,12 +342,28 @@ if args.lef:
         routing = {layer for layer in layers if layer.startswith("M")}
         if routing != set(args.lef_layers):
             faults.append(f"the abstract obstructs {sorted(routing)}, not {args.lef_layers}")
-    for pin in re.finditer(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\b", text, re.S):
+        blocked = rectangles(obstructions.group(1))
+
+    # a signal pin must not lie under an obstruction of its own layer, or a router that honours
+    # obstructions over pins cannot reach it
+    signals = under = 0
+    for pin in re.finditer(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1(?=\s)", text, re.S):
         if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
             power.update(re.findall(r"LAYER\s+(\S+)\s*;", pin.group(2)))
+            continue
+        signals += 1
+        for layer, shapes in rectangles(pin.group(2)).items():
+            if not (shapes & blocked.get(layer, db.Region())).is_empty():
+                under += 1
+                if under <= 5:
+                    faults.append(f"pin {pin.group(1)} lies under an obstruction on {layer}")
+                break
+    if under > 5:
+        faults.append(f"{under} signal pins in all lie under obstructions")
     if power != {args.power_layer}:
         faults.append(f"the abstract's power pins are on {sorted(power)}, not {args.power_layer}")
-    print(f"abstract: obstructions on {' '.join(sorted(layers))}, power pins on {' '.join(sorted(power))}")
+    print(f"abstract: obstructions on {' '.join(sorted(layers))}, power pins on {' '.join(sorted(power))}, "
+          f"{signals - under} of {signals} signal pins clear of obstructions")
 
 for path in args.liberty:
     with open(path) as liberty:
@@ -326,6 +376,28 @@ for path in args.liberty:
         faults.append(f"{path} has no {' '.join(missing) or 'library name'}")
     else:
         print(f"{name.group(1)}: " + ", ".join(f"{count} {kind}" for kind, count in kinds.items()))
+
+    # the block's area is its outline, and the scan pins carry the arcs that the shift mode times
+    area = re.search(r"\n\s*cell\s*\(\s*\"?[^)\"]+\"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)\s*;", text)
+    if area is None:
+        faults.append(f"{path} gives the cell no area")
+    elif outline is not None and abs(float(area.group(1)) - outline) > 0.01:
+        faults.append(f"{path} gives an area of {area.group(1)} um2, not the outline's {outline:.3f}")
+    scan = [(port, kind) for port in args.scan_inputs for kind in ("setup_rising", "hold_rising")] + \
+        [(port, "rising_edge") for port in args.scan_outputs]
+    timed = 0
+    for port, kind in scan:
+        pins = list(re.finditer(rf"\bpin\s*\(\s*\"?({re.escape(port)}(\[\d+\])?)\"?\s*\)", text))
+        if not pins:
+            faults.append(f"{path} has no pin {port}")
+        bare = [pin.group(1) for pin in pins
+                if not re.search(rf"timing_type\s*:\s*{kind}\s*;", group(text, pin.start()))]
+        if bare:
+            faults.append(f"{path} has no {kind} arc at {' '.join(sorted(bare))}")
+        timed += len(pins) - len(bare)
+    if scan:
+        print(f"{name.group(1) if name else path}: area {area.group(1) if area else 'none'}, "
+              f"{timed} scan pin arcs of the kinds {' '.join(sorted(set(kind for port, kind in scan)))}")
 
 for fault in faults:
     print(f"layout check: FAIL {fault}")

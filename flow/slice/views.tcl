@@ -11,15 +11,45 @@ set ::clock_tree_built 1
 read_constraints 0
 read_spef $build_dir/$stage_final.spef
 
-file mkdir $view_dir
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-if {$corner eq [lindex $view_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-}
+# One view serves both modes, so the scan enable and scan inputs are left free and the view keeps
+# the functional arcs beside those of the scan pins. The top's own case analysis picks the mode.
+unset_case_analysis [get_ports "$scan_enable_port $scan_in_port*"]
+unset_path_exceptions -to [get_ports $scan_out_port*]
 
-# limits and clock pins at this corner
+# constraints as the view sees them
 set reports $build_dir/reports
 file mkdir $reports
+set view_sdc $reports/views_$corner.sdc
+write_sdc -no_timestamp $view_sdc
+set channel [open $view_sdc]
+set constraints [read $channel]
+close $channel
+require {![regexp -line {^set_driving_cell} $constraints]} "$view_sdc still drives the inputs"
+require {![regexp -line "^set_case_analysis.*$scan_enable_port" $constraints]} "$view_sdc still holds $scan_enable_port"
+
+file mkdir $view_dir
+set liberty $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+if {$corner eq [lindex $view_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/${design}_whole.lef
+}
+
+# a block's view carries its outline, so that replaces the cell area that the model gives
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $micron / $micron}]]
+set channel [open $liberty]
+set model [read $channel]
+close $channel
+set pattern [format {(\n  cell \("%s"\) \{\n    area : )[0-9.]+;} $design]
+set count [regsub $pattern $model "\\1$outline;" model]
+require {$count == 1} "$liberty has no single area line for $design"
+set channel [open $liberty w]
+puts -nonewline $channel $model
+close $channel
+
+# limits and clock pins at this corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/views_${corner}_limits.rpt
 set clock_pins [all_registers -clock_pins]
 foreach inst [[ord::get_db_block] getInsts] {
