@@ -94,7 +94,10 @@ SLICE_LEF ?=
 -include flow/checks.mk
 -include flow/checks_timing.mk
 -include flow/views.mk
+-include flow/rc.mk
 -include model/model.mk
+-include flow/power.mk
+-include flow/top_cells.mk
 
 # synthesis
 SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) top=$(SYNTH_TOP) boxes=$(SYNTH_BLACKBOXES) resets=$(SYNTH_RESETS) dont_use=$(SYNTH_DONT_USE)
@@ -172,12 +175,14 @@ slvt: $(SLICE_NETLIST) $(TOP_NETLIST)
 	python3 flow/slvt_share.py $^ $(PLACED_NETLISTS)
 
 # placed cells by kind, from each level's final database
+# The top's limit is its cell budget at hand-off; the slice's size follows from its locked outline.
 CELL_COUNTS := $(BUILD)/checks/cell_count
+CELL_LIMIT_TOP ?= 34000
 .PHONY: cell-count
 cell-count:
 	@mkdir -p $(CELL_COUNTS)
-	COUNT_DB=$(BUILD)/ule_slice/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_slice.txt $(PNR) -exit -no_splash flow/cell_count.tcl
-	COUNT_DB=$(BUILD)/ule_top/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_top.txt $(PNR) -exit -no_splash flow/cell_count.tcl
+	COUNT_DB=$(BUILD)/ule_slice/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_slice.txt COUNT_LIMIT= $(PNR) -exit -no_splash flow/cell_count.tcl
+	COUNT_DB=$(BUILD)/ule_top/final.odb COUNT_OUT=$(CELL_COUNTS)/ule_top.txt COUNT_LIMIT=$(CELL_LIMIT_TOP) $(PNR) -exit -no_splash flow/cell_count.tcl
 	@for level in ule_slice ule_top; do echo $$level; cat $(CELL_COUNTS)/$$level.txt; done
 
 # equivalence of the slice with its RTL
@@ -278,7 +283,8 @@ test:
 ROUTED_SLICE_VIEWS = TOP_SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib TOP_SLICE_LEF=$(BUILD)/ule_slice/views/ule_slice.lef
 SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top views \
   scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
-  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan cell-count
+  flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan cell-count \
+  top-cells power-groups rc-correlation rc-slacks
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 .PHONY: signoff
@@ -287,7 +293,7 @@ signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "$$step: started $$(date +%T)"; \
-	  case $$step in *top*|flat-timing|views) views="$(ROUTED_SLICE_VIEWS)";; *) views="";; esac; \
+	  case $$step in *top*|flat-timing|views|rc-*) views="$(ROUTED_SLICE_VIEWS)";; *) views="";; esac; \
 	  if $(MAKE) --no-print-directory $$step $$views > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	  then passed=$$((passed + 1)); echo "$$step: pass"; \
 	  else failed=$$((failed + 1)); failures+=" $$step"; echo "$$step: fail"; tail -20 $(SIGNOFF_LOGS)/$$step.log; fi; \

@@ -348,6 +348,43 @@ this is about three cells a pin, about 3,800 cells and 220 um2, placed in the
 room kept beside each macro's pin edge. The slice's cell area estimate
 includes them.
 
+Hold margin
+~~~~~~~~~~~
+
+The layout flow repairs hold to a margin above the 8 ps hold uncertainty of
+the constraints. The margin covers what the flow cannot see: a level's place
+in the whole design, and the difference between its own extraction and
+sign-off's. ``make flat-timing`` measures the first at each endpoint of both
+levels, as the hold slack in the flat design less the slack that the level's
+own sign-off gives the same endpoint. On the release 1.0 layouts (run
+flat-gap-1) the medians are 0.0 ps in both modes and at both corners. Among
+endpoints with under 30 ps of hold in the flat design the largest difference
+is 0.2 ps at the top's endpoints and 0.0 ps inside the slices, apart from
+one memory address pin of ``u_slice0``, which reads 10.2 ps worse at FF in
+``func`` and keeps 16.9 ps flat. The router's extraction reads hold at FF
+0.1 to 0.2 ps better than sign-off's at the worst endpoints of both levels
+(Parasitic correlation).
+
+The measurements alone would allow about 1 ps at the top. The margin is
+7 ps, so that sign-off's hold stays within 3 ps of release 1.0's (8.4 ps at
+FF in ``shift``, 9.3 ps in ``func``). The router pads every end that meets a
+positive hold margin narrowly, against coupling and variation that sign-off
+does not count, and at the top that padding took several thousand cells.
+The top therefore sets the margin as extra hold uncertainty (8 + 7 = 15 ps)
+while it repairs hold, and the repair aims just under 0 ps, which ends the
+padding. Hold is repaired first in ``shift`` on the tree, because the
+``func`` mode holds the scan inputs at 0 and leaves ``scan_out`` and the
+test-mode reset bypass untimed, then in ``func`` on the global routes, and
+the routed stages mend what falls below the margin in each mode. The slice
+keeps the margins that its released layout was built with: 10 ps on its
+global routes, which covers the memory pin above, and 7 ps once routed.
+
+A repair in ``shift`` runs at 100 MHz, where every functional path has
+time to spare, so it would pad or slow cells of functional paths that are
+close to their setup limit at 1 GHz. The functional stage before it lists
+the cells of paths with under 60 ps of setup at SS, and the shift repair
+leaves those cells and their nets as they are.
+
 Floorplan
 ---------
 

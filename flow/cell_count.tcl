@@ -59,8 +59,17 @@ puts $channel [format "%-14s %8s %12s" kind cells area_um2]
 foreach {kind rule} $kinds {
   puts $channel [format "%-14s %8d %12.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
+set own [expr {$placed - [dict get $counts taps] - [dict get $counts blocks]}]
 puts $channel [format "%-14s %8d" placed $placed]
+puts $channel [format "%-14s %8d" placed_own $own]
 close $channel
-puts [format "cell count of %s: %d placed cells, %d hold, %d in the clock tree" $database $placed \
-  [dict get $counts hold] [dict get $counts clock_tree]]
+puts [format "cell count of %s: %d placed cells, %d with taps and blocks aside, %d hold, %d in the clock tree" \
+  $database $placed $own [dict get $counts hold] [dict get $counts clock_tree]]
+
+# the level's limit on its own cells, taps and blocks aside
+set limit $::env(COUNT_LIMIT)
+if {$limit ne "" && $own > $limit} {
+  puts "cell count: FAIL, $own cells of $database, taps and blocks aside, over the limit of $limit"
+  exit 1
+}
 exit

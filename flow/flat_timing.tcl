@@ -60,6 +60,70 @@ if {[catch {
     report_checks -path_delay $side -group_path_count $path_count -sort_by_slack -format full_clock_expanded \
       -fields {cap slew fanout} -digits 1 > $out/${name}_$check.rpt
   }
+
+  # hold at each level's own endpoints, flat against the level alone at sign-off, which sizes the
+  # hold margin that each level keeps for its place in the whole
+  proc alone_hold {level corner mode} {
+    set run [signoff_run $level $corner]
+    set table $run/timing/$mode/$corner/sta.tsv
+    if {$run eq "" || ![file exists $table]} {
+      return ""
+    }
+    set slacks {}
+    set channel [open $table]
+    while {[gets $channel line] >= 0} {
+      set fields [split $line \t]
+      if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "min"} {
+        dict set slacks [lindex $fields 5] [expr {[lindex $fields 4] * 1e3}]
+      }
+    }
+    close $channel
+    if {![dict size $slacks]} {
+      error "$table holds no hold slack"
+    }
+    return $slacks
+  }
+  set alone [dict create ule_slice [alone_hold ule_slice $corner $mode] ule_top [alone_hold ule_top $corner $mode]]
+  set hold_gap {}
+  if {[dict get $alone ule_slice] eq "" || [dict get $alone ule_top] eq ""} {
+    lappend hold_gap "  hold flat against each level alone: not measured, no sign-off timing of both levels at $corner in $mode"
+  } else {
+    set gaps [dict create within {} into {} top {}]
+    foreach end [find_timing_paths -path_delay min -group_path_count 4000 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set start [get_full_name [get_property $end startpoint]]
+      set flat_slack [expr {[$end slack] * 1e12}]
+      if {[regexp {^(u_slice[0-3])/(.+)$} $pin -> slice local]} {
+        if {![dict exists [dict get $alone ule_slice] $local]} continue
+        set kind [expr {[string match $slice/* $start] ? "within" : "into"}]
+        set alone_slack [dict get $alone ule_slice $local]
+      } else {
+        if {![dict exists [dict get $alone ule_top] $pin]} continue
+        set kind top
+        set alone_slack [dict get $alone ule_top $pin]
+      }
+      dict lappend gaps $kind [list [expr {$flat_slack - $alone_slack}] $flat_slack $pin]
+    }
+    foreach kind {within top} {
+      if {[llength [dict get $gaps $kind]] < 100} {
+        error "only [llength [dict get $gaps $kind]] endpoints ($kind) could be compared with the level alone"
+      }
+    }
+    foreach {kind title} {within "paths within a slice, against the slice alone" into "paths into a slice, against the slice alone" top "the top's endpoints, against the top alone"} {
+      set sorted [lsort -real -index 0 [dict get $gaps $kind]]
+      set count [llength $sorted]
+      if {!$count} {
+        lappend hold_gap "  hold of $title: no endpoint among the 4000 worst"
+        continue
+      }
+      set near [lsort -real -index 0 [lmap entry $sorted { expr {[lindex $entry 1] < 30.0 ? $entry : [continue]} }]]
+      set near_line [expr {[llength $near] ? [format "; under 30 ps flat (%d): worst %.1f ps at %s (%.1f ps flat)" \
+        [llength $near] [lindex $near 0 0] [lindex $near 0 2] [lindex $near 0 1]] : "; none under 30 ps flat"}]
+      lappend hold_gap [format "  hold of %s (%d endpoints): flat less alone median %.1f, 5th percentile %.1f, worst %.1f ps at %s (%.1f ps flat)%s" \
+        $title $count [lindex $sorted [expr {$count / 2}] 0] [lindex $sorted [expr {$count / 20}] 0] \
+        [lindex $sorted 0 0] [lindex $sorted 0 2] [lindex $sorted 0 1] $near_line]
+    }
+  }
 } error]} {
   lappend faults "could not run: $error (see $name.log)"
 }
@@ -80,6 +144,9 @@ if {[info exists figures] && [dict size $figures] == 2} {
 if {[info exists crossing] && [llength $crossing]} {
   lappend lines "  worst paths across a slice boundary (ps):"
   lappend lines {*}$crossing
+}
+if {[info exists hold_gap]} {
+  lappend lines {*}$hold_gap
 }
 foreach fault $faults {
   lappend lines "  fault: $fault"

@@ -21,11 +21,11 @@ $(2) $(PNR) -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/$(1).tcl \
 endef
 
 # stage inputs
-$(TOP_BUILD)/7_cts.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl
-$(TOP_BUILD)/7_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/shift_hold.tcl
+$(TOP_BUILD)/7_cts.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl flow/scan_order.tcl
+$(TOP_BUILD)/7_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.guard $(TOP_FLOW)/shift_hold.tcl
 $(TOP_BUILD)/8_groute.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/7_shift.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/9_route.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/8_groute.odb $(TOP_FLOW)/route.tcl
-$(TOP_BUILD)/9_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_route.odb $(TOP_FLOW)/shift_hold.tcl
+$(TOP_BUILD)/9_shift.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.guard $(TOP_FLOW)/shift_hold.tcl
 $(TOP_BUILD)/final.%: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/9_shift.odb $(TOP_FLOW)/finish.tcl
 $(TOP_BUILD)/gds.sha256 $(TOP_BUILD)/final.gds: TOP_INPUTS = $(TOP_BACKEND_COMMON) $(TOP_BUILD)/final.odb $(TOP_FLOW)/finish.tcl $(TOP_SLICE_GDS)
 
@@ -39,7 +39,7 @@ $(TOP_BUILD)/final.sha256: FORCE | $(TOP_BUILD)/9_shift.odb
 $(TOP_BUILD)/gds.sha256: FORCE | $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 
 # stages
-$(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.def $(TOP_BUILD)/7_cts.v &: $(TOP_BUILD)/7_cts.sha256
+$(TOP_BUILD)/7_cts.odb $(TOP_BUILD)/7_cts.def $(TOP_BUILD)/7_cts.v $(TOP_BUILD)/7_cts.guard &: $(TOP_BUILD)/7_cts.sha256
 	$(call top_backend_run,cts)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
@@ -52,7 +52,7 @@ $(TOP_BUILD)/8_groute.odb $(TOP_BUILD)/8_groute.def &: $(TOP_BUILD)/8_groute.sha
 	$(call top_backend_run,route,TOP_ROUTE_STEP=global,_global)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 
-$(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.def $(TOP_BUILD)/9_route.v &: $(TOP_BUILD)/9_route.sha256
+$(TOP_BUILD)/9_route.odb $(TOP_BUILD)/9_route.def $(TOP_BUILD)/9_route.v $(TOP_BUILD)/9_route.guard &: $(TOP_BUILD)/9_route.sha256
 	$(call top_backend_run,route,TOP_ROUTE_STEP=detailed,_detailed)
 	$(call stamp_still_holds,$<,$(TOP_INPUTS),$(TOP_SETTINGS))
 

@@ -65,6 +65,9 @@ dict for {memory iterm} $memory_pins {
   }
   feed_clock_pin $memory $memory_clock_pin memory_clock $memory_clock_cells no_insertion -placement $more_feeds
 }
+
+source [file join $script_dir .. scan_order.tcl]
+order_scan_chains [concat {*}[dict values $scan_chains]] $scan_band_height $sync_first_stages
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -149,4 +152,5 @@ check_placement -verbose
 estimate_parasitics -placement
 stage_reports $stage_cts $repair_corners
 save_backend_stage $stage_cts
+write_shift_guard $build_dir/$stage_cts.guard
 exit

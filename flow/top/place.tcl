@@ -1,13 +1,14 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 open_stage $stage_stitch
+repair_limits_only
 
 # port buffers
 # buffer_ports passes over inputs under case analysis, so the test inputs lose theirs while it runs.
 # The DRAM ports' buffers land in the bands of rows at the die edges.
 set held_inputs [get_ports $case_analysis_ports]
 unset_case_analysis $held_inputs
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set_case_analysis 0 $held_inputs
 
 # legal places for the chain drivers and the scan_en tree, then repairs

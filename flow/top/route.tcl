@@ -33,8 +33,11 @@ if {$step eq "global"} {
   # repair on the routes
   repair_design
   repair_timing -setup -setup_margin $setup_margin_route
-  with_hold_cells {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  with_hold_margin {
+    with_hold_cells {
+      repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_margin_route \
+        -max_buffer_percent $hold_buffer_percent
+    }
   }
   detailed_placement
   check_placement -verbose
@@ -69,5 +72,6 @@ extract_for_timing {*}$extraction
 tree_evened $repair_corners
 corner_summary routes $repair_corners
 
-repair_routed_stage $stage_route $hold_margin_routed
+repair_routed_stage $stage_route
+write_shift_guard $build_dir/$stage_route.guard
 exit

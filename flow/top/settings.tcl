@@ -99,8 +99,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_leaf_fanout 24
 set scan_enable_fanout 12
+# after the tree, chains are ordered leaf by leaf, in a snake over bands of this height
+set scan_band_height 2.16
 
 # placement
+# RVT port buffers, whose delay the inputs' hold needs (the inputs may change at the mean clock arrival)
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
 set flow_derate_cells {SDFH* ICG*}

@@ -14,8 +14,6 @@ set repair_corners {SS FF}
 set backend_mode func
 
 # clock tree
-# tree wires are estimated on M5, where the trunk runs, since the platform's clock wire value (51 ohm/um) is well above M5's 19
-set clock_wire_layer M5
 set clock_max_skew 25
 # the constraints limit clock-path slew to 60 ps, and the tree and the cells hung on it after it is
 # built aim at 50, since routed wires come out slower than estimated
@@ -44,15 +42,24 @@ set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
   BUFx24_ASAP7_75t_SL}
 
 # repair
+# Setup is repaired to 25 ps on the routes, and hold repair keeps that much: the host inputs' paths
+# carry hold cells, and with less in hand they left 5 ps of setup at sign-off.
 set setup_margin_cts 15
-set setup_margin_route 5
-# Functional hold is repaired once with this margin on the global routes, whose estimates come close to
-# extraction, and the routed stage mends only what falls below the smaller margin. The shift-mode stage
-# after the tree repairs the scan paths with the larger one.
-set hold_margin 10
-set hold_margin_routed 6
-# the routed shift-mode stage mends only what fails there, with this much kept for sign-off's extraction
-set hold_margin_shift_routed 3
+set setup_margin_route 25
+# Hold is repaired to the margin that the plan derives (Hold margin) in shift on the tree, where the
+# functional paths that are near their setup limit are held, then in the functional mode on the global
+# routes, and the routed stages mend what falls below the same margin in each mode.
+set hold_margin 7
+# The router pads every end that meets a positive hold margin narrowly, against coupling and variation
+# that sign-off does not count, which took thousands of cells. The margin is therefore set as extra
+# hold uncertainty while hold is repaired, and the repair itself aims just under 0, which ends the
+# padding. The clocks and their hold uncertainty are those of the constraints.
+set hold_repair_margin -0.01
+set hold_clocks {clk pclk}
+set sdc_hold_uncertainty 8
+# Shift runs at 100 MHz, where every functional path has setup to spare, so a repair in that mode
+# leaves alone the cells and nets of functional paths with less than this much setup at SS.
+set shift_guard_slack 60
 set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells to ease congestion, which the spine
 # does not need. Hold repair alone may use them, since one does the work of about three buffers.
@@ -72,7 +79,7 @@ set routed_timing_rounds 3
 # decap cells carry M1 shapes that can break spacing to routed wires, so the rows get plain fillers only
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set antenna_margin 10
-set extraction_rules $platform_dir/rcx_patterns.rules
+source [file join $script_dir .. rc_extraction.tcl]
 
 # stream
 set gds_technology $platform_dir/KLayout/asap7.lyt
@@ -113,14 +120,13 @@ proc corner_liberty {corner} {
 
 # The flow's extra derate on scan flops and clock gates covered the swap and the tree, so it ends here.
 proc read_backend_constraints {} {
-  global sdc_file platform_dir dont_use power_layer_resistance clock_wire_layer backend_mode scan_enable_port
+  global sdc_file platform_dir dont_use power_layer_resistance backend_mode scan_enable_port script_dir
   set ::env(SIGNOFF_MODE) $backend_mode
   read_sdc $sdc_file
-  source $platform_dir/setRC.tcl
+  source [file join $script_dir .. rc_layers.tcl]
   foreach {layer resistance} $power_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
-  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
 
   # Held by case analysis, the scan enable's tree has no slew that repair could see, so the flow
@@ -138,6 +144,7 @@ proc open_corners {stage corners {tree_built 1}} {
     }
   }
   read_db $build_dir/$stage.odb
+  prepare_extraction
 
   # port budgets count from the tree's mean arrival once it stands
   set ::clock_tree_built $tree_built
@@ -146,14 +153,18 @@ proc open_corners {stage corners {tree_built 1}} {
 }
 
 # repair on extracted wires, each round routed again, then the stage saved and reported
-proc repair_routed_stage {stage hold_margin} {
-  global build_dir extraction_rules routed_timing_rounds setup_margin_route hold_buffer_percent repair_corners
+proc repair_routed_stage {stage {after_repair {}}} {
+  global build_dir extraction_rules routed_timing_rounds setup_margin_route hold_buffer_percent repair_corners \
+    hold_repair_margin
   set reports $build_dir/reports
   set extraction [list -ext_model_file $extraction_rules]
-  with_hold_cells {
-    repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_margin \
-      -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
+  with_hold_margin {
+    with_hold_cells {
+      repair_on_routes -rounds $routed_timing_rounds -setup_margin $setup_margin_route -hold_margin $hold_repair_margin \
+        -extract_args $extraction -hold_args "-max_buffer_percent $hold_buffer_percent"
+    }
   }
+  uplevel #0 $after_repair
   check_routes $reports/${stage}_drc.rpt
   puts "router violations after repair: [router_violations $reports/${stage}_drc.rpt]"
 
@@ -359,4 +370,82 @@ proc stage_reports {stage corners} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
   tee -quiet -file $reports/${stage}_cells.rpt report_cell_usage
   report_design_area
+}
+
+# cells on functional paths near their setup limit, written by a functional stage for the shift stage after it
+proc write_shift_guard {path} {
+  global shift_guard_slack
+  set names {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $shift_guard_slack} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
+  set names [lsort -unique $names]
+  set channel [open $path w]
+  puts $channel [join $names \n]
+  close $channel
+  puts "shift guard: [llength $names] cells with under $shift_guard_slack ps of setup at SS"
+}
+
+# The shift-mode repair leaves the guarded cells and their signal nets as they are. The marks are
+# taken off before the stage is saved.
+proc guard_functional_paths {path} {
+  require {[file exists $path]} "no shift guard at $path"
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set guarded {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    require {$inst ne "NULL"} "shift guard: no cell $name"
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend guarded $inst
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  puts "shift guard: [llength $names] cells and their nets held"
+  set ::shift_guarded $guarded
+}
+
+proc release_functional_paths {} {
+  foreach object $::shift_guarded {
+    $object setDoNotTouch 0
+  }
+  set ::shift_guarded {}
+}
+
+# hold repaired to the plan's margin above the constraints' hold uncertainty
+# Hold repair may use the HB delay cells, and it turned port buffers into them, which then drove long
+# wires with slews over 150 ps, so the port buffers keep their cells while it runs.
+proc with_hold_margin {script} {
+  global hold_margin hold_clocks sdc_hold_uncertainty
+  set clocks [get_clocks $hold_clocks]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $hold_margin}] $clocks
+  uplevel 1 $script
+  set_clock_uncertainty -hold $sdc_hold_uncertainty $clocks
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 }
