@@ -109,3 +109,14 @@ backend-slice: gds-slice views-slice
 
 signoff-slice: $(BACKEND_BUILD)/final.def $(BACKEND_BUILD)/final.gds $(SLICE_NETLIST)
 	$(SIGNOFF) run signoff/ule_slice.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_SLICE_OUT)
+
+# picture of the routed slice, small enough to keep with the run records
+$(BACKEND_BUILD)/ule_slice_routed.png: $(BACKEND_BUILD)/final.def flow/picture.tcl
+	@mkdir -p $(BACKEND_BUILD)/logs
+	PICTURE_DEF=$(BACKEND_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIRES=0 PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(BACKEND_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(BACKEND_BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@
+
+.PHONY: picture-slice-routed
+picture-slice-routed: $(BACKEND_BUILD)/ule_slice_routed.png

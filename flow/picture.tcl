@@ -9,12 +9,13 @@ foreach master {fakeram_256x128 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and pins, without the supply grid
-save_image -width 800 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(PICTURE_PNG)
+# cells, macros and pins, without the supply grid, and of a routed layout without its wires
+set options {{Nets/Power false} {Nets/Ground false} {Misc/Instances/Names false}}
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+  lappend options {Nets/Signal false} {Nets/Clock false} {{Instances/Physical/Fill cell} false}
+}
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
   error "no picture written to $::env(PICTURE_PNG)"
 }

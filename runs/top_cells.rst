@@ -180,8 +180,10 @@ APB         191     68       6     146      93      17
 Findings and changes
 --------------------
 
-The changes below were not tried. The cell counts are those of the cells
-that each change targets, so they are upper bounds on what it saves.
+The findings below were made on release 1.0's top. The cell counts are
+those of the cells that each change targets, so they are upper bounds on
+what it saves. What was done about each, and what it gave, is in Release
+1.1 below.
 
 1. After global routing, the repair buffered 6,020 nets although it found one
    slew violation and 354 long wires. The rest were nets into or over the
@@ -232,4 +234,65 @@ Open points
   not routed lengths.
 * The classification of hold buffers on a flop output that feeds both logic
   and a scan input is "other".
-* No change was tried, and the savings above are estimates.
+* The savings in the findings are estimates. The counts of Release 1.1
+  are measured.
+
+Release 1.1
+-----------
+
+The changes below were made at the cause, and the top was built again on
+the slice of release 1.1 (commit ce5c607, development build of the same
+scripts as the release run). The counts are ``make cell-count`` and
+``make top-cells`` on that layout.
+
+1. The router's rule for nets into and over hardened blocks is off at the
+   top (``repair_limits_only`` in ``tools/pnr_hooks.tcl``), so its repairs
+   buffer for the limits of the constraints and for timing alone. After
+   global routing ``repair_design`` now adds 71 buffers, not 6,180.
+2. Timing-driven global placement weights nets but keeps none of its
+   buffers (``-keep_resize_below_overflow 0``). Placement's repairs then
+   buffer what the limits and timing ask for. ``rebuffer`` cells fell from
+   4,055 to 1,740.
+3. The DRAM ports keep their buffers. Taking them out saved 2,520 cells,
+   but the sign-off command's electrical check wants a buffer or pad at every
+   port whose net meets logic, and 1,433 DRAM inputs failed it. Without the
+   output buffers the slices' DRAM outputs missed hold at the top's output
+   budget, which took 2,772 hold cells. The port buffers are now RVT
+   ``BUFx2`` (they were SLVT ``BUFx3``), because the inputs' hold needs their
+   delay, and they keep their cells while hold is repaired, since hold
+   repair had turned some into ``HB1xp67`` delay cells that drove long
+   wires with slews over 150 ps.
+4. and 5. The request and response chains were not rebuilt in the RTL, which
+   stays frozen. With the fitted wire values (Parasitic correlation) and the
+   repairs of items 1 and 2, the request class holds 1,566 cells (4,858
+   before) and the response class 751 (3,249).
+6. No per-net layer assignment was made. The fitted values price M5 to M7
+   at their own resistance, and the nets that the repairs buffer mostly on
+   M2 and M3 fell from 10,712 to 5,955 cells.
+7. Hold: the scan chains are ordered by clock leaf after the tree, as in the
+   slice (9,414 of 10,242 neighbours share a leaf), and hold is repaired to
+   the plan's margin of 7 ps set as extra hold uncertainty, with the
+   router's own padding of narrow ends turned off (``doc/plan.rst``, Hold
+   margin). Hold cells fell from 3,489 to 1,885: 1,334 in ``shift`` on the
+   tree, 497 in ``func`` on the global routes, 54 later. The host class
+   keeps 1,350 of them, for its inputs' budget of 0 ps after the mean clock
+   arrival.
+
+================ =========== ===========
+Kind             Release 1.0 Release 1.1
+================ =========== ===========
+Logic            21,340      21,948
+Repair buffers   11,850      4,384
+Port buffers     3,769       3,770
+Hold cells       3,489       1,885
+Clock tree       670         633
+Clock gates      23          23
+Placed, taps and 41,141      32,643
+blocks aside
+================ =========== ===========
+
+Logic counts every cell that no step of the layout named, so it holds the
+synthesized cells (21,510 by synthesis's own count, which now reads the
+slice's view with the outline as its area), the scan-enable tree and the
+cells that timing repair rebuilt. ``make cell-count`` fails when the top places more than 34,000
+cells, taps and blocks aside; on release 1.0's layout it failed with 41,141.

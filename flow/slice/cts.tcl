@@ -61,9 +61,10 @@ set ::clock_tree_built 1
 read_modes
 
 # memories back on the tree
-# a memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own near the
-# nearest register leaf, fed from that leaf's net, its input or the net above; of the pairs of feed and cell
-# that keep the tree's slew limit at SS, the one whose arrival lies nearest the registers' mean is kept
+# a memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own, fed from
+# the net of one of the register leaves nearest to it, that leaf's input or the net above; of the pairs of
+# feed and cell that keep the tree's slew limit at SS, the one whose arrival lies nearest the registers'
+# mean is kept
 set memory_pins {}
 foreach iterm $macro_clock_iterms {
   dict lappend memory_pins [[$iterm getInst] getName] $iterm
@@ -73,12 +74,16 @@ estimate_parasitics -placement
 set target [mean_clock_arrival clk SS]
 dict for {memory iterms} $memory_pins {
   lassign [box_centre [[lindex $iterms 0] getBBox]] x y
-  set best [nearest_leaf $leaves $x $y]
-  set feeds [list [$best getNet] [driver_input $best]]
-  set above [[lindex $feeds 1] getFirstOutput]
-  if {$above ne "NULL" && [regexp $clock_cell_pattern [[[$above getInst] getMaster] getName]]} {
-    lappend feeds [driver_input $above]
+  set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
+  set feeds {}
+  foreach leaf $near {
+    lappend feeds [$leaf getNet] [driver_input $leaf]
+    set above [[driver_input $leaf] getFirstOutput]
+    if {$above ne "NULL" && [regexp $clock_cell_pattern [[[$above getInst] getMaster] getName]]} {
+      lappend feeds [driver_input $above]
+    }
   }
+  set feeds [concat [list [[lindex $near 0] getNet]] [lsort -unique [lrange $feeds 1 end]]]
 
   set pins {}
   foreach iterm $iterms {

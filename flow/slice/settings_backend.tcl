@@ -23,7 +23,7 @@ set clock_ports {clk}
 set clock_slew_aim 50
 # the tree is built of SLVT buffers, which take its insertion from about 300 ps to about 230 ps at SS, and
 # the skew limit keeps the builder from spending skew on data paths, which left the port registers late
-set clock_max_skew 20
+set clock_max_skew 15
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
@@ -33,6 +33,8 @@ set strap_layer M5
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set clock_cell_pattern {^(BUF|INV|HB)}
+# the memories' clock buffers choose their feed among the nets of this many register leaves nearest to them
+set memory_leaf_choices 6
 set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # repair
