@@ -27,3 +27,8 @@ check-top-12,2026-12-26,b7d2da8,both,project checks,0.0182,0,0.0066,,,,,"flat ti
 make-signoff-2,2026-12-26,4390db4,both,release,0.0192,0,0.0084,,0,,,"release 1.0: make signoff from a fresh clone with an empty build folder, 2 h 15 min, 17 of 17 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF OPEN (levels); layouts byte for byte those of route-slice-6 and route-top-12; flat setup +19.2 ps at SS, hold +9.4 ps (func FF) and +8.4 ps (shift FF); runs/release-1.0.rst"
 signoff-slice-7,2026-12-26,4390db4,ule_slice,sign-off,0.0371,0,0.0103,,0,7430,35271,"whole run in make-signoff-2 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30 (control 19/20); IR 0.679% VDD, 0.611% VSS; 75.66 mW; coverage 100/100; placed 42,701"
 signoff-top-3,2026-12-26,4390db4,ule_top,sign-off,0.0247,0,0.0084,,0,6443,21517,"whole run in make-signoff-2 with --record: SIGNOFF OPEN, 28 checks pass, levels open; IR 1.469% VDD, 1.520% VSS with the slices' power; 321.7 mW with the slices; mutants 96.7%/90%; coverage 98.7%/97.4%; placed 41,141"
+flat-gap-1,2026-12-26,bf3918d,both,project checks,0.0192,0,0.0084,,,,,"make flat-timing on release 1.0's layouts and sign-off runs with the hold comparison: flat less alone median 0.0 ps; under 30 ps flat, 0.2 ps at the top's endpoints, 0.0 ps in the slices but one memory address pin of u_slice0 at 10.2 ps (16.9 ps flat); doc/plan.rst, Hold margin"
+rc-1,2026-12-26,c63c4ab,both,sign-off timing,0.0117,0,0.00548,,,,,"fitted wire values and the hand-off extraction, both levels rebuilt (top on the slice's placement-stage abstract view): sign-off timing slice setup +45.1 ps hold +9.5 ps, top setup +11.7 ps hold +5.5 ps; final.spef equal to sign-off's on every net; runs/rc_correlation.rst"
+top-13,2026-12-26,uncommitted,ule_top,final,0.0073,0,0.0107,,0,,35108,"repairs to limits only, no kept placement buffers, DRAM port buffers taken out (2,520): 31,612 cells taps and blocks aside; sign-off electrical failed on 1,433 DRAM inputs without a buffer; setup +5.3 ps at sign-off; runs/top_cells.rst"
+top-14,2026-12-26,uncommitted,ule_top,final,0.0264,0,0.0094,,0,,40229,"hold repaired first in func on the global routes, then in shift: 5,428 to 5,906 hold cells at global route, 35,012 to 36,733 cells; the router's padding of narrow ends found in the routed shift stage (RSZ-9495)"
+top-15,2026-12-26,ce5c607,ule_top,final,0.0316,0,0.0105,,0,,36139,"shift hold on the tree, func on the global routes, 7 ps margin as extra hold uncertainty, RVT port buffers held during hold repair, chains ordered by leaf: 32,643 cells taps and blocks aside, 1,885 hold; flow's final stage on the hand-off extraction"

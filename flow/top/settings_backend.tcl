@@ -25,10 +25,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 # cells for the buffer at each slice clock pin, whose sizes and thresholds give steps of a few ps,
 # and how far down the tree the feed of a slice or memory may move
 set clock_feed_levels_below 3
-# Detailed routing and extraction moved the slices' registers 2 to 14 ps later against the top's than the
-# global routes had put them, so the feeds aim that much early, and the flat design's mean, which the port
-# budgets count from, stays on the top's own
-set slice_clock_aim -7
+# With the platform's wire values, detailed routing and extraction moved the slices' registers 2 to 14 ps
+# later against the top's than the global routes had put them, and the feeds aimed 7 ps early. With the
+# fitted values the slices landed 2 to 12 ps early at that aim (run top-16), so the feeds aim at the mean.
+set slice_clock_aim 0
 set slice_clock_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
