@@ -451,34 +451,33 @@ Cell count
 
 Layout adds buffers, hold cells, the clock tree and taps to the synthesized
 cells. ``make cell-count`` counts each level's final database by kind (fill
-cells aside); the figures below are those of the layouts that sign-off
-judges, and every kind serves the function:
+cells aside); the figures below are those of release 1.1's layouts:
 
 =================== ========= ======================================================
 Kind                ule_slice ule_top (its blocks counted once each)
 =================== ========= ======================================================
-Synthesized logic   35,026    21,340
-Repair buffers      3,322     11,850, mostly on the spine's broadcast and response
-                              wires, which cross the die
-Hold cells          3,400     3,489
-Port buffers        144       3,769, one at each top port
-Clock tree          745       670
+Logic               34,330    21,791
+Repair buffers      4,239     5,008
+Hold cells          3,510     2,688
+Port buffers        144       3,770, one at each top port
+Clock tree          726       619
 Clock gates         56        23
 Scan-out buffers    8
 Taps                3,551     3,490
 Macros and blocks   9         6 (two memories, four slices)
-Placed, taps and    42,701    41,141
+Placed, taps and    43,013    33,899
 macros aside
 =================== ========= ======================================================
 
-Four slices and the top place about 212,000 cells in all, taps and macros aside. About 1,000 input
+Four slices and the top place about 206,000 cells in all, taps and macros
+aside. The top's cells are held to 34,000 (``make cell-count``). Its repairs
+buffer for the limits of the constraints and for timing only, and its hold is
+repaired to the margin below (Hold margin). What asks for each kind of cell
+at the top is recorded in the run record of the top's cells. About 1,000 input
 registers of each slice take three hold cells each, because the slice's own
 budget holds its inputs to 0 ps after the mean clock arrival, with the 5%
-derate on the whole unshared clock path. The top drives these pins from its
-registers and band buffers, and in flat timing the paths across a slice's
-edge keep 18.8 ps or more of hold slack at FF with these cells in place. How
-many of them a budget taken from the top's clock-to-output would save was not
-measured.
+derate on the whole unshared clock path. How many of them a budget taken from
+the top's clock-to-output would save was not measured.
 
 Clocks and resets
 -----------------

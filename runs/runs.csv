@@ -32,3 +32,4 @@ rc-1,2026-12-26,c63c4ab,both,sign-off timing,0.0117,0,0.00548,,,,,"fitted wire v
 top-13,2026-12-26,uncommitted,ule_top,final,0.0073,0,0.0107,,0,,35108,"repairs to limits only, no kept placement buffers, DRAM port buffers taken out (2,520): 31,612 cells taps and blocks aside; sign-off electrical failed on 1,433 DRAM inputs without a buffer; setup +5.3 ps at sign-off; runs/top_cells.rst"
 top-14,2026-12-26,uncommitted,ule_top,final,0.0264,0,0.0094,,0,,40229,"hold repaired first in func on the global routes, then in shift: 5,428 to 5,906 hold cells at global route, 35,012 to 36,733 cells; the router's padding of narrow ends found in the routed shift stage (RSZ-9495)"
 top-15,2026-12-26,ce5c607,ule_top,final,0.0316,0,0.0105,,0,,36139,"shift hold on the tree, func on the global routes, 7 ps margin as extra hold uncertainty, RVT port buffers held during hold repair, chains ordered by leaf: 32,643 cells taps and blocks aside, 1,885 hold; flow's final stage on the hand-off extraction"
+top-16,2026-12-26,bf3918d,ule_top,final,-0.0025,-0.0025,0.0075,,0,,,"top on the slice with the new memory feeds and the 7 ps early slice aim: setup -2.5 ps at SS on dram_req_ready into the slices (slices 2 to 12 ps early after routing); development build only"

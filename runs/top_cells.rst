@@ -240,59 +240,65 @@ Open points
 Release 1.1
 -----------
 
-The changes below were made at the cause, and the top was built again on
-the slice of release 1.1 (commit ce5c607, development build of the same
-scripts as the release run). The counts are ``make cell-count`` and
-``make top-cells`` on that layout.
+The changes below were made at the cause. The counts are ``make
+cell-count`` and ``make top-cells`` on release 1.1's top (commit 1b42b02,
+make-signoff-3, whose layout is byte for byte the development build of the
+same scripts).
 
 1. The router's rule for nets into and over hardened blocks is off at the
    top (``repair_limits_only`` in ``tools/pnr_hooks.tcl``), so its repairs
    buffer for the limits of the constraints and for timing alone. After
-   global routing ``repair_design`` now adds 71 buffers, not 6,180.
+   global routing ``repair_design`` now adds 83 buffers, not 6,180.
 2. Timing-driven global placement weights nets but keeps none of its
    buffers (``-keep_resize_below_overflow 0``). Placement's repairs then
    buffer what the limits and timing ask for. ``rebuffer`` cells fell from
-   4,055 to 1,740.
-3. The DRAM ports keep their buffers. Taking them out saved 2,520 cells,
-   but the sign-off command's electrical check wants a buffer or pad at every
-   port whose net meets logic, and 1,433 DRAM inputs failed it. Without the
-   output buffers the slices' DRAM outputs missed hold at the top's output
-   budget, which took 2,772 hold cells. The port buffers are now RVT
-   ``BUFx2`` (they were SLVT ``BUFx3``), because the inputs' hold needs their
-   delay, and they keep their cells while hold is repaired, since hold
-   repair had turned some into ``HB1xp67`` delay cells that drove long
-   wires with slews over 150 ps.
+   4,055 to 2,315.
+3. The DRAM ports keep their buffers. Taking them out saved 2,520 cells
+   (run top-13), but the sign-off command's electrical check wants a buffer
+   or pad at every port whose net meets logic, and 1,433 DRAM inputs failed
+   it. Without the output buffers the slices' DRAM outputs missed hold at the
+   top's output budget, which took 2,772 hold cells (run top-14). The port
+   buffers are now RVT ``BUFx2`` (they were SLVT ``BUFx3``), because the
+   inputs' hold needs their delay, and they keep their cells while hold is
+   repaired, since hold repair had turned some into ``HB1xp67`` delay cells
+   that drove long wires with slews over 150 ps.
 4. and 5. The request and response chains were not rebuilt in the RTL, which
    stays frozen. With the fitted wire values (Parasitic correlation) and the
-   repairs of items 1 and 2, the request class holds 1,566 cells (4,858
-   before) and the response class 751 (3,249).
+   repairs of items 1 and 2, the request class holds 1,643 cells (4,858
+   before) and the response class 615 (3,249).
 6. No per-net layer assignment was made. The fitted values price M5 to M7
-   at their own resistance, and the nets that the repairs buffer mostly on
-   M2 and M3 fell from 10,712 to 5,955 cells.
+   at their own resistance, and the cells that drive nets mostly on M2 and
+   M3 fell from 10,712 to 7,190.
 7. Hold: the scan chains are ordered by clock leaf after the tree, as in the
-   slice (9,414 of 10,242 neighbours share a leaf), and hold is repaired to
-   the plan's margin of 7 ps set as extra hold uncertainty, with the
-   router's own padding of narrow ends turned off (``doc/plan.rst``, Hold
-   margin). Hold cells fell from 3,489 to 1,885: 1,334 in ``shift`` on the
-   tree, 497 in ``func`` on the global routes, 54 later. The host class
-   keeps 1,350 of them, for its inputs' budget of 0 ps after the mean clock
-   arrival.
+   slice, and hold is repaired to the plan's margin of 7 ps set as extra hold
+   uncertainty, with the router's own padding of narrow ends turned off
+   (``doc/plan.rst``, Hold margin). Hold cells fell from 3,489 to 2,688:
+   2,130 in ``shift`` on the tree, 504 in ``func`` on the global routes and
+   54 that first appear in the tree stage's database. The host class keeps 1,475 of them, for
+   its inputs' budget of 0 ps after the mean clock arrival.
 
 ================ =========== ===========
 Kind             Release 1.0 Release 1.1
 ================ =========== ===========
-Logic            21,340      21,948
-Repair buffers   11,850      4,384
+Logic            21,340      21,791
+Repair buffers   11,850      5,008
 Port buffers     3,769       3,770
-Hold cells       3,489       1,885
-Clock tree       670         633
+Hold cells       3,489       2,688
+Clock tree       670         619
 Clock gates      23          23
-Placed, taps and 41,141      32,643
+Placed, taps and 41,141      33,899
 blocks aside
 ================ =========== ===========
 
 Logic counts every cell that no step of the layout named, so it holds the
 synthesized cells (21,510 by synthesis's own count, which now reads the
 slice's view with the outline as its area), the scan-enable tree and the
-cells that timing repair rebuilt. ``make cell-count`` fails when the top places more than 34,000
-cells, taps and blocks aside; on release 1.0's layout it failed with 41,141.
+cells that timing repair rebuilt. ``make cell-count`` fails when the top
+places more than 34,000 cells, taps and blocks aside; on release 1.0's
+layout it failed with 41,141. Release 1.1 is within it by 101 cells.
+
+The slice's layout changed only through the fitted wire values, the hand-off
+extraction and its clock tree (memory feeds and skew bound). It places
+43,013 cells, taps and macros aside (42,701 in release 1.0): 3,510 hold
+cells (3,400), 4,239 repair buffers (3,322) and 726 clock-tree cells (745),
+at 51.8% utilization (plan 53%).
