@@ -95,9 +95,9 @@ two levels out of the gated branches. The slice's tree is balanced to within
 chosen after the tree and again on the global routes, so that the slice's
 registers, at the pin's arrival plus the insertion delay that the slice's
 Liberty view gives at the pin's slew, land on the mean arrival of the top's
-own registers. The feeds aim 7 ps early, because detailed routing moved the
-slices' registers that much later in the runs. The nine memories inside each
-slice hang on buffers of their own in the same way, placed at an M5 strap.
+own registers. The nine memories inside each slice hang on buffers of their
+own in the same way, fed from the nets of the six register leaves nearest to
+each, and placed at an M5 strap.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and
@@ -108,21 +108,22 @@ clock-tree-top`` fails on any figure over them.
 =================== ====== ================= ============ ===== ============
 Level               Corner Insertion (ps)    Skew (ps)    Limit Run
 =================== ====== ================= ============ ===== ============
-ule_slice           SS     196.0 to 216.7    20.7         230   make-signoff-2
-ule_slice           FF     129.8 to 146.1    16.3         230   make-signoff-2
-ule_top, own sinks  SS     333.3 to 357.9    24.7         400   make-signoff-2
-ule_top, own sinks  FF     218.4 to 237.5    19.1         400   make-signoff-2
-across the levels   SS     333.3 to 361.6    28.3         400   make-signoff-2
-across the levels   FF     218.4 to 250.4    32.0         400   make-signoff-2
+ule_slice           SS     202.0 to 218.4    16.4         230   make-signoff-3
+ule_slice           FF     130.2 to 147.4    17.2         230   make-signoff-3
+ule_top, own sinks  SS     359.2 to 391.2    31.9         400   make-signoff-3
+ule_top, own sinks  FF     235.7 to 257.7    22.0         400   make-signoff-3
+across the levels   SS     359.2 to 391.5    32.3         400   make-signoff-3
+across the levels   FF     235.7 to 264.8    29.2         400   make-signoff-3
 =================== ====== ================= ============ ===== ============
 
 The figures are read with the sign-off command's extraction. The skew
-limits are 30 ps for each level and 60 ps across the levels. The layout
-flow's own extraction puts the slices' registers 5.5 to 7.5 ps after the
-mean of the top's own registers at SS and 10.5 to 12.8 ps after it at FF.
-The worst transition on any pin of the clock networks was 50.9 ps at SS in
-the top and 48.6 ps in the slice, against the limit of 60 ps. The slice's timing view hands the top
-a mean register arrival of 192.9 ps at SS, 152.0 ps at TT and 130.8 ps at FF.
+limits are 30 ps for each level and 60 ps across the levels.
+The top's own sinks exceed the 30 ps limit at SS, because the transaction
+table's memory clock pin lands 17.5 ps before the registers' mean, and ``make
+clock-tree-top`` fails on it. The worst transition on any pin of the clock
+networks was 52.4 ps at SS in the top and 50.2 ps in the slice, against the
+limit of 60 ps. The slice's timing view hands the top
+a mean register arrival of 197.6 ps at SS, 155.4 ps at TT and 133.3 ps at FF.
 
 Port timing budgets
 -------------------

@@ -134,7 +134,10 @@ The fitted vias come out about 0.4 ohm above sign-off's cut resistances.
 The difference was not traced. It is resistance that the routed lengths
 per layer do not account for.
 No signal wire runs on M1, M8 or M9, so those layers are not set, and the
-top keeps its own resistance on M8 and M9 for drop analysis.
+top keeps its own resistance on M8 and M9 for drop analysis. The clock value
+does not move the trees: the router prices a tree's wires by the layers they
+will take, and a slice and a top built with ``set_wire_rc -clock -layer M5``
+in place of the fitted clock value came out the same.
 
 ============ =============== ============= ============== ============
 Wire         R, release 1.0  R, fitted     C, release 1.0 C, fitted
@@ -255,6 +258,43 @@ its worst setup path (11.7 ps at sign-off, 26.4 ps in the finishing stage).
 The 0.4 ps that the slice reads better everywhere is in its port budgets,
 which count from a mean clock arrival taken on slightly different
 parasitics.
+
+Release 1.1
+-----------
+
+On release 1.1's layouts (make-signoff-3, commit 1b42b02) the comparison
+was made again by the release run's ``make rc-correlation`` and ``make
+rc-slacks`` on its own sign-off runs. The hand-off SPEF equals sign-off's
+extraction on every net at both levels, and the flow's routed timing on it
+agrees with sign-off's within 1.7 ps on all 100 worst endpoints of each
+check.
+
+=========== ============================ ============================ ===========
+Level       Per-net C, median (10th to   Per-net C, median (10th to   Hand-off
+            90th), placement estimate    90th), global-route estimate extraction
+=========== ============================ ============================ ===========
+ule_slice   +13.2% (-12.2 to +50.8)      +9.7% (-12.4 to +43.5)       +0.0%
+ule_top     +9.1% (-18.3 to +59.3)       +14.1% (-9.5 to +51.0)       +0.0%
+=========== ============================ ============================ ===========
+
+The summed capacitance of all nets of the top is 0.5% under sign-off's in
+the placement estimate and 4.1% over it in the global-route estimate.
+
+======= ============ ========== ============ ==================== ===========
+Level   Check        Worst,     Worst,       Flow minus sign-off, Within 5 ps
+                     flow (ps)  sign-off     median and range
+======= ============ ========== ============ ==================== ===========
+slice   setup at SS  24.9       25.5         +0.7 (-1.0 to +0.8)  100
+slice   hold at FF   11.5       11.4         0.0 (0.0 to 0.0)     100
+top     setup at SS  2.8        3.3          -0.6 (-1.7 to -0.6)  100
+top     hold at FF   10.5       10.7         0.0 (-0.2 to 0.0)    100
+======= ============ ========== ============ ==================== ===========
+
+The top is laid out on the routed slice's hand-off views in the release run,
+so the seven endpoints that the layout read 136 to 141 ps better than
+sign-off on the placement-stage abstract (above) agree here. The estimates'
+medians stay 9 to 14% high for the reason given under Estimates, and no
+per-um value can remove that part.
 
 Layouts
 -------
