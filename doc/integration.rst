@@ -268,8 +268,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.679%       1.469%       2.148% make-signoff-2
-VSS       0.611%       1.520%       2.131% make-signoff-2
+VDD       0.686%       1.464%       2.150% make-signoff-3
+VSS       0.656%       1.515%       2.172% make-signoff-3
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -285,8 +285,8 @@ Memory                Level Count  Power
 ===================== ===== ====== ===========
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
-the sustained workload was 75.7 mW for one slice and 321.7 mW for the top
-with its four slices (make-signoff-2). Both are estimates, since the
+the sustained workload was 75.4 mW for one slice and 320.8 mW for the top
+with its four slices (make-signoff-3). Both are estimates, since the
 memories' power is the figure above.
 
 Scan
@@ -298,9 +298,9 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
 100 MHz. The routed top holds 57,406 scan flops, and its longest chain 1,474
-(make-signoff-2). The slice's chains are ordered by clock leaf after the
-tree, so the order differs between layouts. The chain order is in ``scan_chains.txt`` of each level's
-build folder.
+(make-signoff-3). The chains of both levels are ordered by clock leaf after
+the tree, so the order differs between layouts. The chain order is in
+``scan_chains.txt`` of each level's build folder.
 
 Hand-off views
 --------------

@@ -14,8 +14,9 @@ folders that ``make signoff`` fills. Tables are written to
 instance to ``instances.tsv``. All values are in mW.
 
 The release 1.0 column was made from the release-1.0 layouts with both
-variables pointed at the release-1.0 sign-off run. The After column is filled
-from the same target once the layouts change and sign-off has run on them.
+variables pointed at the release-1.0 sign-off run. The After column is
+release 1.1, from the ``power-groups`` step of make-signoff-3 on its own
+sign-off runs. The cell counts are release 1.0's.
 
 Method
 ------
@@ -104,21 +105,21 @@ Slice
 ====================================== ====== ======== ========= ======= ====== ====== ======
 Group                                  Cells  Internal Switching Leakage Fixed  1.0    After
 ====================================== ====== ======== ========= ======= ====== ====== ======
-Clock network                          801    53.277   2.199     0.033   0.000  55.510
-Clock tree buffers and inverters       745    1.061    2.198     0.031   0.000  3.290
-Clock gates                            56     0.037    0.001     0.003   0.000  0.041
-Register clock pins                           6.449    0.000     0.000   0.000  6.449
-Memory clock pins                             45.730   0.000     0.000   0.000  45.730
-Memories, other pins                   9      0.021    0.078     1.160   0.000  1.260
-Memory allowance                              0.000    0.000     0.000   16.000 16.000
-Registers, other pins                  11789  0.268    0.266     0.007   0.000  0.541
-Logic from synthesis                   23237  0.363    1.020     0.014   0.000  1.397
-Repair buffers                         3322   0.075    0.425     0.008   0.000  0.508
-Hold buffers                           3400   0.170    0.265     0.000   0.000  0.435
-Port buffers                           152    0.003    0.006     0.000   0.000  0.009
-Taps and fill                          331814 0.000    0.000     0.000   0.000  0.000
-Total                                  374524 54.179   4.258     1.222   16.000 75.660
-Sign-off ``power_mw``                                                           75.660
+Clock network                          801    53.277   2.199     0.033   0.000  55.510 55.315
+Clock tree buffers and inverters       745    1.061    2.198     0.031   0.000  3.290  3.119
+Clock gates                            56     0.037    0.001     0.003   0.000  0.041  0.040
+Register clock pins                           6.449    0.000     0.000   0.000  6.449  6.425
+Memory clock pins                             45.730   0.000     0.000   0.000  45.730 45.730
+Memories, other pins                   9      0.021    0.078     1.160   0.000  1.260  1.260
+Memory allowance                              0.000    0.000     0.000   16.000 16.000 16.000
+Registers, other pins                  11789  0.268    0.266     0.007   0.000  0.541  0.526
+Logic from synthesis                   23237  0.363    1.020     0.014   0.000  1.397  1.303
+Repair buffers                         3322   0.075    0.425     0.008   0.000  0.508  0.563
+Hold buffers                           3400   0.170    0.265     0.000   0.000  0.435  0.434
+Port buffers                           152    0.003    0.006     0.000   0.000  0.009  0.007
+Taps and fill                          331814 0.000    0.000     0.000   0.000  0.000  0.000
+Total                                  374524 54.179   4.258     1.222   16.000 75.660 75.408
+Sign-off ``power_mw``                                                           75.660 75.408
 ====================================== ====== ======== ========= ======= ====== ====== ======
 
 The clock network line sums the four lines under it. Sign-off's own groups
@@ -132,27 +133,27 @@ Top
 ====================================== ====== ======== ========= ======= ====== ======= ======
 Group                                  Cells  Internal Switching Leakage Fixed  1.0     After
 ====================================== ====== ======== ========= ======= ====== ======= ======
-Clock network                          693    9.555    1.175     0.029   0.000  10.760
-Clock tree buffers and inverters       670    0.808    1.174     0.028   0.000  2.010
-Clock gates                            23     0.016    0.002     0.001   0.000  0.019
-Register clock pins                           3.351    0.000     0.000   0.000  3.351
-Memory clock pins                             5.380    0.000     0.000   0.000  5.380
-Memories, other pins                   2      0.001    0.001     0.258   0.000  0.260
-Memory allowance                              0.000    0.000     0.000   5.000  5.000
-Registers, other pins                  10250  0.149    0.136     0.004   0.000  0.289
-Logic from synthesis                   11090  0.073    0.189     0.003   0.000  0.265
-Repair buffers                         11850  0.307    1.129     0.007   0.000  1.443
-Hold buffers                           3489   0.037    0.031     0.000   0.000  0.067
-Port buffers                           3769   0.343    0.660     0.001   0.000  1.004
-Taps and fill                          904253 0.000    0.000     0.000   0.000  0.000
-Nets driven by the partitions                 0.000    0.091     0.000   0.000  0.091
-Top without the slices                 945396 10.464   3.413     0.302   5.000  19.180
-``u_slice0``                           1      54.179   4.258     1.222   16.000 75.660
-``u_slice1``                           1      54.179   4.258     1.222   16.000 75.660
-``u_slice2``                           1      54.179   4.258     1.222   16.000 75.660
-``u_slice3``                           1      54.179   4.258     1.222   16.000 75.660
-Total                                  945400 227.181  20.446    5.192   69.000 321.819
-Sign-off ``power_mw``                                                           321.728
+Clock network                          693    9.555    1.175     0.029   0.000  10.760  10.880
+Clock tree buffers and inverters       670    0.808    1.174     0.028   0.000  2.010   2.122
+Clock gates                            23     0.016    0.002     0.001   0.000  0.019   0.020
+Register clock pins                           3.351    0.000     0.000   0.000  3.351   3.359
+Memory clock pins                             5.380    0.000     0.000   0.000  5.380   5.380
+Memories, other pins                   2      0.001    0.001     0.258   0.000  0.260   0.260
+Memory allowance                              0.000    0.000     0.000   5.000  5.000   5.000
+Registers, other pins                  10250  0.149    0.136     0.004   0.000  0.289   0.333
+Logic from synthesis                   11090  0.073    0.189     0.003   0.000  0.265   0.540
+Repair buffers                         11850  0.307    1.129     0.007   0.000  1.443   0.928
+Hold buffers                           3489   0.037    0.031     0.000   0.000  0.067   0.206
+Port buffers                           3769   0.343    0.660     0.001   0.000  1.004   0.980
+Taps and fill                          904253 0.000    0.000     0.000   0.000  0.000   0.000
+Nets driven by the partitions                 0.000    0.091     0.000   0.000  0.091   0.086
+Top without the slices                 945396 10.464   3.413     0.302   5.000  19.180  19.213
+``u_slice0``                           1      54.179   4.258     1.222   16.000 75.660  75.408
+``u_slice1``                           1      54.179   4.258     1.222   16.000 75.660  75.408
+``u_slice2``                           1      54.179   4.258     1.222   16.000 75.660  75.408
+``u_slice3``                           1      54.179   4.258     1.222   16.000 75.660  75.408
+Total                                  945400 227.181  20.446    5.192   69.000 321.819 320.844
+Sign-off ``power_mw``                                                           321.728 320.759
 ====================================== ====== ======== ========= ======= ====== ======= ======
 
 The top's own power is 19.180 mW, or 6.0% of the total. Sign-off counts
@@ -193,3 +194,17 @@ counted. The timer used here agrees with sign-off's instance by instance to
 within 3.4 nW in the slice and 8.1 nW at the top, the largest differences
 being on clock buffers. Groups other than the clock network go by instance name, so a cell
 that a later step renames moves to Logic from synthesis.
+
+Release 1.1
+-----------
+
+The slice's workload power fell from 75.660 to 75.408 mW, mostly in its
+clock tree (726 cells against 745) and its logic. The top's own power did not
+fall: 19.213 mW against 19.180 mW. Its repair buffers draw 0.52 mW less, as
+there are 5,008 of them against 11,850, but its logic draws 0.28 mW more
+(the synthesized netlist changed with the slice's view, and the scan-enable
+tree and rebuilt cells are counted there), its hold cells 0.14 mW more
+(slower RVT port buffers and HB delay cells on the host inputs, where
+release 1.0 had more of its hold delay in resized port buffers) and its
+clock tree 0.11 mW more. The whole design draws 320.844 mW against
+321.819 mW.

@@ -33,3 +33,6 @@ top-13,2026-12-26,uncommitted,ule_top,final,0.0073,0,0.0107,,0,,35108,"repairs t
 top-14,2026-12-26,uncommitted,ule_top,final,0.0264,0,0.0094,,0,,40229,"hold repaired first in func on the global routes, then in shift: 5,428 to 5,906 hold cells at global route, 35,012 to 36,733 cells; the router's padding of narrow ends found in the routed shift stage (RSZ-9495)"
 top-15,2026-12-26,ce5c607,ule_top,final,0.0316,0,0.0105,,0,,36139,"shift hold on the tree, func on the global routes, 7 ps margin as extra hold uncertainty, RVT port buffers held during hold repair, chains ordered by leaf: 32,643 cells taps and blocks aside, 1,885 hold; flow's final stage on the hand-off extraction"
 top-16,2026-12-26,bf3918d,ule_top,final,-0.0025,-0.0025,0.0075,,0,,,"top on the slice with the new memory feeds and the 7 ps early slice aim: setup -2.5 ps at SS on dram_req_ready into the slices (slices 2 to 12 ps early after routing); development build only"
+make-signoff-3,2026-12-26,1b42b02,both,release,0.0017,0,0.0088,,0,,,"release 1.1: make signoff from a fresh clone with an empty build folder, 2 h 23 min, 19 of 21 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF FAIL (routing: 8 M5 spacing markers at the slices' DRAM edges; levels open); clock-tree-top fails (own skew 31.9 ps at SS); flat setup +1.7 ps at SS, hold +11.3 ps (func FF) and +8.8 ps (shift FF); runs/release-1.1.rst"
+signoff-slice-8,2026-12-26,1b42b02,ule_slice,sign-off,0.0255,0,0.0115,,0,,35271,"whole run in make-signoff-3 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; IR 0.686% VDD, 0.656% VSS; 75.41 mW; utilization 51.8%; placed 43,013"
+signoff-top-4,2026-12-26,1b42b02,ule_top,sign-off,0.0033,0,0.0088,,0,,21581,"whole run in make-signoff-3 with --record: SIGNOFF FAIL on routing (8 M5 spacing markers), 27 checks pass, levels open; IR 1.464% VDD, 1.515% VSS; 320.8 mW with the slices; mutants 96.7%/90%; placed 33,899"
