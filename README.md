@@ -41,14 +41,16 @@ release 1.0 column from make-signoff-2. The commits after 1b42b02 add that
 run's records and documents and change no input of the layouts.
 
 Release 1.1 recovers the top's area and corrects the flow's parasitics. The
-top places 32,643 cells, taps and blocks aside, where release 1.0 placed
+top places 33,899 cells, taps and blocks aside, where release 1.0 placed
 41,141 (`runs/top_cells.rst`). The SPEF that each level hands off is
 extracted by OpenROAD with the sign-off command's settings and equals its
 extraction on every net, and the layout stages estimate wires with values
 fitted to that extraction (`runs/rc_correlation.rst`). The slice's views
 carry its outline, open their obstruction around the pins and time the scan
 pins in both modes (`doc/integration.rst`). Power is split by group at both
-levels (`runs/power.rst`).
+levels (`runs/power.rst`); the top's own power did not fall (19.21 mW
+against 19.18 mW), because its logic, hold cells and clock tree draw more
+than its fewer repair buffers save.
 
 | Target | Limit | ule_slice 1.1 | ule_top 1.1 | Release 1.0 (slice / top) | Run |
 |---|---|---|---|---|---|
@@ -118,6 +120,9 @@ Open items:
   the 50 ps slew aim. A tree bound of 20 ps in place of 25 ps gave a layout
   byte for byte the same. The sign-off command's own clock checks pass. The
   row `hierarchy:clock-skew-top` in `signoff/pending` holds the figures.
+- The top's own workload power did not fall (19.213 mW against 19.180 mW,
+  `runs/power.rst`): its repair buffers draw 0.52 mW less, its logic, hold
+  cells and clock tree 0.53 mW more.
 - The crossing check leaves the `shift` mode out and judges no scan path
   (`hierarchy:shift-crossings`, tried again with this release's sign-off
   command, the same note).
