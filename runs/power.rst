@@ -201,10 +201,11 @@ Release 1.1
 The slice's workload power fell from 75.660 to 75.408 mW, mostly in its
 clock tree (726 cells against 745) and its logic. The top's own power did not
 fall: 19.213 mW against 19.180 mW. Its repair buffers draw 0.52 mW less, as
-there are 5,008 of them against 11,850, but its logic draws 0.28 mW more
-(the synthesized netlist changed with the slice's view, and the scan-enable
-tree and rebuilt cells are counted there), its hold cells 0.14 mW more
-(slower RVT port buffers and HB delay cells on the host inputs, where
-release 1.0 had more of its hold delay in resized port buffers) and its
-clock tree 0.11 mW more. The whole design draws 320.844 mW against
+there are 5,008 of them against 11,850, but its logic draws 0.28 mW more,
+its hold cells 0.14 mW more and its clock tree 0.11 mW more. Why logic and
+hold cells draw more was not traced. The logic group also holds the
+scan-enable tree and the cells that timing repair rebuilt, and the synthesized
+netlist changed with the slice's view; the hold cells are now mostly HB delay
+cells on the host inputs, where release 1.0 had part of its hold delay in
+resized port buffers. Both are readings of the netlists, not measured causes. The whole design draws 320.844 mW against
 321.819 mW.

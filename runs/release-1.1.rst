@@ -23,7 +23,7 @@ Level     Verdict                                                         Time
 ========= =============================================================== ===========
 ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught,     28 min
           85% needed), which ``signoff/pending`` lists
-ule_top   SIGNOFF FAIL: 27 checks pass; ``routing`` fails on 8 M5 spacing  93 min
+ule_top   SIGNOFF FAIL: 27 checks pass; ``routing`` fails on 8 M5 spacing  92 min
           markers between the top's wires and the slices at their DRAM
           edges; ``levels`` open, because the slice's run is OPEN
 ========= =============================================================== ===========

@@ -242,8 +242,8 @@ Release 1.1
 
 The changes below were made at the cause. The counts are ``make
 cell-count`` and ``make top-cells`` on release 1.1's top (commit 1b42b02,
-make-signoff-3, whose layout is byte for byte the development build of the
-same scripts).
+make-signoff-3; the same counts were first read on a development build whose
+``final.def`` is byte for byte the release's).
 
 1. The router's rule for nets into and over hardened blocks is off at the
    top (``repair_limits_only`` in ``tools/pnr_hooks.tcl``), so its repairs
