@@ -7,21 +7,27 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the top's port buffer names, from its settings, which are read apart from this script's own names
+set settings [interp create]
+$settings eval [list source [file join [file dirname [file normalize [info script]]] top settings.tcl]]
+set port_buffer_pattern [$settings eval {set port_buffer_pattern}]
+interp delete $settings
+
 # kinds, first match wins
 # repair names its buffers by purpose, the tree builder its cells clkbuf_*, and the flow its own
 # buffers at ports, memories and slices; what is left came from synthesis
-set kinds {
-  taps          {master {^TAPCELL}}
-  fillers       {master {^(FILLER|DECAP)}}
-  blocks        {block 1}
-  clock_tree    {name {^(clkbuf_|memory_clock|slice_clock)}}
-  clock_gates   {master {^ICG}}
-  hold          {name {^hold}}
-  port_buffers  {name {^(port_buffer|input[0-9]|output[0-9])}}
-  scan          {name {^scan_out_buffer}}
-  repair        {name {^(rebuffer|split|load_slew|wire|max_cap|max_length|remap|gate_clone)}}
-  logic         {any 1}
-}
+set kinds [list \
+  taps          {master {^TAPCELL}} \
+  fillers       {master {^(FILLER|DECAP)}} \
+  blocks        {block 1} \
+  clock_tree    {name {^(clkbuf_|memory_clock|slice_clock)}} \
+  clock_gates   {master {^ICG}} \
+  hold          {name {^hold}} \
+  port_buffers  [list name "^port_buffer|$port_buffer_pattern"] \
+  scan          {name {^scan_out_buffer}} \
+  repair        {name {^(rebuffer|split|load_slew|wire|max_cap|max_length|remap|gate_clone)}} \
+  logic         {any 1} \
+]
 
 set counts {}
 set areas {}

@@ -159,9 +159,6 @@ proc order_scan_chains {chains band_height {first_stages {}}} {
       $si disconnect
     }
     lappend touched [$tail getNet]
-    set tail_inst [$tail getInst]
-    set held [$tail_inst isDoNotTouch]
-    $tail_inst setDoNotTouch 0
     $tail disconnect
     set previous $head_net
     set previous_leaf ""
@@ -176,7 +173,6 @@ proc order_scan_chains {chains band_height {first_stages {}}} {
       puts $record "$index [$flop getName]"
     }
     $tail connect $previous
-    $tail_inst setDoNotTouch $held
     incr total [expr {[llength $ordered] - 1}]
   }
   close $record

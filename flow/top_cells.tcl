@@ -41,9 +41,22 @@ set families {
 set other_families {clkbuf_ memory_clock slice_clock scan_enable_tree_ scan_out_driver_}
 set buffer_master {^(BUF|HB)}
 
+# port buffers go by the top's own name pattern, whose group is their family
+set settings [interp create]
+$settings eval [list source [file join [file dirname [file normalize [info script]]] top settings.tcl]]
+set port_buffer_pattern [$settings eval {set port_buffer_pattern}]
+interp delete $settings
+set port_families {input output}
+
 proc family_of {name} {
-  global families
-  foreach {prefix cause} $families {
+  global families port_buffer_pattern port_families
+  if {[regexp $port_buffer_pattern $name -> family]} {
+    if {$family ni $port_families} {
+      error "top cells: port buffer $name is of no port family ($port_families)"
+    }
+    return $family
+  }
+  foreach {prefix cause} [dict remove $families {*}$port_families] {
     if {[regexp "^${prefix}\[0-9\]+\$" $name]} {
       return $prefix
     }

@@ -105,6 +105,7 @@ set scan_band_height 2.16
 # placement
 # RVT port buffers, whose delay the inputs' hold needs (the inputs may change at the mean clock arrival)
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_pattern {^(input|output)[0-9]+$}
 set place_density 0.55
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
 set flow_derate_cells {SDFH* ICG*}

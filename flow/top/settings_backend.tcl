@@ -53,10 +53,8 @@ set hold_margin 7
 # The router pads every end that meets a positive hold margin narrowly, against coupling and variation
 # that sign-off does not count, which took thousands of cells. The margin is therefore set as extra
 # hold uncertainty while hold is repaired, and the repair itself aims just under 0, which ends the
-# padding. The clocks and their hold uncertainty are those of the constraints.
+# padding. The clocks and their hold uncertainty are read from the constraints as loaded.
 set hold_repair_margin -0.01
-set hold_clocks {clk pclk}
-set sdc_hold_uncertainty 8
 # Shift runs at 100 MHz, where every functional path has setup to spare, so a repair in that mode
 # leaves alone the cells and nets of functional paths with less than this much setup at SS.
 set shift_guard_slack 60
@@ -429,22 +427,62 @@ proc release_functional_paths {} {
   set ::shift_guarded {}
 }
 
+# hold uncertainty of every clock, as the loaded constraints give it
+# The timer has no getter for a clock's uncertainty, so the constraints are written out and their
+# set_clock_uncertainty lines read back. A clock without a hold uncertainty would get no margin, so it
+# stops the run.
+proc sdc_hold_uncertainty {} {
+  set channel [file tempfile path]
+  close $channel
+  write_sdc -digits 6 $path
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $path
+  set uncertainty {}
+  foreach line $lines {
+    if {![string match set_clock_uncertainty* $line]} {
+      continue
+    }
+    if {[regexp {^set_clock_uncertainty -setup \S+ \S+$} $line]} {
+      continue
+    }
+    if {![regexp {^set_clock_uncertainty( -hold)? (\S+) (\S+)$} $line -> hold value clock]} {
+      error "hold uncertainty: cannot read the constraints' line: $line"
+    }
+    foreach name [lsort -unique [list {*}[string map {\{ "" \} "" \[ "" \] "" get_clocks ""} $clock]]] {
+      dict set uncertainty $name $value
+    }
+  }
+  require {[dict size $uncertainty] > 0} "hold uncertainty: the loaded constraints set none"
+  foreach clock [get_clocks *] {
+    set name [get_full_name $clock]
+    require {[dict exists $uncertainty $name]} "hold uncertainty: the constraints set none on clock $name"
+  }
+  return $uncertainty
+}
+
 # hold repaired to the plan's margin above the constraints' hold uncertainty
 # Hold repair may use the HB delay cells, and it turned port buffers into them, which then drove long
 # wires with slews over 150 ps, so the port buffers keep their cells while it runs.
 proc with_hold_margin {script} {
-  global hold_margin hold_clocks sdc_hold_uncertainty
-  set clocks [get_clocks $hold_clocks]
+  global hold_margin port_buffer_pattern
+  set uncertainty [sdc_hold_uncertainty]
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[regexp $port_buffer_pattern [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
   }
-  set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $hold_margin}] $clocks
+  dict for {clock value} $uncertainty {
+    set_clock_uncertainty -hold [expr {$value + $hold_margin}] [get_clocks $clock]
+  }
+  puts "hold repair at [join [lmap {clock value} $uncertainty {format "%s %.1f ps" $clock [expr {$value + $hold_margin}]}] {, }] of hold uncertainty"
   uplevel 1 $script
-  set_clock_uncertainty -hold $sdc_hold_uncertainty $clocks
+  dict for {clock value} $uncertainty {
+    set_clock_uncertainty -hold $value [get_clocks $clock]
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
