@@ -98,6 +98,7 @@ SLICE_LEF ?=
 -include model/model.mk
 -include flow/power.mk
 -include flow/top_cells.mk
+-include flow/worst_paths.mk
 
 # synthesis
 SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) top=$(SYNTH_TOP) boxes=$(SYNTH_BLACKBOXES) resets=$(SYNTH_RESETS) dont_use=$(SYNTH_DONT_USE)
