@@ -408,12 +408,35 @@ block, so that the top routes no wire across it. On M5, the layer of the
 signal pins, the obstruction is opened around every pin by the layer's
 spacing and one track (0.024 um plus 0.048 um) on each side, so that a
 router that honours obstructions over pins reaches each pin from the block's
-edge. The M5 metal of other nets in that room stays obstructed, grown by
-the spacing. The pins' own wires are left open, because an obstruction that
-abuts a pin's inner end breaks the end-of-line keep-out rule (M5
-``EOLKEEPOUT``) of every wire that ends on the pin. The power
-pins on M6 stay under the M6 obstruction, since the top joins them only by
-vias from its M7 straps.
+edge. Inside that room the slice's M5 metal is given as it is drawn. A pin's
+own wire is part of the pin, so other nets keep their spacing from it and the
+top's wire on the pin may run over it. The metal of other nets is obstructed
+exactly and is not grown by the spacing. The technology LEF sets
+``USEMINSPACING OBS OFF``, so the router spaces every obstruction by its own
+width. A 0.024 um wire grown by the spacing on both sides would be 0.072 um
+wide and would need the wide-metal spacing of 0.072 um (M5 ``SPACINGTABLE``)
+from the wire that lands on a neighbouring pin, where the drawn wire needs
+0.024 um. The edge of the room lies 0.072 um from the pin, which meets the
+wide-metal spacing. Because the obstruction of the pin's own wire starts there
+and not at the pin's inner end, the end-of-line rules (M5 ``ENDOFLINE`` and
+``EOLKEEPOUT``) of a wire that ends on the pin hold as well. The power pins
+on M6 stay under the M6 obstruction, since the top joins them only by vias
+from its M7 straps.
+
+``make abstract-check`` compares the routed slice's abstract with its GDS,
+and the views target runs the same check on the handed-off copy. Every shape
+on M1 to M6 must lie under an obstruction or under a pin of its own net,
+where the net is read from the pin labels of the GDS, and no pin may reach
+past its own metal. Every obstruction must keep from the pin shape at the
+block's edge the spacing that the layer's table gives for the obstruction's
+width. The slice must have no metal on M7 to M9, which the abstract leaves
+to the top.
+
+The abstract of the placed slice, which plain ``make backend-top`` reads, is
+made in the same way from the placed database, where the supply wires are the
+only metal beside the pins. It cannot show the signal wires that the slice's
+router adds later, so a top laid out on it is a trial. The top that is signed
+off is laid out on the routed slice's abstract.
 
 The memories have LEF and Liberty views only in the PDK, so both GDS files
 hold ``fakeram_256x128``, ``fakeregfile_64x64``, ``fakeram_256x64`` and

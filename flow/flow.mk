@@ -34,7 +34,7 @@ $(SLICE_BUILD)/6_place.%: SLICE_INPUTS = $(SLICE_COMMON) $(SLICE_BUILD)/5_stitch
 $(SLICE_BUILD)/checks.%: SLICE_INPUTS = $(SLICE_COMMON) $(SLICE_BUILD)/6_place.odb $(SLICE_FLOW)/checks.tcl
 $(SLICE_BUILD)/6_view_tree.%: SLICE_INPUTS = $(SLICE_COMMON) $(SLICE_BUILD)/6_place.odb $(SLICE_FLOW)/view_tree.tcl
 $(SLICE_BUILD)/abstract_% $(SLICE_BUILD)/ule_slice_%.lib $(SLICE_LEF): SLICE_INPUTS = $(SLICE_COMMON) $(SLICE_BUILD)/6_view_tree.odb \
-  $(SLICE_FLOW)/abstract.tcl
+  $(SLICE_FLOW)/abstract.tcl flow/abstract_access.py
 $(SLICE_BUILD)/floorplan_check.%: SLICE_INPUTS = $(SLICE_COMMON) $(SLICE_PLACED_DEF) flow/check_floorplan.tcl
 
 # content stamps, each behind the stage that it follows

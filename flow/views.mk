@@ -31,7 +31,7 @@ VIEWS_TOP_CHAIN = $(SYN)/ule_top/inputs.sha256 $(addprefix $(VIEWS_TOP_LAYOUT)/,
   2_floorplan 3_scan 4_gplace 5_stitch 6_place 7_cts 7_shift 8_groute 9_route 9_shift)) $(VIEWS_TOP_HANDOFF_STAMPS)
 
 VIEWS_SCRIPTS := $(VIEWS)/scripts/constraints.tcl $(VIEWS)/scripts/layout_check.py
-VIEWS_COMMON = flow/views.mk flow/check_withdrawn.sh /opt/signoff/sdc.tcl $(PLATFORM_DONE)
+VIEWS_COMMON = flow/views.mk flow/check_withdrawn.sh flow/abstract_check.py /opt/signoff/sdc.tcl $(PLATFORM_DONE)
 
 $(VIEWS)/ule_slice.sha256 $(VIEWS)/ule_slice/SHA256SUMS: VIEWS_LEVEL = ule_slice
 $(VIEWS)/ule_slice.sha256 $(VIEWS)/ule_slice/SHA256SUMS: VIEWS_LAYOUT = $(VIEWS_SLICE_LAYOUT)
@@ -128,7 +128,21 @@ python3 $(VIEWS)/scripts/layout_check.py --level ule_slice --gds $(VIEWS_NEW)/ul
   --lef $(VIEWS_NEW)/ule_slice.lef --lef-layers M1 M2 M3 M4 M5 M6 --power-layer M6 \
   --liberty $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NEW)/ule_slice_$(corner).lib) \
   --scan-inputs scan_en scan_in --scan-outputs scan_out | tee $(VIEWS_NEW)/logs/layout_check.txt
+$(call abstract_check,$(VIEWS_NEW)/ule_slice.lef,$(VIEWS_NEW)/ule_slice.gds) | tee $(VIEWS_NEW)/logs/abstract_check.txt
 endef
+
+# the slice's abstract against its own layout, shape by shape
+ABSTRACT_PYTHON := $(or $(PYTHON_EXE),python3)
+ABSTRACT_CHECK_LEF ?= $(VIEWS_SLICE_LAYOUT)/views/ule_slice.lef
+ABSTRACT_CHECK_GDS ?= $(VIEWS_SLICE_LAYOUT)/final.gds
+define abstract_check
+$(ABSTRACT_PYTHON) flow/abstract_check.py --lef $(1) --gds $(2) \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layers M1 M2 M3 M4 M5 M6 --free-layers M7 M8 M9
+endef
+
+.PHONY: abstract-check
+abstract-check: | $(PLATFORM_DONE)
+	$(call abstract_check,$(ABSTRACT_CHECK_LEF),$(ABSTRACT_CHECK_GDS))
 
 # top views
 define views_ule_top_collect
