@@ -99,6 +99,7 @@ SLICE_LEF ?=
 -include flow/power.mk
 -include flow/top_cells.mk
 -include flow/worst_paths.mk
+include proof/proof.mk
 
 # synthesis
 SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) top=$(SYNTH_TOP) boxes=$(SYNTH_BLACKBOXES) resets=$(SYNTH_RESETS) dont_use=$(SYNTH_DONT_USE)
@@ -252,8 +253,8 @@ signoff-early: signoff-early-slice signoff-early-top
 PLACE_SLICE_TARGET ?= place-slice
 FLOORPLAN_CHECK_TARGET ?= check-floorplan
 TEST_FLOW := $(PLACE_SLICE_TARGET) equiv-slice-placed check-withdrawn slvt signoff-early $(FLOORPLAN_CHECK_TARGET)
-TEST_LANES := signoff-bench-slice signoff-bench-top "$(TEST_FLOW)"
-TEST_STEPS := signoff-bench-slice signoff-bench-top $(TEST_FLOW)
+TEST_LANES := signoff-bench-slice signoff-bench-top port-queue-proof "$(TEST_FLOW)"
+TEST_STEPS := signoff-bench-slice signoff-bench-top port-queue-proof $(TEST_FLOW)
 TEST_LOGS := $(BUILD)/test
 
 .PHONY: test

@@ -27,95 +27,85 @@ module ule_slice_port
   output logic                   dram_req_last
 );
 
-  // Entry 0 is the port register and the others shift down into it. The entries load
-  // through enables, not clock gates, because dram_req_ready takes part in the load.
+  // Entries stay where they are written and the head is read through the read
+  // pointer. dram_req_ready then reaches only the pointer, the head valid and the
+  // reservation count, never the load enables of the entries.
   localparam int DEPTH = 4;
   localparam int CONTROL_W = 1 + BEAT_ADDR_W + DRAM_TAG_W + 1;
   localparam int PAYLOAD_W = BEAT_W + 32;
 
-  logic [DEPTH-1:0]     valid;
   logic [CONTROL_W-1:0] control [DEPTH];
   logic [PAYLOAD_W-1:0] payload [DEPTH];
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+  logic                 head_valid;
+  logic                 full;
   logic [2:0]           reserved;
-  logic [2:0]           count;
-  logic [2:0]           position;
+  logic [2:0]           reserved_issued;
   logic                 pop;
   logic [DEPTH-1:0]     load;
 
-  assign pop = valid[0] & dram_req_ready;
+  assign pop = head_valid & dram_req_ready;
+  assign full = head_valid & (write_pointer == read_pointer);
   assign space = reserved != 3'(DEPTH);
 
-  always_comb begin
-    count = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      count = count + 3'(valid[k]);
-    end
-  end
-
-  assign position = count - 3'(pop);
-
+  // entries
   for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
-    logic [PAYLOAD_W-1:0] bits;
+    assign load[k] = push & (write_pointer == 2'(k));
 
-    assign load[k] = push & (position == 3'(k));
-
-    if (k < DEPTH - 1) begin : gen_shift
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          valid[k] <= 1'b0;
-          control[k] <= '0;
-        end else if (load[k]) begin
-          valid[k] <= 1'b1;
-          control[k] <= {push_op, push_addr, push_tag, push_last};
-        end else if (pop) begin
-          valid[k] <= valid[k+1];
-          control[k] <= control[k+1];
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (load[k]) begin
-          bits <= {push_data, push_strb};
-        end else if (pop) begin
-          bits <= payload[k+1];
-        end
-      end
-    end else begin : gen_last
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          valid[k] <= 1'b0;
-          control[k] <= '0;
-        end else if (load[k]) begin
-          valid[k] <= 1'b1;
-          control[k] <= {push_op, push_addr, push_tag, push_last};
-        end else if (pop) begin
-          valid[k] <= 1'b0;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (load[k]) begin
-          bits <= {push_data, push_strb};
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        control[k] <= '0;
+      end else if (load[k]) begin
+        control[k] <= {push_op, push_addr, push_tag, push_last};
       end
     end
 
-    assign payload[k] = bits;
+    always_ff @(posedge clk) begin
+      if (load[k]) begin
+        payload[k] <= {push_data, push_strb};
+      end
+    end
   end
+
+  // pointers and head valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+        head_valid <= 1'b1;
+      end else if (pop) begin
+        head_valid <= read_pointer + 2'd1 != write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // reservations
+  // pop picks one of two sums to keep ready at the last gate
+  assign reserved_issued = reserved + 3'(beat_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
+    end else if (pop) begin
+      reserved <= reserved_issued - 3'd1;
     end else begin
-      reserved <= reserved + 3'(beat_issue) - 3'(pop);
+      reserved <= reserved_issued;
     end
   end
 
-  assign dram_req_valid = valid[0];
-  assign {dram_req_op, dram_req_addr, dram_req_tag, dram_req_last} = control[0];
-  assign {dram_req_data, dram_req_strb} = payload[0];
+  assign dram_req_valid = head_valid;
+  assign {dram_req_op, dram_req_addr, dram_req_tag, dram_req_last} = control[read_pointer];
+  assign {dram_req_data, dram_req_strb} = payload[read_pointer];
 
-  assert property (@(posedge clk) disable iff (!check_enable) push |-> !valid[DEPTH-1] || pop);
+  assert property (@(posedge clk) disable iff (!check_enable) push |-> !full || pop);
   assert property (@(posedge clk) disable iff (!check_enable) beat_issue |-> space);
 
 endmodule

@@ -11,6 +11,25 @@ commit that makes it names that reason. The benches may still grow.
 Coverage of lines and branches runs in CI with the benches from the freeze
 on (``make test``, through the sign-off command's coverage check).
 
+Changes after the freeze
+------------------------
+
+================= =============================================================
+Module            Change and reason
+================= =============================================================
+ule_slice_port    The DRAM request queue keeps each entry where it was written
+                  and reads the head through a registered read pointer, where
+                  it used to shift every entry towards the port. The reason is
+                  the sign-off timing report of release 1.1 (setup at SS, func):
+                  the worst paths across the slice's edge start at
+                  ``dram*_req_ready`` and end in ``u_port``, +3.3 ps at the top
+                  (``dram2_req_ready`` into ``u_slice2``) and +1.7 ps in flat
+                  timing (to ``u_port.reserved[2]``, ten cells, with the load
+                  enables of the entries at +29.2 ps). The paths, the proof
+                  that the ports behave the same in every cycle and the bench
+                  results are in the run record DRAM port queue.
+================= =============================================================
+
 Outlines
 --------
 

@@ -36,3 +36,5 @@ top-16,2026-12-26,bf3918d,ule_top,final,-0.0025,-0.0025,0.0075,,0,,,"top on the 
 make-signoff-3,2026-12-26,1b42b02,both,release,0.0017,0,0.0088,,0,,,"release 1.1: make signoff from a fresh clone with an empty build folder, 2 h 23 min, 19 of 21 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF FAIL (routing: 8 M5 spacing markers at the slices' DRAM edges; levels open); clock-tree-top fails (own skew 31.9 ps at SS); flat setup +1.7 ps at SS, hold +11.3 ps (func FF) and +8.8 ps (shift FF); runs/release-1.1.rst"
 signoff-slice-8,2026-12-26,1b42b02,ule_slice,sign-off,0.0255,0,0.0115,,0,,35271,"whole run in make-signoff-3 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; IR 0.686% VDD, 0.656% VSS; 75.41 mW; utilization 51.8%; placed 43,013"
 signoff-top-4,2026-12-26,1b42b02,ule_top,sign-off,0.0033,0,0.0088,,0,,21581,"whole run in make-signoff-3 with --record: SIGNOFF FAIL on routing (8 M5 spacing markers), 27 checks pass, levels open; IR 1.464% VDD, 1.515% VSS; 320.8 mW with the slices; mutants 96.7%/90%; placed 33,899"
+port-1,2026-12-26,uncommitted,both,sign-off,0.0432,0,0.0102,,,,,"development build of the DRAM port queue with the read pointer, on release 1.1's flow: slice sign-off slack check setup +43.2 ps, hold +10.2 ps; top on its routed views, sign-off slack check setup +65.1 ps, hold +9.5 ps func, +5.9 ps shift; flat timing +44.1 ps on the flow's top extraction; runs/port_queue.rst"
+abstract-1,2026-12-26,uncommitted,ule_top,sign-off,,,,,,,,"release 1.1's top laid out again on the slice abstract with the pins' own wires in the pins and other nets' metal obstructed as drawn: router 0 violations, sign-off routing (0 markers, was 8), macros and LVS pass; DRC not run"

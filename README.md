@@ -161,5 +161,6 @@ them (`build/ule_slice/views/`), as `make signoff` does.
 | `make power-groups` | the workload power of each level by group, on the sign-off run's inputs |
 | `make rc-correlation rc-slacks` | the flow's wire estimates and extraction against sign-off's, net by net, and its slacks against sign-off's on the 100 worst endpoints |
 | `make picture-slice-routed` | the small picture of the routed slice |
+| `make port-queue-proof` | proof that the slice's DRAM request queue behaves at its ports as the shift queue of release 1.1 did, in every cycle of legal input (needs SymbiYosys) |
 
 The CI entry point is `.ci/run`, which calls `make test`.
