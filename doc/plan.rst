@@ -324,6 +324,14 @@ Slice ports                                          Dir    Delay at pin
 ``dram_*``                                           in/out 0.45 ns
 ==================================================== ====== ============
 
+The DRAM inputs go straight into flops, and ``dram_req_ready`` reaches only
+the request queue's read pointer, head valid and reservation count. The
+request outputs come from a 4:1 mux of the queue's four entries under the
+registered read pointer, well inside the 520 ps that the 0.45 ns budget
+leaves the slice. The queue used to shift its entries towards the port, so
+the ready input reached the load enables of all 1,352 entry flops, and those
+paths were the worst across the slice's edge (DRAM port queue).
+
 The flat timing of the top checks each crossing as a whole.
 
 Credit loop
