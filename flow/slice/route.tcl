@@ -17,7 +17,7 @@ if {$step eq "global"} {
   # repair on the routes
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin_route
+  repair_timing -setup -setup_margin $setup_margin_groute
   with_hold_cells {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   }
@@ -58,9 +58,16 @@ global_route -start_incremental
 repair_design
 repair_scan_enable
 repair_timing -setup -setup_margin $setup_margin_route
-with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin_routed -max_buffer_percent $hold_buffer_percent
+foreach mode $repair_modes {
+  set_mode $mode
+  dict for {clock value} [sdc_hold_uncertainty] {
+    set_clock_uncertainty -hold [expr {$value + $hold_margin_routed}] [get_clocks $clock]
+  }
 }
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_repair_aim -max_buffer_percent $hold_buffer_percent
+}
+read_modes
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -39,11 +39,21 @@ set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
 
 # repair
 set setup_margin_cts 15
+# The repair on the global routes aims at release 1.0's setup at SS less the 3 ps that a release may lose,
+# with 6 ps over for what detailed routing took from the worst path of release 1.1. At 5 ps it left that
+# path, a CRC bit with long weakly driven wires, at whatever the tree and the placement gave it.
+set setup_margin_groute 40
 set setup_margin_route 5
 # Hold is repaired on the global routes with a wider margin than the plan's (Hold margin), which the
-# slice's released layout was built with, and the routed stage mends what falls below the plan's.
+# slice's released layout was built with. The routed stage mends what falls below release 1.0's hold at FF
+# (+10.3 ps) with 0.7 ps over, since the global routes' repair stops within a ps or two of its margin and
+# detailed routing then takes a few tenths from some ends.
 set hold_margin 10
-set hold_margin_routed 7
+set hold_margin_routed 11
+# The router pads every end that meets a positive hold margin narrowly, which took about 330 cells and up
+# to 16 ps of setup on the routed slice, and 625 cells at the margin above. That margin is therefore set as
+# extra hold uncertainty while hold is mended, and the repair aims just under 0, which ends the padding.
+set hold_repair_aim -0.01
 set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells. Hold repair alone may use them,
 # since one does the work of about three buffers.

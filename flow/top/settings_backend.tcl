@@ -427,41 +427,6 @@ proc release_functional_paths {} {
   set ::shift_guarded {}
 }
 
-# hold uncertainty of every clock, as the loaded constraints give it
-# The timer has no getter for a clock's uncertainty, so the constraints are written out and their
-# set_clock_uncertainty lines read back. A clock without a hold uncertainty would get no margin, so it
-# stops the run.
-proc sdc_hold_uncertainty {} {
-  set channel [file tempfile path]
-  close $channel
-  write_sdc -digits 6 $path
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  file delete $path
-  set uncertainty {}
-  foreach line $lines {
-    if {![string match set_clock_uncertainty* $line]} {
-      continue
-    }
-    if {[regexp {^set_clock_uncertainty -setup \S+ \S+$} $line]} {
-      continue
-    }
-    if {![regexp {^set_clock_uncertainty( -hold)? (\S+) (\S+)$} $line -> hold value clock]} {
-      error "hold uncertainty: cannot read the constraints' line: $line"
-    }
-    foreach name [lsort -unique [list {*}[string map {\{ "" \} "" \[ "" \] "" get_clocks ""} $clock]]] {
-      dict set uncertainty $name $value
-    }
-  }
-  require {[dict size $uncertainty] > 0} "hold uncertainty: the loaded constraints set none"
-  foreach clock [get_clocks *] {
-    set name [get_full_name $clock]
-    require {[dict exists $uncertainty $name]} "hold uncertainty: the constraints set none on clock $name"
-  }
-  return $uncertainty
-}
-
 # hold repaired to the plan's margin above the constraints' hold uncertainty
 # Hold repair may use the HB delay cells, and it turned port buffers into them, which then drove long
 # wires with slews over 150 ps, so the port buffers keep their cells while it runs.
