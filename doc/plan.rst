@@ -384,8 +384,11 @@ padding. Hold is repaired first in ``shift`` on the tree, because the
 ``func`` mode holds the scan inputs at 0 and leaves ``scan_out`` and the
 test-mode reset bypass untimed, then in ``func`` on the global routes, and
 the routed stages mend what falls below the margin in each mode. The slice
-keeps the margins that its released layout was built with: 10 ps on its
-global routes, which covers the memory pin above, and 7 ps once routed.
+repairs hold to 10 ps on its global routes, which covers the memory pin
+above. Its routed stage mends to 11 ps, set as extra hold uncertainty in the
+same way, so that the slice keeps release 1.0's +10.3 ps at FF after
+detailed routing takes a few tenths from some ends. Both levels read the
+constraints' hold uncertainty of each clock from the loaded constraints.
 
 A repair in ``shift`` runs at 100 MHz, where every functional path has
 time to spare, so it would pad or slow cells of functional paths that are
