@@ -92,12 +92,17 @@ two levels out of the gated branches. The slice's tree is balanced to within
 20 ps. The top's tree drives the top's registers and clock gates. Each slice
 ``clk`` pin and each top memory clock pin has a buffer of its own, whose feed
 (a net of the top's tree near the block, or above or below it) and cell are
-chosen after the tree and again on the global routes, so that the slice's
-registers, at the pin's arrival plus the insertion delay that the slice's
+chosen after the tree, so that the memory's clock pin, or the slice's
+registers at the pin's arrival plus the insertion delay that the slice's
 Liberty view gives at the pin's slew, land on the mean arrival of the top's
-own registers. The nine memories inside each slice hang on buffers of their
-own in the same way, fed from the nets of the six register leaves nearest to
-each, and placed at an M5 strap.
+own registers at SS. The slices' feeds are chosen again on the global routes.
+These buffers may be SLVT, LVT or RVT cells, because the slower thresholds
+give the steps of a few picoseconds that lie between two levels of the tree.
+A feed and cell are taken only where the slew at the buffer's input, at its
+output and at the pin stays within 50 ps at SS, which leaves room for routed
+wires that come out slower than estimated. The nine memories inside each
+slice hang on buffers of their own in the same way, fed from the nets of the
+six register leaves nearest to each, and placed at an M5 strap.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and

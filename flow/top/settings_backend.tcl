@@ -38,8 +38,13 @@ set clock_gate_pattern {ICG*}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set memory_clock_pin clk
 set memory_leaf_choices 6
+# The table's memory stands some 36 um west of the nearest leaf, so its feed carries that wire and only strong
+# cells beside the pin keep the slew aim. The SLVT cells then left it 20 ps early from the one feed within the
+# aim, and the LVT and RVT cells, slower at each size, fill that step.
 set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-  BUFx24_ASAP7_75t_SL}
+  BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # repair
 # Setup is repaired to 25 ps on the routes, and hold repair keeps that much: the host inputs' paths
@@ -265,13 +270,16 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
       estimate_parasitics {*}$estimate
       set target [mean_clock_arrival clk SS]
       require {$target > 0} "no mean register clock arrival at SS"
+      # The buffer's output counts as well as the pin. Its slew comes from the cell's table at the whole load,
+      # and behind a memory's 25 fF it ran 14 ps above the slew at the pin and over the aim.
       foreach cell $cells {
         replace_cell [$inst getName] $cell
         estimate_parasitics {*}$estimate
         set slew [get_property $pin slew_max]
         set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
+        set drive_slew [get_property [get_pins [$inst getName]/Y] slew_max]
         set gap [expr {[pin_arrival $pin SS] + [$insertion $slew] - $target}]
-        if {max($slew, $feed_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+        if {max($slew, $feed_slew, $drive_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
           set choice [list $gap $feed $cell $place_x $place_y]
         }
       }
