@@ -89,7 +89,7 @@ SS to meet it, which leaves margin at TT and FF.
 Both trees are built of SLVT buffers under a skew bound, and the RTL's x1
 clock gates are sized to ``ICGx4_ASAP7_75t_SL`` before the tree, which takes
 two levels out of the gated branches. The slice's tree is balanced to within
-20 ps. The top's tree drives the top's registers and clock gates. Each slice
+15 ps. The top's tree drives the top's registers and clock gates. Each slice
 ``clk`` pin and each top memory clock pin has a buffer of its own, whose feed
 (a net of the top's tree near the block, or above or below it) and cell are
 chosen after the tree, so that the memory's clock pin, or the slice's
