@@ -102,7 +102,13 @@ A feed and cell are taken only where the slew at the buffer's input, at its
 output and at the pin stays within 50 ps at SS, which leaves room for routed
 wires that come out slower than estimated. The nine memories inside each
 slice hang on buffers of their own in the same way, fed from the nets of the
-six register leaves nearest to each, and placed at an M5 strap.
+six register leaves nearest to each, from the same choice of cells, and
+placed at an M5 strap. A memory that stays more than 8 ps early on its best
+feed, because only strong cells drive its two clock pins within the slew
+aim, gets a small buffer or delay cell ahead of its own. A clock
+gate that the top moves one level down the tree, because its enable misses
+setup, drives the net of the buffer that stood below it and takes the
+smallest gate cell that keeps that net within the slew aim.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and

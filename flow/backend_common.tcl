@@ -213,3 +213,17 @@ proc sdc_hold_uncertainty {} {
   }
   return $uncertainty
 }
+
+# where a clock feed starts: its driver, or the port that drives it
+proc feed_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [box_centre [[$driver getInst] getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      return [box_centre [$pin getBBox]]
+    }
+  }
+  error "net [$net getName] has neither driver nor port"
+}

@@ -26,6 +26,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "input buffers added: $port_buffers"
+
+# output buffers
+# outputs driven by logic other than a flop or a buffer, such as the DRAM request queue's read mux,
+# get a buffer of their own as well
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp $port_load_pattern [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+puts "output buffers added: $port_buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -95,6 +113,7 @@ dict for {memory iterms} $memory_pins {
   set buffer_name [get_full_name $buffer]
   set input [[$block findInst $buffer_name] findITerm A]
 
+  set inst [$block findInst $buffer_name]
   set choice {}
   foreach feed $feeds {
     $input disconnect
@@ -102,9 +121,10 @@ dict for {memory iterms} $memory_pins {
     foreach cell $memory_clock_cells {
       replace_cell $buffer_name $cell
       estimate_parasitics -placement
-      set gap [expr {abs([pin_arrival [lindex $pins 0] SS] - $target)}]
-      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max])}]
-      if {$slew <= $clock_slew_aim && ($choice eq "" || $gap < [lindex $choice 0])} {
+      set gap [expr {[pin_arrival [lindex $pins 0] SS] - $target}]
+      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max],
+        [get_property [get_pins $buffer_name/Y] slew_max])}]
+      if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
         set choice [list $gap $feed $cell]
       }
     }
@@ -115,14 +135,46 @@ dict for {memory iterms} $memory_pins {
   $input connect $feed
   replace_cell $buffer_name $cell
 
+  # A memory that is still early on its best feed, because only strong cells drive its two clock pins
+  # within the slew aim, gets a small buffer ahead of its own, whose delay fills the step.
+  if {$gap < -$memory_clock_step} {
+    set delay [insert_buffer -buffer_cell [lindex $memory_delay_cells 0] -load_pins [get_pins $buffer_name/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
+    set delay_name [get_full_name $delay]
+    set delay_choice [list $gap ""]
+    foreach delay_cell $memory_delay_cells {
+      replace_cell $delay_name $delay_cell
+      estimate_parasitics -placement
+      set delay_gap [expr {[pin_arrival [lindex $pins 0] SS] - $target}]
+      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max],
+        [get_property [get_pins $delay_name/A] slew_max])}]
+      if {$slew <= $clock_slew_aim && abs($delay_gap) < abs([lindex $delay_choice 0])} {
+        set delay_choice [list $delay_gap $delay_cell]
+      }
+    }
+    lassign $delay_choice delay_gap delay_cell
+    if {$delay_cell eq ""} {
+      set delay_inst [$block findInst $delay_name]
+      set delay_net [[$delay_inst findITerm Y] getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_net
+    } else {
+      replace_cell $delay_name $delay_cell
+      puts [format "%s: a %s ahead of its clock buffer moves it from %+.1f to %+.1f ps" $memory $delay_cell $gap $delay_gap]
+      set gap $delay_gap
+    }
+    estimate_parasitics -placement
+  }
+
   # A memory clock buffer switches the memory's clock pins every cycle. Left at the row's end beside the
   # macro, its current runs along the rail to the strap and made the worst static drop of the slice, so it
   # moves to the nearest M5 strap of the cell grid.
-  set inst [$block findInst $buffer_name]
   lassign [box_centre [$inst getBBox]] buffer_x buffer_y
   set strap_x [nearest_strap $power_net $strap_layer $buffer_x $buffer_y [expr {$macro_halo_x + 1.0}]]
   $inst setLocation [expr {$strap_x - [[$inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
-  puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %.1f $gap] ps from the registers' mean at SS"
+  puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
 }
 
 source [file join $script_dir .. scan_order.tcl]

@@ -107,6 +107,20 @@ proc lower_clock_gate {inst} {
   return 1
 }
 
+# worst slew at the loads of a net
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# A lowered gate drives what the buffer above it drove, so it takes the smallest of the stronger
+# gate cells that keeps that net within the slew aim.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match $clock_gate_pattern $master]} {
@@ -116,9 +130,16 @@ foreach inst [$block getInsts] {
   set slack [get_property $enable slack_max]
   if {$slack < 0} {
     if {[lower_clock_gate $inst]} {
-      estimate_parasitics -placement
-      puts [format "%s: enable at %.1f ps, clock taken one level down, now %.1f ps" [$inst getName] $slack \
-        [get_property $enable slack_max]]
+      foreach cell $lowered_gate_cells {
+        replace_cell [$inst getName] $cell
+        estimate_parasitics -placement
+        set slew [load_slew [[$inst findITerm GCLK] getNet]]
+        if {$slew <= $clock_slew_aim} {
+          break
+        }
+      }
+      puts [format "%s: enable at %.1f ps, clock taken one level down, now %.1f ps, a %s with %.1f ps at its loads" \
+        [$inst getName] $slack [get_property $enable slack_max] $cell $slew]
     }
   }
 }

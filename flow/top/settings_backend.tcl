@@ -36,6 +36,7 @@ set clock_cell_pattern {^(BUF|INV|HB)}
 set clock_gate_pattern {ICG*}
 # the RTL's x1 clock gates are sized up before the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
+set lowered_gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set memory_clock_pin clk
 set memory_leaf_choices 6
 # The table's memory stands some 36 um west of the nearest leaf, so its feed carries that wire and only strong
@@ -184,19 +185,6 @@ proc repair_routed_stage {stage {after_repair {}}} {
 # registers' mean arrival at SS. The buffer stands beside the feed's driver, so that the feed carries no long wire
 # to the block, which would slow the whole tree below it, or beside the pin, whichever serves better. The mean
 # moves with the load on the feed, so it is taken again for each place.
-proc feed_location {net} {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    return [box_centre [[$driver getInst] getBBox]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      return [box_centre [$pin getBBox]]
-    }
-  }
-  error "net [$net getName] has neither driver nor port"
-}
-
 proc no_insertion {slew} {
   return 0.0
 }
