@@ -48,10 +48,12 @@ set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
   BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # repair
-# Setup is repaired to 25 ps on the routes, and hold repair keeps that much: the host inputs' paths
+# Setup is repaired to 40 ps on the routes, and hold repair keeps that much. Flat timing counts the host
+# response outputs' budget from the mean of every register, where the top alone counts it from its own,
+# and it read them 12 ps worse than the top did, so at 25 ps they left +15.2 ps flat. The host inputs' paths
 # carry hold cells, and with less in hand they left 5 ps of setup at sign-off.
 set setup_margin_cts 15
-set setup_margin_route 25
+set setup_margin_route 40
 # Hold is repaired to the margin that the plan derives (Hold margin) in shift on the tree, where the
 # functional paths that are near their setup limit are held, then in the functional mode on the global
 # routes, and the routed stages mend what falls below the same margin in each mode.
