@@ -38,3 +38,7 @@ signoff-slice-8,2026-12-26,1b42b02,ule_slice,sign-off,0.0255,0,0.0115,,0,,35271,
 signoff-top-4,2026-12-26,1b42b02,ule_top,sign-off,0.0033,0,0.0088,,0,,21581,"whole run in make-signoff-3 with --record: SIGNOFF FAIL on routing (8 M5 spacing markers), 27 checks pass, levels open; IR 1.464% VDD, 1.515% VSS; 320.8 mW with the slices; mutants 96.7%/90%; placed 33,899"
 port-1,2026-12-26,uncommitted,both,sign-off,0.0432,0,0.0102,,,,,"development build of the DRAM port queue with the read pointer, on release 1.1's flow: slice sign-off slack check setup +43.2 ps, hold +10.2 ps; top on its routed views, sign-off slack check setup +65.1 ps, hold +9.5 ps func, +5.9 ps shift; flat timing +44.1 ps on the flow's top extraction; runs/port_queue.rst"
 abstract-1,2026-12-26,uncommitted,ule_top,sign-off,,,,,,,,"release 1.1's top laid out again on the slice abstract with the pins' own wires in the pins and other nets' metal obstructed as drawn: router 0 violations, sign-off routing (0 markers, was 8), macros and LVS pass; DRC not run"
+integ-1,2026-12-26,9f4ea8e,both,final,0.0320,0,0.0110,,0,,,"integrated build of the port queue, the new abstract, the slice's repair margins and the top's memory feeds: slice skew 48.7 ps at SS (two memories 30 and 22 ps from the mean), top own skew 31.9 ps with 66.5 ps slew at six tree buffers behind a lowered clock gate, insertion 401.4 ps, 34,295 top cells; flow setup +32.0 ps top, +50.4 ps slice"
+make-signoff-4,2026-12-26,9f4ea8e,ule_slice,sign-off,0.0476,0,0.0113,,,,35269,"make signoff from a fresh clone, stopped after its slice run: SIGNOFF FAIL on electrical (337 DRAM request outputs driven by the queue's read mux with no buffer), mutants 24/30"
+integ-2,2026-12-26,cfbda06,both,final,0.0271,0,0.0112,,0,,,"output buffers in the slice, memory delay cells, lowered gate sizing: slice skew 14.0 ps, flow setup +56.3 ps, hold +12.1 ps; top own skew 20.9 ps, across 25.2 ps, slew 58.3 ps, 31,819 cells, flow setup +27.1 ps; flat setup +15.2 ps at SS (host response outputs counted from every register's mean)"
+integ-3,2026-12-26,e8a5ec6,ule_top,final,0.0365,0,0.0092,,0,,,"integ-2 with the top's setup repaired to 40 ps on the routes: flow setup +36.5 ps, hold +9.2 ps at FF, own skew 23.7 ps, 31,790 cells; flat setup +38.3 ps, hold +9.2 ps (func and shift FF) on the flow's extraction"
