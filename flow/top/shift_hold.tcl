@@ -12,6 +12,12 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   corner_summary shift_tree $repair_corners
 
+  # The functional stages see the scan inputs as constants, so the slews of their nets into the slices
+  # (a port buffer driving the length of the die, 360 ps at sign-off against the slice view's 300 ps)
+  # are repaired here.
+  repair_design
+  corner_summary shift_tree_limits $repair_corners
+
   guard_functional_paths $build_dir/$stage_cts.guard
   with_hold_margin {
     with_hold_cells {
