@@ -119,22 +119,20 @@ clock-tree-top`` fails on any figure over them.
 =================== ====== ================= ============ ===== ============
 Level               Corner Insertion (ps)    Skew (ps)    Limit Run
 =================== ====== ================= ============ ===== ============
-ule_slice           SS     202.0 to 218.4    16.4         230   make-signoff-3
-ule_slice           FF     130.2 to 147.4    17.2         230   make-signoff-3
-ule_top, own sinks  SS     359.2 to 391.2    31.9         400   make-signoff-3
-ule_top, own sinks  FF     235.7 to 257.7    22.0         400   make-signoff-3
-across the levels   SS     359.2 to 391.5    32.3         400   make-signoff-3
-across the levels   FF     235.7 to 264.8    29.2         400   make-signoff-3
+ule_slice           SS     197.8 to 211.9    14.0         230   make-signoff-6
+ule_slice           FF     129.0 to 142.4    13.4         230   make-signoff-6
+ule_top, own sinks  SS     343.0 to 366.7    23.7         400   make-signoff-6
+ule_top, own sinks  FF     229.7 to 246.9    17.2         400   make-signoff-6
+across the levels   SS     343.0 to 370.7    27.7         400   make-signoff-6
+across the levels   FF     229.7 to 254.5    24.8         400   make-signoff-6
 =================== ====== ================= ============ ===== ============
 
 The figures are read with the sign-off command's extraction. The skew
-limits are 30 ps for each level and 60 ps across the levels.
-The top's own sinks exceed the 30 ps limit at SS, because the transaction
-table's memory clock pin lands 17.5 ps before the registers' mean, and ``make
-clock-tree-top`` fails on it. The worst transition on any pin of the clock
-networks was 52.4 ps at SS in the top and 50.2 ps in the slice, against the
-limit of 60 ps. The slice's timing view hands the top
-a mean register arrival of 197.6 ps at SS, 155.4 ps at TT and 133.3 ps at FF.
+limits are 30 ps for each level and 60 ps across the levels. The worst
+transition on any pin of the clock networks was 55.7 ps at SS in the top
+and 53.9 ps in the slice, against the limit of 60 ps. The slice's sign-off
+run gives a mean register arrival of 202.3 ps at SS, 158.1 ps at TT and
+135.2 ps at FF.
 
 Port timing budgets
 -------------------
@@ -279,8 +277,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.686%       1.464%       2.150% make-signoff-3
-VSS       0.656%       1.515%       2.172% make-signoff-3
+VDD       0.646%       1.465%       2.111% make-signoff-6
+VSS       0.608%       1.516%       2.124% make-signoff-6
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -296,8 +294,8 @@ Memory                Level Count  Power
 ===================== ===== ====== ===========
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
-the sustained workload was 75.4 mW for one slice and 320.8 mW for the top
-with its four slices (make-signoff-3). Both are estimates, since the
+the sustained workload was 75.5 mW for one slice and 321.0 mW for the top
+with its four slices (make-signoff-6). Both are estimates, since the
 memories' power is the figure above.
 
 Scan
@@ -308,8 +306,8 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 ``k`` of ``u_slice<n>``), chains 32 to 38 hold the top's ``clk`` registers and
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
-100 MHz. The routed top holds 57,406 scan flops, and its longest chain 1,474
-(make-signoff-3). The chains of both levels are ordered by clock leaf after
+100 MHz. The routed top holds 57,410 scan flops, and its longest chain 1,474
+(make-signoff-6). The chains of both levels are ordered by clock leaf after
 the tree, so the order differs between layouts. The chain order is in
 ``scan_chains.txt`` of each level's build folder.
 

@@ -42,3 +42,8 @@ integ-1,2026-12-26,9f4ea8e,both,final,0.0320,0,0.0110,,0,,,"integrated build of 
 make-signoff-4,2026-12-26,9f4ea8e,ule_slice,sign-off,0.0476,0,0.0113,,,,35269,"make signoff from a fresh clone, stopped after its slice run: SIGNOFF FAIL on electrical (337 DRAM request outputs driven by the queue's read mux with no buffer), mutants 24/30"
 integ-2,2026-12-26,cfbda06,both,final,0.0271,0,0.0112,,0,,,"output buffers in the slice, memory delay cells, lowered gate sizing: slice skew 14.0 ps, flow setup +56.3 ps, hold +12.1 ps; top own skew 20.9 ps, across 25.2 ps, slew 58.3 ps, 31,819 cells, flow setup +27.1 ps; flat setup +15.2 ps at SS (host response outputs counted from every register's mean)"
 integ-3,2026-12-26,e8a5ec6,ule_top,final,0.0365,0,0.0092,,0,,,"integ-2 with the top's setup repaired to 40 ps on the routes: flow setup +36.5 ps, hold +9.2 ps at FF, own skew 23.7 ps, 31,790 cells; flat setup +38.3 ps, hold +9.2 ps (func and shift FF) on the flow's extraction"
+make-signoff-5,2026-12-26,cfbda06,both,release candidate,0.0298,0,0.0072,,0,,,"make signoff from a fresh clone, 21 of 22 steps pass: slice SIGNOFF OPEN (mutants 24/30; setup +56.2 ps, hold +11.6 ps), top SIGNOFF FAIL on electrical (4 slice scan_in pins over the slew limit; setup +29.8 ps, hold +11.2 ps func, +7.2 ps shift; routing, DRC, LVS clean); flat setup +15.2 ps at SS; clock-tree-top 20.9 ps; 31,819 top cells"
+integ-4,2026-12-26,066ccc6,ule_top,final,0.0366,0,0.0111,,0,,,"integ-3 with slews repaired in shift before the tree's hold repair: no slew violation at any stage; sign-off parasitics, electrical, slack and clocks pass; flat setup +38.2 ps, hold +11.1 ps func FF, +9.7 ps shift FF; own skew 21.7 ps; 31,831 cells"
+make-signoff-6,2026-12-26,e8a5ec6,both,release,0.0383,0,0.0092,,0,,,"release 1.2: make signoff from a fresh clone with an empty build folder, 21 of 22 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF FAIL on electrical (5 slice scan_in pins over the slew limit; levels open); flat setup +38.3 ps at SS, hold +9.2 ps (func and shift FF); clock-tree-top 23.7 / 27.7 ps; runs/release-1.2.rst"
+signoff-slice-9,2026-12-26,e8a5ec6,ule_slice,sign-off,0.0562,0,0.0116,,0,,35269,"whole run in make-signoff-6 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; IR 0.646% VDD, 0.608% VSS; 75.46 mW; utilization 51.9%; placed 42,887"
+signoff-top-5,2026-12-26,e8a5ec6,ule_top,sign-off,0.0433,0,0.0092,,0,,,"whole run in make-signoff-6 with --record: SIGNOFF FAIL on electrical (5 scan_in slews), 27 checks pass, levels open; routing, DRC, LVS clean; IR 1.465% VDD, 1.516% VSS; 321.0 mW with the slices; placed 31,790"

@@ -1,0 +1,216 @@
+Release 1.2
+===========
+
+Release 1.2 is commit e8a5ec6. It was built and judged by one ``make
+signoff`` (run make-signoff-6), started at 17:05:01 on 2026-12-26 from a fresh clone of
+that commit with an empty build folder and four threads (``make signoff
+THREADS=4``), with ``FLOW_HOME``, ``PDK_ROOT`` and ``TMPDIR`` as ``.ci/run``
+sets them. The run took 2 h 47 min (166 min 43 s) and ended at 19:51:44. Of its 22 steps 21 passed, and ``signoff-top`` failed.
+
+Releases 1.1 (commit 1b42b02, make-signoff-3) and 1.0 (commit 4390db4,
+make-signoff-2) stay buildable at their commits. This release changes one
+RTL module after the freeze, the slice's DRAM request queue (DRAM port
+queue, and the record of changes in the RTL freeze). It changes the slice's
+abstract, the slice's repairs, output buffers and memory clock feeds, and
+the top's repair margin, memory clock feeds and lowered clock gates. No
+testbench, case, constraint or lock file changed, and ``signoff lock``
+passes.
+
+Verdicts
+--------
+
+========= ================================================================== ======
+Level     Verdict                                                            Time
+========= ================================================================== ======
+ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught,       31 min
+          85% needed), which ``signoff/pending`` lists
+ule_top   SIGNOFF FAIL: 27 checks pass; ``electrical`` fails on 5 slice      98 min
+          scan inputs over the slew limit of the slice's view (worst
+          ``u_slice2/scan_in[2]``, 0.359 ns against 0.299 ns); ``levels``
+          open, because the slice's run is OPEN. Routing, DRC and LVS clean.
+========= ================================================================== ======
+
+Steps of make signoff
+---------------------
+
+================== ========= ======= ==============================================================
+Step               Started   Result  What it gave
+================== ========= ======= ==============================================================
+backend-slice      17:05:01  pass    platform, synthesis and the slice to GDS and views
+signoff-slice      17:14:55  pass    SIGNOFF OPEN (mutants), figures recorded
+backend-top        17:46:09  pass    synthesis and the top to GDS on the slice's views
+signoff-top        17:58:54  fail    SIGNOFF FAIL (electrical, 5 scan_in slews), figures recorded
+views              19:37:09  pass    hand-off views, abstract check, the slice's structure checks
+scan-flush-slice   19:38:55  pass    8 chains shifted through the routed netlist
+scan-flush-top     19:39:08  pass    40 chains, 57,410 flops, longest 1,474
+fourstate-slice    19:39:57  pass    RTL and netlist
+fourstate-top      19:40:00  pass    RTL and netlist
+flat-timing        19:40:12  pass    setup +38.3 ps at SS, hold +9.2 / +9.2 ps at FF
+clock-tree-slice   19:41:04  pass    skew 14.0 ps at SS, insertion 197.8 to 211.9 ps
+clock-tree-top     19:41:20  pass    own sinks 23.7 ps, across 27.7 ps at SS
+ir-split           19:43:15  pass    VDD 0.646% + 1.465% = 2.111%, VSS 0.608% + 1.516% = 2.124%
+check-withdrawn    19:43:16  pass    synthesized, placed and routed netlists
+slvt               19:43:23  pass    routed: slice 3.8%, top 11.4% SLVT
+check-floorplan    19:43:30  pass    floorplan of the slice
+cell-count         19:43:31  pass    slice 42,887, top 31,790, taps and blocks aside
+top-cells          19:43:33  pass    the top's cells by cause (build folder)
+power-groups       19:43:40  pass    slice 75.46 mW, top 321.0 mW with the slices
+rc-correlation     19:44:12  pass    hand-off SPEF against sign-off's
+rc-slacks          19:45:07  pass    flow against sign-off within 4.8 ps, 100 worst endpoints
+worst-paths        19:45:24  pass    ``runs/worst_paths.rst``
+================== ========= ======= ==============================================================
+
+Against releases 1.1 and 1.0
+----------------------------
+
+The sign-off figures of the three runs, from ``runs/signoff.csv`` and the
+project's checks. Slack is in ps. A release may lose at most 3 ps of setup
+or hold against release 1.0.
+
+==================================== =============== =============== =================
+Figure                               Release 1.0     Release 1.1     Release 1.2
+==================================== =============== =============== =================
+Slice setup at SS                    +37.1           +25.5           +56.2
+Slice hold at FF, func / shift       +10.3 / +10.3   +11.5 / +11.5   +11.6 / +11.6
+Top setup at SS                      +24.7           +3.3            +43.3
+Top hold at FF, func / shift         +9.3 / +8.4     +10.7 / +8.8    +9.2 / +9.2
+Flat setup at SS                     +19.2           +1.7            +38.3
+Flat hold at FF, func / shift        +9.4 / +8.4     +11.3 / +8.8    +9.2 / +9.2
+Slice clock skew at SS               20.7            16.4            14.0
+Top clock skew at SS, own / across   24.7 / 28.3     31.9 / 32.3     23.7 / 27.7
+Slice placed cells                   42,701          43,013          42,887
+Top placed cells                     41,141          33,899          31,790
+Top hold cells                       3,489           2,688           1,563
+Top repair buffers                   11,850          5,008           4,778
+Top SLVT share, routed               3.4%            5.6%            11.4%
+Slice power                          75.66 mW        75.41 mW        75.46 mW
+Top power, with the slices           321.7 mW        320.8 mW        321.0 mW
+Top verdict                          OPEN (levels)   FAIL (routing)  FAIL (electrical)
+==================================== =============== =============== =================
+
+Causes and fixes
+----------------
+
+Routing markers at the slices' DRAM edges. Release 1.1's abstract grew the
+slice's metal beside each pin by the spacing. The technology LEF sets
+``USEMINSPACING OBS OFF``, so the router spaces an obstruction by its own
+width, and a 0.024 um wire grown to 0.072 um asked for the wide-metal
+spacing of 0.072 um from the wire on the neighbouring pin, where 0.024 um
+was due. The abstract now gives each pin's own wire as part of the pin and
+obstructs other nets' metal as drawn (``doc/integration.rst``, Hand-off
+views). ``make abstract-check`` fails on release 1.1's abstract at the pins
+behind the 8 markers and passes on this release's.
+
+DRAM ready input. The worst paths of the top and of flat timing ran from
+``dram*_req_ready`` into the slice's request queue, whose every entry
+shifted on a pop. The queue now reads its head through a registered
+pointer (``runs/port_queue.rst``). The request outputs then come from a
+mux, which the sign-off command's electrical check wants buffered, so the
+slice puts a buffer at every output that logic drives (a first release run,
+make-signoff-4, failed the slice's electrical check on 337 of them).
+
+The slice's own worst path. In release 1.1 a CRC bit behind the stage
+buffer's read clock gate was the only path under +34 ps. The repair on the
+global routes aimed at 5 ps and left it where the tree and placement put
+it, and detailed routing took 6 ps more. The slice now repairs setup to
+40 ps on its global routes, and its routed hold mend at 11 ps is set as
+extra hold uncertainty, since the router's own padding of narrow hold ends
+took up to 16 ps of setup.
+
+Clock skew. The top's transaction-table memory ended 17.5 ps early
+because no SLVT buffer lay between 20 ps early and the slew aim, and the
+feed choice did not count the slew at the buffer's own output. LVT and RVT
+buffers now fill that step, at the slices' memories too, and a memory that
+stays more than 8 ps early gets a small buffer or delay cell ahead of its
+own (the new slice placement had left two memories 30 and 22 ps early, skew
+48.7 ps, run integ-1). A clock gate that the top moves one level down the
+tree takes the smallest gate cell that keeps its new net within the slew
+aim (an ICGx4 on a level-2 net gave 66 ps at six tree buffers, integ-1).
+
+Flat setup. Flat timing counts the host response outputs' budget from the
+mean of every register, where the top alone counts it from its own, and it
+read them 12 ps worse than the top did. With the top's setup repaired to
+25 ps on the routes, flat setup was +15.2 ps (integ-2, release candidate
+make-signoff-5); at 40 ps it is +38.3 ps.
+
+Worst paths
+~~~~~~~~~~~
+
+``make worst-paths`` times the ten worst setup paths at SS in ``func`` of
+the slice alone, the top alone (the slices by their views) and flat timing,
+on the sign-off runs' netlists and parasitics in OpenSTA, and splits each
+path's time into cells, wires, port budget and launch clock
+(``runs/worst_paths_1.1.rst`` for release 1.1, ``runs/worst_paths.rst`` for
+this release). Every row of the level tables is within 0.1 ps of the
+sign-off run's own slack.
+
+In release 1.1 the top's and the flat design's worst paths were the DRAM
+ready inputs into the slices' port queue. At the top the path is one 17 ps
+buffer, the 450 ps budget is 52% of the path's time and the top's mean
+clock arrival 46%, and the slice's view asked for about 250 ps of setup
+before its clock pin. In flat timing the same inputs ran through ten cells
+to ``u_port.reserved[2]``, on a register about 20 ps early against the
+mean. The queue now keeps its entries in place (DRAM port queue), and the
+ready input reaches six flops.
+
+The slice's worst path in release 1.1 was a CRC bit,
+``u_stage_buffer.read_data[117]`` to ``u_formatter.crc[17]``, eight cells
+deep with three full adders (892 ps of cells, 78%), launched behind the
+stage buffer's read clock gate. Only this path lay below +34 ps, the next
+CRC endpoint had +49.2 ps. The repair on the slice's global routes aimed
+at 5 ps and left it at +31.3 ps, and detailed routing took it to +24.9 ps.
+The repair now aims at 40 ps on the global routes.
+
+In this release (``runs/worst_paths.rst``) the slice's ten worst paths
+start at +56.8 ps. Six are inputs whose 700 ps budget is two thirds of the
+path's time (``cfg_ring_base``, ``req_reserve``, ``req_data``), three run
+from the formatter's output line into the queue's entries (eleven cells,
+79% cells), and one through the ring's free list (21 cells). None leads by
+a cause that the layout can remove: the inputs' share is the budget, and
+the deep paths are cells. The top's ten worst start at +42.9 ps and flat
+timing's at +39.2 ps, all host inputs (``host_req_valid`` into the ingress
+ready flop, ``host_req_addr`` and ``host_req_data`` into the ingress
+entries, ``host_rsp_ready`` into the egress select), with 52 to 54% of the
+path's time in the 650 ps budget and 31% in the top's mean clock arrival.
+The DRAM ready inputs no longer appear.
+
+Runs before the release run
+---------------------------
+
+Two earlier ``make signoff`` runs from fresh clones did not become the
+release. make-signoff-4 (commit 9f4ea8e) was stopped after its slice run,
+which failed the electrical check on 337 DRAM request outputs that the
+queue's read mux drives with no buffer. Its development build (integ-1)
+also showed the slice's skew at 48.7 ps and the top's own skew at 31.9 ps,
+with 66.5 ps of slew behind a lowered clock gate and 34,295 cells.
+make-signoff-5 (commit cfbda06) passed 21 of its 22 steps: the slice OPEN,
+the top FAIL on 4 scan-input slews of the kind that this release fails on, and flat setup
++15.2 ps, 1 ps under release 1.0 less 3 ps, because the host response
+outputs read 12 ps worse flat than in the top alone. This release repairs
+the top's setup to 40 ps on its routes for that reason (integ-3).
+
+The scan-input slews were found in make-signoff-5. The functional stages of
+the top see the scan inputs as constants, and the shift stage after the
+tree repaired hold only. Commit 066ccc6 repairs slews in shift before that
+hold repair. Its development build (integ-4) has no slew violation at any
+stage, and the sign-off command's parasitics, electrical, slack and clock
+checks pass on it (setup +45.7 ps, hold +9.8 ps). It is not a release:
+no ``make signoff`` has run at that commit.
+
+What failed or was not run
+--------------------------
+
+- The top's sign-off run fails its electrical check (above), so the top
+  is FAIL, as in release 1.1.
+- The slice's mutant check stays open (24 of 30 caught), and the top's
+  ``levels`` check with it.
+- ``signoff run ... --release`` was not run, because neither level is
+  SIGNOFF PASS.
+- The crossing check leaves ``shift`` out (``hierarchy:shift-crossings``).
+- The top's own workload power (timer 14.24 mW and 5 mW of memories, 19.24
+  mW against release 1.1's 19.21 mW) was not worked on in this release.
+- ``runs/power.rst`` and ``runs/top_cells.rst`` keep release 1.1's tables;
+  this release's splits were written to the build folder only.
+- Not run in this release: the equivalence of the placed slice with its RTL
+  (``make equiv-slice``, part of CI), the protocol models (``make model``)
+  and the slice's gate-level run at other scoreboard sizes.
