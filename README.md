@@ -30,8 +30,10 @@ closure work in `runs/closure.rst` and the release runs in
 make-signoff-6, `runs/release-1.2.rst`). Release 1.1 is commit 1b42b02
 (make-signoff-3, `runs/release-1.1.rst`) and release 1.0 is commit 4390db4
 (make-signoff-2, `runs/release-1.0.rst`). The slice's whole run ends in SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed). The top's ends in **SIGNOFF FAIL** on its electrical check: 5 slice scan inputs, driven by the top's port buffers across the die, are over the slew limit of the slice's view (see Open items); its routing, DRC and LVS are clean, and its `levels` check stays open with the slice. Every other step of `make signoff` passes, `clock-tree-top` included, and setup and hold at both levels and in flat timing lie above release 1.0's less 3 ps. The top is therefore FAIL, as in release 1.1, where release 1.0's top was OPEN; the fault is mended at commit 066ccc6, which has no release run yet. Chip integration should take release 1.2 for its timing, abstract and clock figures only once a release run at 066ccc6 or later passes its electrical check; until then release 1.0 (commit 4390db4) is the last release whose top run is OPEN rather than FAIL. The figures below come from make-signoff-6 unless the run column
-says otherwise. The commits after e8a5ec6 add that run's records and
-documents and change no input of the layouts.
+says otherwise. Of the commits after e8a5ec6, 066ccc6 changes
+the top's shift stage (the electrical fault below) and the rest add
+records and documents; a checkout of the current commit therefore builds a
+top that differs from release 1.2's.
 
 Release 1.2 removes the regressions of release 1.1 at their causes. The
 slice's DRAM request queue keeps its entries in place and reads the head
