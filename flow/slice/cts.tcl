@@ -78,6 +78,17 @@ set leaves [register_leaves]
 set ::clock_tree_built 1
 read_modes
 
+# a memory's clock arrival against the registers' mean at SS, and the worst slew at its first pin and the
+# buffer pins named
+proc memory_clock_trial {pins target slew_pins} {
+  estimate_parasitics -placement
+  set slew [get_property [lindex $pins 0] slew_max]
+  foreach name $slew_pins {
+    set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
+  }
+  list [expr {[pin_arrival [lindex $pins 0] SS] - $target}] $slew
+}
+
 # memories back on the tree
 # a memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own, fed from
 # the net of one of the register leaves nearest to it, that leaf's input or the net above; of the pairs of
@@ -120,10 +131,7 @@ dict for {memory iterms} $memory_pins {
     $input connect $feed
     foreach cell $memory_clock_cells {
       replace_cell $buffer_name $cell
-      estimate_parasitics -placement
-      set gap [expr {[pin_arrival [lindex $pins 0] SS] - $target}]
-      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max],
-        [get_property [get_pins $buffer_name/Y] slew_max])}]
+      lassign [memory_clock_trial $pins $target [list $buffer_name/A $buffer_name/Y]] gap slew
       if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
         set choice [list $gap $feed $cell]
       }
@@ -144,10 +152,7 @@ dict for {memory iterms} $memory_pins {
     set delay_choice [list $gap ""]
     foreach delay_cell $memory_delay_cells {
       replace_cell $delay_name $delay_cell
-      estimate_parasitics -placement
-      set delay_gap [expr {[pin_arrival [lindex $pins 0] SS] - $target}]
-      set slew [expr {max([get_property [lindex $pins 0] slew_max], [get_property [get_pins $buffer_name/A] slew_max],
-        [get_property [get_pins $delay_name/A] slew_max])}]
+      lassign [memory_clock_trial $pins $target [list $buffer_name/A $delay_name/A]] delay_gap slew
       if {$slew <= $clock_slew_aim && abs($delay_gap) < abs([lindex $delay_choice 0])} {
         set delay_choice [list $delay_gap $delay_cell]
       }
