@@ -108,7 +108,8 @@ feed, because only strong cells drive its two clock pins within the slew
 aim, gets a small buffer or delay cell ahead of its own. A clock
 gate that the top moves one level down the tree, because its enable misses
 setup, drives the net of the buffer that stood below it and takes the
-smallest gate cell that keeps that net within the slew aim.
+smallest gate cell that keeps that net within the slew aim. No gate was
+lowered in release 1.2.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and

@@ -124,8 +124,11 @@ buffers now fill that step, at the slices' memories too, and a memory that
 stays more than 8 ps early gets a small buffer or delay cell ahead of its
 own (the new slice placement had left two memories 30 and 22 ps early, skew
 48.7 ps, run integ-1). A clock gate that the top moves one level down the
-tree takes the smallest gate cell that keeps its new net within the slew
-aim (an ICGx4 on a level-2 net gave 66 ps at six tree buffers, integ-1).
+tree now takes the smallest gate cell that keeps its new net within the
+slew aim (an ICGx4 on a level-2 net gave 66 ps at six tree buffers,
+integ-1). That sizing has not run since: in integ-2 and later, and in this
+release, no gate's enable missed setup at the tree, so no gate was lowered,
+and the slew went with integ-1's placement.
 
 Flat setup. Flat timing counts the host response outputs' budget from the
 mean of every register, where the top alone counts it from its own, and it
@@ -209,6 +212,9 @@ What failed or was not run
 - The crossing check leaves ``shift`` out (``hierarchy:shift-crossings``).
 - The top's own workload power (timer 14.24 mW and 5 mW of memories, 19.24
   mW against release 1.1's 19.21 mW) was not worked on in this release.
+- The lowered clock gates' sizing and the slice's output-buffer rule on
+  outputs other than the DRAM request (345 buffers) were not checked for
+  need; the first has not run in any build since integ-1.
 - ``runs/power.rst`` and ``runs/top_cells.rst`` keep release 1.1's tables;
   this release's splits were written to the build folder only.
 - Not run in this release: the equivalence of the placed slice with its RTL

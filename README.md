@@ -31,9 +31,11 @@ make-signoff-6, `runs/release-1.2.rst`). Release 1.1 is commit 1b42b02
 (make-signoff-3, `runs/release-1.1.rst`) and release 1.0 is commit 4390db4
 (make-signoff-2, `runs/release-1.0.rst`). The slice's whole run ends in SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed). The top's ends in **SIGNOFF FAIL** on its electrical check: 5 slice scan inputs, driven by the top's port buffers across the die, are over the slew limit of the slice's view (see Open items); its routing, DRC and LVS are clean, and its `levels` check stays open with the slice. Every other step of `make signoff` passes, `clock-tree-top` included, and setup and hold at both levels and in flat timing lie above release 1.0's less 3 ps. The top is therefore FAIL, as in release 1.1, where release 1.0's top was OPEN; the fault is mended at commit 066ccc6, which has no release run yet. Chip integration should take release 1.2 for its timing, abstract and clock figures only once a release run at 066ccc6 or later passes its electrical check; until then release 1.0 (commit 4390db4) is the last release whose top run is OPEN rather than FAIL. The figures below come from make-signoff-6 unless the run column
 says otherwise. Of the commits after e8a5ec6, 066ccc6 changes
-the top's shift stage (the electrical fault below) and the rest add
-records and documents; a checkout of the current commit therefore builds a
-top that differs from release 1.2's.
+the top's shift stage (the electrical fault below), c0d1f47 folds two
+copies of the slice's memory-feed trial into one procedure (its tree stage
+gives a database byte-identical to release 1.2's), and the rest add records
+and documents. A checkout of the current commit therefore builds a top that
+differs from release 1.2's.
 
 Release 1.2 removes the regressions of release 1.1 at their causes. The
 slice's DRAM request queue keeps its entries in place and reads the head
@@ -72,6 +74,7 @@ cell where a memory stays early. The top stays within 34,000 placed cells
 | Static IR drop, VDD / VSS | slice 1%, top 2%, 3% in all | 0.646% / 0.608% | 1.465% / 1.516% | sums 2.150% / 2.172% | sums 2.148% / 2.131% | make-signoff-6 (`make ir-split`) |
 | Power at the workload (estimate, typical-only macros) | | 75.5 mW | 321.0 mW with the four slices | 75.4 / 320.8 mW | 75.7 / 321.7 mW | make-signoff-6 (`make power-groups`) |
 | Flow's slack against sign-off's, 100 worst endpoints (setup SS, hold FF) | within 5 ps | setup -1.4 to +0.1 ps, hold -0.1 to 0.0 ps | setup -4.8 to -0.2 ps, hold 0.0 ps | within 1.7 ps | top setup up to 11.7 ps off | make-signoff-6 (`make rc-slacks`) |
+| Hand-off SPEF against sign-off's extraction, median per-net capacitance | within 3% | 0.0% (estimates +14.1% placed, +10.6% global route) | 0.0% (estimates +6.2%, +12.4%) | 0.0% / 0.0% | +13.5% / +13.2% | make-signoff-6 (`make rc-correlation`) |
 | Withdrawn `fakeram7_64x256` | absent | absent | absent | absent | absent | make-signoff-6, `make views`, CI |
 | DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | top: 8 sign-off routing markers | clean | make-signoff-6 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.4% | 100/100, 98.7/97.4% | 100/100, 98.7/97.4% | make-signoff-6 |
@@ -104,13 +107,20 @@ Open items:
 - The crossing check leaves the `shift` mode out and judges no scan path
   (`hierarchy:shift-crossings`, tried again with this release's sign-off
   command, the same note).
-- The slice now buffers every output that logic drives. That rule also
-  buffers the outputs driven by an inverter after a scan flop, which the
-  electrical check already accepted, so about 345 of the 682 output buffers
-  are not needed.
-- The estimates of placement and global routing read the median net 9 to
-  14% above sign-off's extraction (release 1.1), though their sums are
-  within 5%. The hand-off extraction equals sign-off's on every net.
+- The slice now buffers every output that logic other than a flop or a
+  buffer drives, 682 outputs. The electrical check named 337 of them (the
+  DRAM request outputs, make-signoff-4); the other 345 were driven without a
+  buffer in release 1.1 and passed that check, so their buffers are likely
+  not needed. Their drivers were not read one by one.
+- The estimates of placement and global routing read the median net 6 to
+  14% above sign-off's extraction (slice +14.1% placed, +10.6% global
+  route; top +6.2%, +12.4%). The hand-off extraction equals sign-off's on
+  every net.
+- The sizing of a clock gate that the top lowers has not run in any build
+  since it was written: no gate's enable missed setup at the tree in
+  integ-2, integ-3, integ-4, make-signoff-5 or make-signoff-6, so no gate
+  was lowered. The 66 ps of slew that it answers (integ-1) went with the
+  placement of that build, not with the fix.
 - The router's repairs do not buffer against switching neighbours at the
   top, and its padding of narrow hold ends is off at both levels' hold
   repairs that set the margin as uncertainty; crosstalk is not analysed by
