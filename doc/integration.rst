@@ -105,7 +105,8 @@ slice hang on buffers of their own in the same way, fed from the nets of the
 six register leaves nearest to each, from the same choice of cells, and
 placed at an M5 strap. A memory that stays more than 8 ps early on its best
 feed, because only strong cells drive its two clock pins within the slew
-aim, gets a small buffer or delay cell ahead of its own. A clock
+aim, gets a small buffer or delay cell ahead of its own (none did in
+release 1.2). A clock
 gate that the top moves one level down the tree, because its enable misses
 setup, drives the net of the buffer that stood below it and takes the
 smallest gate cell that keeps that net within the slew aim. No gate was

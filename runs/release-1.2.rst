@@ -123,7 +123,10 @@ feed choice did not count the slew at the buffer's own output. LVT and RVT
 buffers now fill that step, at the slices' memories too, and a memory that
 stays more than 8 ps early gets a small buffer or delay cell ahead of its
 own (the new slice placement had left two memories 30 and 22 ps early, skew
-48.7 ps, run integ-1). A clock gate that the top moves one level down the
+48.7 ps, run integ-1). In integ-2 and this release every slice memory
+landed within 3 ps of the mean on its own buffer, so no delay cell was
+placed and that code has not run; the skew of integ-1 went with its
+placement, which the output buffers changed. A clock gate that the top moves one level down the
 tree now takes the smallest gate cell that keeps its new net within the
 slew aim (an ICGx4 on a level-2 net gave 66 ps at six tree buffers,
 integ-1). That sizing has not run since: in integ-2 and later, and in this
@@ -212,9 +215,10 @@ What failed or was not run
 - The crossing check leaves ``shift`` out (``hierarchy:shift-crossings``).
 - The top's own workload power (timer 14.24 mW and 5 mW of memories, 19.24
   mW against release 1.1's 19.21 mW) was not worked on in this release.
-- The lowered clock gates' sizing and the slice's output-buffer rule on
-  outputs other than the DRAM request (345 buffers) were not checked for
-  need; the first has not run in any build since integ-1.
+- The lowered clock gates' sizing and the slice memories' delay cells have
+  not run in any build (no gate was lowered, no memory stayed early), and
+  the slice's output-buffer rule on outputs other than the DRAM request (345
+  buffers) was not checked for need.
 - ``runs/power.rst`` and ``runs/top_cells.rst`` keep release 1.1's tables;
   this release's splits were written to the build folder only.
 - Not run in this release: the equivalence of the placed slice with its RTL

@@ -116,8 +116,11 @@ Open items:
   14% above sign-off's extraction (slice +14.1% placed, +10.6% global
   route; top +6.2%, +12.4%). The hand-off extraction equals sign-off's on
   every net.
-- The sizing of a clock gate that the top lowers has not run in any build
-  since it was written: no gate's enable missed setup at the tree in
+- The slice's delay cell ahead of an early memory's clock buffer has not
+  run in any build: in integ-2 and later every memory landed within 3 ps of
+  the mean on its own buffer, after the output buffers had changed the
+  placement. The sizing of a clock gate that the top lowers has not run in
+  any build since it was written: no gate's enable missed setup at the tree in
   integ-2, integ-3, integ-4, make-signoff-5 or make-signoff-6, so no gate
   was lowered. The 66 ps of slew that it answers (integ-1) went with the
   placement of that build, not with the fix.
