@@ -289,6 +289,13 @@ SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top views \
   top-cells power-groups rc-correlation rc-slacks worst-paths
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
+# pictures of the routed levels; the top on the routed slice's views, as make signoff lays it out
+# (plain make picture-top-routed builds the top on the placed slice's views)
+.PHONY: pictures
+pictures:
+	$(MAKE) --no-print-directory picture-slice-routed
+	$(MAKE) --no-print-directory picture-top-routed $(ROUTED_SLICE_VIEWS)
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
