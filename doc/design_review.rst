@@ -102,19 +102,19 @@ levels. The run names are those of ``runs/runs.csv``.
 == =================================================================================================
 #  Run and result
 == =================================================================================================
-9  In the release run make-signoff-6, the top's gate simulation of the workload on the routed
+9  In the release run make-signoff-7, the top's gate simulation of the workload on the routed
    netlist (cells without delay) passes from all four starts, the workload gives one first store
    every 8.937 cycles in each slice at 16 entries, as the RTL does, and setup is met at SS on the
-   same layout (+43.3 ps).
-14 The host ports meet setup and hold at every corner in both modes in make-signoff-6, with the
+   same layout (+45.7 ps).
+14 The host ports meet setup and hold at every corner in both modes in make-signoff-7, with the
    650 ps budget counted from the top's registers' mean clock arrival. Flat timing of the four
    slices inside the top, which counts from the mean of all registers, meets setup at SS by
-   +38.3 ps and hold at FF by +9.2 ps (+9.2 ps in ``shift``). The top repairs setup to 40 ps
+   +38.2 ps and hold at FF by +11.1 ps (+9.7 ps in ``shift``). The top repairs setup to 40 ps
    on its routes, because flat timing reads the host response outputs 12 ps worse than the top
    alone does (``runs/release-1.2.rst``).
-15 Hold at FF of the routed slice, memory inputs included, is met in make-signoff-6 (+11.6 ps).
+15 Hold at FF of the routed slice, memory inputs included, is met in make-signoff-7 (+11.6 ps).
    ``make cell-count`` counts 3,212 hold cells in the slice.
-16 The scan flush of make-signoff-6 shifts a pattern through all 40 chains of the routed top with
+16 The scan flush of make-signoff-7 shifts a pattern through all 40 chains of the routed top with
    the routed slices. The crossing check leaves ``shift`` out and judges no scan path, which
    ``signoff/pending`` records (``hierarchy:shift-crossings``). No chain mixes clocks by
    construction (``runs/place_top.rst``, Scan).

@@ -121,12 +121,12 @@ clock-tree-top`` fails on any figure over them.
 =================== ====== ================= ============ ===== ============
 Level               Corner Insertion (ps)    Skew (ps)    Limit Run
 =================== ====== ================= ============ ===== ============
-ule_slice           SS     197.8 to 211.9    14.0         230   make-signoff-6
-ule_slice           FF     129.0 to 142.4    13.4         230   make-signoff-6
-ule_top, own sinks  SS     343.0 to 366.7    23.7         400   make-signoff-6
-ule_top, own sinks  FF     229.7 to 246.9    17.2         400   make-signoff-6
-across the levels   SS     343.0 to 370.7    27.7         400   make-signoff-6
-across the levels   FF     229.7 to 254.5    24.8         400   make-signoff-6
+ule_slice           SS     197.8 to 211.9    14.0         230   make-signoff-7
+ule_slice           FF     129.0 to 142.4    13.4         230   make-signoff-7
+ule_top, own sinks  SS     342.8 to 364.5    21.7         400   make-signoff-7
+ule_top, own sinks  FF     228.8 to 243.8    15.1         400   make-signoff-7
+across the levels   SS     342.8 to 368.8    26.0         400   make-signoff-7
+across the levels   FF     228.8 to 254.6    25.8         400   make-signoff-7
 =================== ====== ================= ============ ===== ============
 
 The figures are read with the sign-off command's extraction. The skew
@@ -279,8 +279,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.646%       1.465%       2.111% make-signoff-6
-VSS       0.608%       1.516%       2.124% make-signoff-6
+VDD       0.646%       1.465%       2.111% make-signoff-7
+VSS       0.608%       1.516%       2.124% make-signoff-7
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -297,7 +297,7 @@ Memory                Level Count  Power
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
 the sustained workload was 75.5 mW for one slice and 321.0 mW for the top
-with its four slices (make-signoff-6). Both are estimates, since the
+with its four slices (make-signoff-7). Both are estimates, since the
 memories' power is the figure above.
 
 Scan
@@ -309,7 +309,7 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
 100 MHz. The routed top holds 57,410 scan flops, and its longest chain 1,474
-(make-signoff-6). The chains of both levels are ordered by clock leaf after
+(make-signoff-7). The chains of both levels are ordered by clock leaf after
 the tree, so the order differs between layouts. The chain order is in
 ``scan_chains.txt`` of each level's build folder.
 

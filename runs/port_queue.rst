@@ -244,6 +244,14 @@ same chain as release 1.1's worst (``access_wdata[27]``), which the queue
 does not touch. It comes with the new layout of the top and was not
 analysed further.
 
+The figures above are those of the development builds. In release 1.2
+(make-signoff-7, commit 3764cf2) no path from a DRAM ready input is among
+the ten worst setup paths of the slice, of the top or of flat timing in
+``runs/worst_paths.rst``, which start at +56.8, +45.1 and +43.5 ps, so each
+such path has at least that much slack there; the release's own worst
+figures are in ``runs/release-1.2.rst``. The paths from the ready input
+were not reported one by one on the release's layout.
+
 Synthesis estimates the slice's worst setup at -87.5 ps (-89.7 ps before)
 but its total negative slack at -6.45 ns against -1.91 ns, over 232
 endpoints against 116, none of them in ``u_port`` (most in the hold buffer,

@@ -209,3 +209,33 @@ netlist changed with the slice's view; the hold cells are now mostly HB delay
 cells on the host inputs, where release 1.0 had part of its hold delay in
 resized port buffers. Both are readings of the netlists, not measured causes. The whole design draws 320.844 mW against
 321.819 mW.
+
+Release 1.2
+-----------
+
+``make power-groups`` on release 1.2 (commit 3764cf2, make-signoff-7), in
+mW. The columns 1.1 are the After columns above. No change of this release
+was aimed at power.
+
+====================================== ====== ======= ======= =======
+Group                                  Cells  1.1     1.2     Change
+====================================== ====== ======= ======= =======
+Slice, whole                           42,887 75.408  75.463  +0.055
+Top: clock network                     617    10.880  10.904  +0.024
+Top: memories with their allowance     2      5.260   5.260   0.000
+Top: registers, other pins             10,250 0.333   0.365   +0.032
+Top: logic from synthesis              10,817 0.540   0.506   -0.034
+Top: repair buffers                    4,806  0.928   0.955   +0.027
+Top: hold buffers                      1,575  0.206   0.053   -0.153
+Top: port buffers                      3,766  0.980   1.078   +0.098
+Top: nets driven by the partitions            0.086   0.132   +0.046
+Top without the slices                        19.213  19.254  +0.041
+Total                                         320.844 321.107 +0.263
+Sign-off ``power_mw``                         320.759 320.975 +0.216
+====================================== ====== ======= ======= =======
+
+The slice count is its placed cells, taps and macros aside. The top's own
+power stays where release 1.1 left it (19.254 mW, 6.0% of the total); the
+fall of its hold buffers' power (-0.153 mW, with 1,575 hold cells against
+2,688) is about matched by the rise of its port buffers and of the nets
+that the slices drive (+0.144 mW). Why those rose was not traced. The top's own power is the next job.

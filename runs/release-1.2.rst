@@ -1,20 +1,31 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit e8a5ec6. It was built and judged by one ``make
-signoff`` (run make-signoff-6), started at 17:05:01 on 2026-12-26 from a fresh clone of
-that commit with an empty build folder and four threads (``make signoff
-THREADS=4``), with ``FLOW_HOME``, ``PDK_ROOT`` and ``TMPDIR`` as ``.ci/run``
-sets them. The run took 2 h 47 min (166 min 43 s) and ended at 19:51:44. Of its 22 steps 21 passed, and ``signoff-top`` failed.
+Release 1.2 is commit 3764cf2. It was built and judged by one ``make
+signoff`` (run make-signoff-7), started at 20:39:43 on 2026-12-26 from a fresh
+clone of that commit with an empty build folder and four threads (``make
+signoff THREADS=4``), with ``FLOW_HOME``, ``PDK_ROOT`` and ``TMPDIR`` as
+``.ci/run`` sets them. The run took 2 h 38 min (158 min 18 s) and ended at
+23:18:01. All 22 steps passed.
+
+A first release run of this release, make-signoff-6 at commit e8a5ec6,
+ended with the top in SIGNOFF FAIL on 5 slice scan-input slews (Runs before
+the release run). Commit 3764cf2 differs from e8a5ec6 in the layout only by
+commit 066ccc6, which repairs slews in the top's shift stage on the tree; the
+other commits in between fold two copies of the slice's memory-feed trial
+into one procedure and add records. The slice's routed ``final.def`` and its
+timing views in make-signoff-7 are byte for byte those of make-signoff-6,
+and the top's ``final.def`` is byte for byte that of the development build
+integ-4.
 
 Releases 1.1 (commit 1b42b02, make-signoff-3) and 1.0 (commit 4390db4,
 make-signoff-2) stay buildable at their commits. This release changes one
 RTL module after the freeze, the slice's DRAM request queue (DRAM port
 queue, and the record of changes in the RTL freeze). It changes the slice's
 abstract, the slice's repairs, output buffers and memory clock feeds, and
-the top's repair margin, memory clock feeds and lowered clock gates. No
-testbench, case, constraint or lock file changed, and ``signoff lock``
-passes.
+the top's repair margin, memory clock feeds, lowered clock gates and shift
+stage. No testbench, case, constraint or lock file changed, and ``signoff
+lock`` passes.
 
 Verdicts
 --------
@@ -22,12 +33,11 @@ Verdicts
 ========= ================================================================== ======
 Level     Verdict                                                            Time
 ========= ================================================================== ======
-ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught,       31 min
+ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught,       32 min
           85% needed), which ``signoff/pending`` lists
-ule_top   SIGNOFF FAIL: 27 checks pass; ``electrical`` fails on 5 slice      98 min
-          scan inputs over the slew limit of the slice's view (worst
-          ``u_slice2/scan_in[2]``, 0.359 ns against 0.299 ns); ``levels``
-          open, because the slice's run is OPEN. Routing, DRC and LVS clean.
+ule_top   SIGNOFF OPEN: 28 checks pass; ``levels`` open, because the         92 min
+          slice's run is OPEN (``signoff/pending``). Electrical, routing,
+          DRC and LVS pass.
 ========= ================================================================== ======
 
 Steps of make signoff
@@ -36,57 +46,60 @@ Steps of make signoff
 ================== ========= ======= ==============================================================
 Step               Started   Result  What it gave
 ================== ========= ======= ==============================================================
-backend-slice      17:05:01  pass    platform, synthesis and the slice to GDS and views
-signoff-slice      17:14:55  pass    SIGNOFF OPEN (mutants), figures recorded
-backend-top        17:46:09  pass    synthesis and the top to GDS on the slice's views
-signoff-top        17:58:54  fail    SIGNOFF FAIL (electrical, 5 scan_in slews), figures recorded
-views              19:37:09  pass    hand-off views, abstract check, the slice's structure checks
-scan-flush-slice   19:38:55  pass    8 chains shifted through the routed netlist
-scan-flush-top     19:39:08  pass    40 chains, 57,410 flops, longest 1,474
-fourstate-slice    19:39:57  pass    RTL and netlist
-fourstate-top      19:40:00  pass    RTL and netlist
-flat-timing        19:40:12  pass    setup +38.3 ps at SS, hold +9.2 / +9.2 ps at FF
-clock-tree-slice   19:41:04  pass    skew 14.0 ps at SS, insertion 197.8 to 211.9 ps
-clock-tree-top     19:41:20  pass    own sinks 23.7 ps, across 27.7 ps at SS
-ir-split           19:43:15  pass    VDD 0.646% + 1.465% = 2.111%, VSS 0.608% + 1.516% = 2.124%
-check-withdrawn    19:43:16  pass    synthesized, placed and routed netlists
-slvt               19:43:23  pass    routed: slice 3.8%, top 11.4% SLVT
-check-floorplan    19:43:30  pass    floorplan of the slice
-cell-count         19:43:31  pass    slice 42,887, top 31,790, taps and blocks aside
-top-cells          19:43:33  pass    the top's cells by cause (build folder)
-power-groups       19:43:40  pass    slice 75.46 mW, top 321.0 mW with the slices
-rc-correlation     19:44:12  pass    hand-off SPEF against sign-off's
-rc-slacks          19:45:07  pass    flow against sign-off within 4.8 ps, 100 worst endpoints
-worst-paths        19:45:24  pass    ``runs/worst_paths.rst``
+backend-slice      20:39:43  pass    platform, synthesis and the slice to GDS and views
+signoff-slice      20:47:55  pass    SIGNOFF OPEN (mutants), figures recorded
+backend-top        21:20:22  pass    synthesis and the top to GDS on the slice's views
+signoff-top        21:33:52  pass    SIGNOFF OPEN (levels), figures recorded
+views              23:05:37  pass    hand-off views, abstract check, the slice's structure checks
+scan-flush-slice   23:07:06  pass    8 chains shifted through the routed netlist
+scan-flush-top     23:07:20  pass    40 chains, 57,410 flops, longest 1,474
+fourstate-slice    23:08:04  pass    RTL and netlist
+fourstate-top      23:08:07  pass    RTL and netlist
+flat-timing        23:08:18  pass    setup +38.2 ps at SS, hold +11.1 / +9.7 ps at FF (func / shift)
+clock-tree-slice   23:09:04  pass    skew 14.0 ps at SS, insertion 197.8 to 211.9 ps
+clock-tree-top     23:09:19  pass    own sinks 21.7 ps, across 26.0 ps at SS
+ir-split           23:10:47  pass    VDD 0.646% + 1.465% = 2.111%, VSS 0.608% + 1.516% = 2.124%
+check-withdrawn    23:10:48  pass    synthesized, placed and routed netlists
+slvt               23:10:54  pass    routed: slice 3.8%, top 10.6% SLVT
+check-floorplan    23:11:01  pass    floorplan of the slice
+cell-count         23:11:03  pass    slice 42,887, top 31,831, taps and blocks aside
+top-cells          23:11:05  pass    the top's cells by cause (``runs/top_cells.rst``, Release 1.2)
+power-groups       23:11:12  pass    slice 75.46 mW, top 321.0 mW with the slices
+rc-correlation     23:11:35  pass    hand-off SPEF against sign-off's
+rc-slacks          23:12:18  pass    flow against sign-off within 3.8 ps, 100 worst endpoints
+worst-paths        23:12:32  pass    ``runs/worst_paths.rst``
 ================== ========= ======= ==============================================================
 
 Against releases 1.1 and 1.0
 ----------------------------
 
-The sign-off figures of the three runs, from ``runs/signoff.csv`` and the
+The sign-off figures of the runs, from ``runs/signoff.csv`` and the
 project's checks. Slack is in ps. A release may lose at most 3 ps of setup
-or hold against release 1.0.
+or hold against release 1.0. The column make-signoff-6 is the first
+release run of this release (commit e8a5ec6), which did not become the
+release.
 
-==================================== =============== =============== =================
-Figure                               Release 1.0     Release 1.1     Release 1.2
-==================================== =============== =============== =================
-Slice setup at SS                    +37.1           +25.5           +56.2
-Slice hold at FF, func / shift       +10.3 / +10.3   +11.5 / +11.5   +11.6 / +11.6
-Top setup at SS                      +24.7           +3.3            +43.3
-Top hold at FF, func / shift         +9.3 / +8.4     +10.7 / +8.8    +9.2 / +9.2
-Flat setup at SS                     +19.2           +1.7            +38.3
-Flat hold at FF, func / shift        +9.4 / +8.4     +11.3 / +8.8    +9.2 / +9.2
-Slice clock skew at SS               20.7            16.4            14.0
-Top clock skew at SS, own / across   24.7 / 28.3     31.9 / 32.3     23.7 / 27.7
-Slice placed cells                   42,701          43,013          42,887
-Top placed cells                     41,141          33,899          31,790
-Top hold cells                       3,489           2,688           1,563
-Top repair buffers                   11,850          5,008           4,778
-Top SLVT share, routed               3.4%            5.6%            11.4%
-Slice power                          75.66 mW        75.41 mW        75.46 mW
-Top power, with the slices           321.7 mW        320.8 mW        321.0 mW
-Top verdict                          OPEN (levels)   FAIL (routing)  FAIL (electrical)
-==================================== =============== =============== =================
+==================================== =============== =============== ================= =================
+Figure                               Release 1.0     Release 1.1     make-signoff-6    Release 1.2
+==================================== =============== =============== ================= =================
+Slice setup at SS                    +37.1           +25.5           +56.2             +56.2
+Slice hold at FF, func / shift       +10.3 / +10.3   +11.5 / +11.5   +11.6 / +11.6     +11.6 / +11.6
+Top setup at SS                      +24.7           +3.3            +43.3             +45.7
+Top hold at FF, func / shift         +9.3 / +8.4     +10.7 / +8.8    +9.2 / +9.2       +10.8 / +9.8
+Top port-register skew               9.9             9.5             13.7              11.7
+Flat setup at SS                     +19.2           +1.7            +38.3             +38.2
+Flat hold at FF, func / shift        +9.4 / +8.4     +11.3 / +8.8    +9.2 / +9.2       +11.1 / +9.7
+Slice clock skew at SS               20.7            16.4            14.0              14.0
+Top clock skew at SS, own / across   24.7 / 28.3     31.9 / 32.3     23.7 / 27.7       21.7 / 26.0
+Slice placed cells                   42,701          43,013          42,887            42,887
+Top placed cells                     41,141          33,899          31,790            31,831
+Top hold cells                       3,489           2,688           1,563             1,575
+Top repair buffers                   11,850          5,008           4,778             4,806
+Top SLVT share, routed               3.4%            5.6%            11.4%             10.6%
+Slice power                          75.66 mW        75.41 mW        75.46 mW          75.46 mW
+Top power, with the slices           321.7 mW        320.8 mW        321.0 mW          321.0 mW
+Top verdict                          OPEN (levels)   FAIL (routing)  FAIL (electrical) OPEN (levels)
+==================================== =============== =============== ================= =================
 
 Causes and fixes
 ----------------
@@ -137,7 +150,19 @@ Flat setup. Flat timing counts the host response outputs' budget from the
 mean of every register, where the top alone counts it from its own, and it
 read them 12 ps worse than the top did. With the top's setup repaired to
 25 ps on the routes, flat setup was +15.2 ps (integ-2, release candidate
-make-signoff-5); at 40 ps it is +38.3 ps.
+make-signoff-5); at 40 ps it is +38.2 ps in this release (+38.3 ps in
+make-signoff-6).
+
+Scan-input slews at the top. The functional stages of the top see the
+scan inputs as constants, and the shift stage after the tree repaired hold
+only, so a port buffer that drove a slice's ``scan_in`` across the die was
+left at up to 0.359 ns against the slice view's limit of 0.299 ns
+(make-signoff-5 and make-signoff-6). The shift stage now repairs slews in
+``shift`` before that hold repair (commit 066ccc6). In this release the
+electrical check passes at both levels. The top's layout differs from
+make-signoff-6's only from that stage on, and its figures moved with it:
+hold at FF +10.8 ps in ``func`` and +9.8 ps in ``shift`` (both +9.2 ps in
+make-signoff-6), setup at SS +45.7 ps (+43.3 ps), 41 more placed cells.
 
 Worst paths
 ~~~~~~~~~~~
@@ -173,54 +198,65 @@ path's time (``cfg_ring_base``, ``req_reserve``, ``req_data``), three run
 from the formatter's output line into the queue's entries (eleven cells,
 79% cells), and one through the ring's free list (21 cells). None leads by
 a cause that the layout can remove: the inputs' share is the budget, and
-the deep paths are cells. The top's ten worst start at +42.9 ps and flat
-timing's at +39.2 ps, all host inputs (``host_req_valid`` into the ingress
-ready flop, ``host_req_addr`` and ``host_req_data`` into the ingress
-entries, ``host_rsp_ready`` into the egress select), with 52 to 54% of the
-path's time in the 650 ps budget and 31% in the top's mean clock arrival.
-The DRAM ready inputs no longer appear.
+the deep paths are cells. The top's ten worst start at +45.1 ps and those
+of flat timing in OpenSTA at +43.5 ps, all ``host_rsp_ready`` into the
+egress select (six or seven cells), with 52 to 53% of the path's time in
+the 650 ps budget and 31% in the top's mean clock arrival. The DRAM ready
+inputs no longer appear. In make-signoff-6 the top's ten worst started at
++42.9 ps, with host inputs into the ingress ahead of ``host_rsp_ready``.
+
+``make flat-timing``, in the router's timer, reads flat setup at +38.2 ps,
+on ``u_slice0/u_port.read_pointer[1]`` to the DRAM output
+``dram0_req_strb[11]``, a path that is not among OpenSTA's ten worst flat
+paths (worst +43.5 ps). The two timers therefore differ by at least 5.3 ps
+on that output. Both read the same netlists, parasitics and constraints
+(``flow/timing_inputs.tcl``); the cause of the difference was not traced,
+and the lower figure, +38.2 ps, is the one that this release states for
+flat setup.
 
 Runs before the release run
 ---------------------------
 
-Two earlier ``make signoff`` runs from fresh clones did not become the
+Three earlier ``make signoff`` runs from fresh clones did not become the
 release. make-signoff-4 (commit 9f4ea8e) was stopped after its slice run,
 which failed the electrical check on 337 DRAM request outputs that the
 queue's read mux drives with no buffer. Its development build (integ-1)
 also showed the slice's skew at 48.7 ps and the top's own skew at 31.9 ps,
 with 66.5 ps of slew behind a lowered clock gate and 34,295 cells.
 make-signoff-5 (commit cfbda06) passed 21 of its 22 steps: the slice OPEN,
-the top FAIL on 4 scan-input slews of the kind that this release fails on, and flat setup
-+15.2 ps, 1 ps under release 1.0 less 3 ps, because the host response
-outputs read 12 ps worse flat than in the top alone. This release repairs
-the top's setup to 40 ps on its routes for that reason (integ-3).
+the top FAIL on 4 scan-input slews, and flat setup +15.2 ps, 1 ps under
+release 1.0 less 3 ps, because the host response outputs read 12 ps worse
+flat than in the top alone. The top's setup is repaired to 40 ps on its
+routes for that reason (integ-3).
 
-The scan-input slews were found in make-signoff-5. The functional stages of
-the top see the scan inputs as constants, and the shift stage after the
-tree repaired hold only. Commit 066ccc6 repairs slews in shift before that
-hold repair. Its development build (integ-4) has no slew violation at any
-stage, and the sign-off command's parasitics, electrical, slack and clock
-checks pass on it (setup +45.7 ps, hold +9.8 ps). It is not a release:
-no ``make signoff`` has run at that commit.
+make-signoff-6 (commit e8a5ec6, 17:05:01 to 19:51:44, 2 h 47 min) passed
+21 of its 22 steps. The slice ended SIGNOFF OPEN (mutants) with the
+figures of this release, since its layout is the same. The top ended
+SIGNOFF FAIL on its electrical check: 5 slice scan inputs over the slew
+limit of the slice's view (worst ``u_slice2/scan_in[2]``, 0.359 ns against
+0.299 ns), with routing, DRC and LVS clean. Its other figures are in the
+table above. Commit 066ccc6 mended it; its development build integ-4 had no
+slew violation at any stage and passed the sign-off command's parasitics,
+electrical, slack and clock checks before this release run.
 
 What failed or was not run
 --------------------------
 
-- The top's sign-off run fails its electrical check (above), so the top
-  is FAIL, as in release 1.1.
 - The slice's mutant check stays open (24 of 30 caught), and the top's
   ``levels`` check with it.
 - ``signoff run ... --release`` was not run, because neither level is
   SIGNOFF PASS.
-- The crossing check leaves ``shift`` out (``hierarchy:shift-crossings``).
-- The top's own workload power (timer 14.24 mW and 5 mW of memories, 19.24
+- The crossing check leaves ``shift`` out (``hierarchy:shift-crossings``);
+  it was run again on the tops of make-signoff-6 and make-signoff-7 with the same note.
+- The top's own workload power (timer 14.25 mW and 5 mW of memories, 19.25
   mW against release 1.1's 19.21 mW) was not worked on in this release.
 - The lowered clock gates' sizing and the slice memories' delay cells have
   not run in any build (no gate was lowered, no memory stayed early), and
   the slice's output-buffer rule on outputs other than the DRAM request (345
   buffers) was not checked for need.
-- ``runs/power.rst`` and ``runs/top_cells.rst`` keep release 1.1's tables;
-  this release's splits were written to the build folder only.
+- The shift stage's slew repair runs before the guard of the functional
+  paths, so it may resize cells on functional paths; the top's functional
+  setup and hold in this release are those read above.
 - Not run in this release: the equivalence of the placed slice with its RTL
   (``make equiv-slice``, part of CI), the protocol models (``make model``)
   and the slice's gate-level run at other scoreboard sizes.

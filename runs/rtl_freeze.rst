@@ -29,9 +29,9 @@ ule_slice_port    The DRAM request queue keeps each entry where it was written
                   that the ports behave the same in every cycle and the bench
                   results are in the run record DRAM port queue. After the
                   change the ready input reaches six flops; in release 1.2
-                  (make-signoff-6) no path from it is among the ten worst
+                  (make-signoff-7) no path from it is among the ten worst
                   endpoints of the top or of flat timing in the worst-path
-                  tables (from +42.9 and +39.2 ps), and in the
+                  tables (from +45.1 and +43.5 ps), and in the
                   development build port-1 its worst path was +130.8 ps at
                   the top's sign-off and +127.2 ps flat.
 ================= =============================================================

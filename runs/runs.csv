@@ -47,3 +47,6 @@ integ-4,2026-12-26,066ccc6,ule_top,final,0.0366,0,0.0111,,0,,,"integ-3 with slew
 make-signoff-6,2026-12-26,e8a5ec6,both,release,0.0383,0,0.0092,,0,,,"release 1.2: make signoff from a fresh clone with an empty build folder, 21 of 22 steps pass; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF FAIL on electrical (5 slice scan_in pins over the slew limit; levels open); flat setup +38.3 ps at SS, hold +9.2 ps (func and shift FF); clock-tree-top 23.7 / 27.7 ps; runs/release-1.2.rst"
 signoff-slice-9,2026-12-26,e8a5ec6,ule_slice,sign-off,0.0562,0,0.0116,,0,,35269,"whole run in make-signoff-6 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; IR 0.646% VDD, 0.608% VSS; 75.46 mW; utilization 51.9%; placed 42,887"
 signoff-top-5,2026-12-26,e8a5ec6,ule_top,sign-off,0.0433,0,0.0092,,0,,,"whole run in make-signoff-6 with --record: SIGNOFF FAIL on electrical (5 scan_in slews), 27 checks pass, levels open; routing, DRC, LVS clean; IR 1.465% VDD, 1.516% VSS; 321.0 mW with the slices; placed 31,790"
+make-signoff-7,2026-12-26,3764cf2,both,release,0.0382,0,0.0097,,0,,,"release 1.2: make signoff from a fresh clone with an empty build folder, 22 of 22 steps pass in 2 h 38 min; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF OPEN (levels); flat setup +38.2 ps at SS, hold +11.1 ps func FF, +9.7 ps shift FF; clock-tree-top 21.7 / 26.0 ps; slice final.def as make-signoff-6, top final.def as integ-4; runs/release-1.2.rst"
+signoff-slice-10,2026-12-26,3764cf2,ule_slice,sign-off,0.0562,0,0.0116,,0,,35269,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; figures as signoff-slice-9 (same layout); placed 42,887"
+signoff-top-6,2026-12-26,3764cf2,ule_top,sign-off,0.0457,0,0.0098,,0,,,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 28 checks pass, levels open; electrical, routing, DRC, LVS pass; hold +10.8 ps func FF, +9.8 ps shift FF; port skew 11.7 ps; IR 1.465% VDD, 1.516% VSS; 321.0 mW with the slices; placed 31,831"

@@ -22,17 +22,17 @@ ule_top,bench_read_lines_per_kcycle_per_slice,27.4
 ule_top,bench_repeat_store_cycles,2
 ule_top,bench_repeat_store_latency_cycles,8
 ule_top,bench_scoreboard_entries,16
-ule_top,cell_area_um2,5826.2
+ule_top,cell_area_um2,5829.36
 ule_top,core_area_um2,125053
 ule_top,die_area_um2,125053
 ule_top,excepted_endpoints,1946
 ule_top,exceptions,10
 ule_top,first_store_cycles_scaled,5.958
-ule_top,hold_slack_ns,0.009156
+ule_top,hold_slack_ns,0.009757
 ule_top,max_delays_ns,1
 ule_top,period_ns,1
-ule_top,power_mw,320.962
-ule_top,setup_slack_ns,0.043333
+ule_top,power_mw,320.975
+ule_top,setup_slack_ns,0.045695
 ule_top,synth_cells,21489
 ule_top,timed_endpoints,53434
-ule_top,wire_length_um,800730
+ule_top,wire_length_um,799648

@@ -302,3 +302,48 @@ extraction and its clock tree (memory feeds and skew bound). It places
 43,013 cells, taps and macros aside (42,701 in release 1.0): 3,510 hold
 cells (3,400), 4,239 repair buffers (3,322) and 726 clock-tree cells (745),
 at 51.8% utilization (plan 53%).
+
+Release 1.2
+-----------
+
+``make cell-count`` and ``make top-cells`` on release 1.2's top (commit
+3764cf2, make-signoff-7). No change of this release was aimed at the cell
+count.
+
+================ =========== =========== ===========
+Kind             Release 1.0 Release 1.1 Release 1.2
+================ =========== =========== ===========
+Logic            21,340      21,791      21,067
+Repair buffers   11,850      5,008       4,806
+Port buffers     3,769       3,770       3,766
+Hold cells       3,489       2,688       1,575
+Clock tree       670         619         594
+Clock gates      23          23          23
+Placed, taps and 41,141      33,899      31,831
+blocks aside
+================ =========== =========== ===========
+
+The 10,147 cells that ``make top-cells`` sorts, by cause and the stage at
+which each first appeared:
+
+=========== ======== ======== ======== ======== ======== ======== ========
+Stage          input   output   rebuf.  load_s.    remap     hold    total
+=========== ======== ======== ======== ======== ======== ======== ========
+6_place        1,812    1,954    1,236    2,494      516        0    8,015
+7_cts              0        0      145       72       33       29      279
+7_shift            0        0        0       39        0    1,224    1,266
+8_groute           0        0      192       73        0      322      587
+=========== ======== ======== ======== ======== ======== ======== ========
+
+The six ``wire`` cells (three in ``6_place``, three in ``7_shift``) are
+left out of the table's columns and counted in its totals. The 39
+``load_slew`` cells of ``7_shift`` come from the slew repair that the shift
+stage runs before its hold repair since commit 066ccc6. By class: host 2,865 (1,353 of them hold
+cells), DRAM 2,463, other 2,076, request 1,645, response 483, APB 431, scan
+178, reset 6. Of 211 ends more than three buffers below their root, none is
+more than four below (release 1.0: 4,872 ends, up to ten).
+
+The slice is release 1.2's (make-signoff-6 and make-signoff-7 route it
+alike): 42,887 cells, taps and macros aside, with 3,212 hold cells, 3,817
+repair buffers, 826 port buffers and 682 clock-tree cells, at 51.9%
+utilization.

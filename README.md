@@ -12,9 +12,9 @@ transaction table, commit sequencer and APB register file (two SRAM macros),
 
 ![ule_top, routed: four slices in a 2x2 array, the south pair mirrored, the spine between the rows and a band of rows at each DRAM edge](runs/ule_top.png)
 
-The picture is drawn by `make picture-top-routed` from the routed top of
-release 1.1; `runs/ule_slice.png` shows the routed slice without its wires
-(`make picture-slice-routed`). The specification is in `doc/`: `plan.rst` (units, pipeline,
+The picture is drawn by `make pictures` from the routed top of
+release 1.2 (make-signoff-7); `runs/ule_slice.png` shows the routed slice of
+release 1.2 without its wires (`make pictures`, `make picture-slice-routed`). The specification is in `doc/`: `plan.rst` (units, pipeline,
 memories, budgets, floorplan, cell count, clocking and test),
 `interface.rst` (ports, registers, log format, recovery, resets),
 `design_review.rst` (review findings and what covers each) and
@@ -25,17 +25,23 @@ closure work in `runs/closure.rst` and the release runs in
 
 ## Status
 
-**Not signed off.** Release 1.2 is commit e8a5ec6, built and judged by one
+**Not signed off.** Release 1.2 is commit 3764cf2, built and judged by one
 `make signoff` from a fresh clone with an empty build folder (run
-make-signoff-6, `runs/release-1.2.rst`). Release 1.1 is commit 1b42b02
-(make-signoff-3, `runs/release-1.1.rst`) and release 1.0 is commit 4390db4
-(make-signoff-2, `runs/release-1.0.rst`). The slice's whole run ends in SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed). The top's ends in **SIGNOFF FAIL** on its electrical check: 5 slice scan inputs, driven by the top's port buffers across the die, are over the slew limit of the slice's view (see Open items); its routing, DRC and LVS are clean, and its `levels` check stays open with the slice. Every other step of `make signoff` passes, `clock-tree-top` included, and setup and hold at both levels and in flat timing lie above release 1.0's less 3 ps. The top is therefore FAIL, as in release 1.1, where release 1.0's top was OPEN; the fault is mended at commit 066ccc6, which has no release run yet. Chip integration should take release 1.2 for its timing, abstract and clock figures only once a release run at 066ccc6 or later passes its electrical check; until then release 1.0 (commit 4390db4) is the last release whose top run is OPEN rather than FAIL. The figures below come from make-signoff-6 unless the run column
-says otherwise. Of the commits after e8a5ec6, 066ccc6 changes
-the top's shift stage (the electrical fault below), c0d1f47 folds two
-copies of the slice's memory-feed trial into one procedure (its tree stage
-gives a database byte-identical to release 1.2's), and the rest add records
-and documents. A checkout of the current commit therefore builds a top that
-differs from release 1.2's.
+make-signoff-7, `runs/release-1.2.rst`); all 22 steps pass. Release 1.1 is
+commit 1b42b02 (make-signoff-3, `runs/release-1.1.rst`) and release 1.0 is
+commit 4390db4 (make-signoff-2, `runs/release-1.0.rst`). The slice's whole
+run ends in SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85%
+needed). The top's ends in SIGNOFF OPEN, with every check passed but
+`levels`, which stays open because the slice's run is OPEN and not PASS.
+Both open items are listed in `signoff/pending`. Setup and hold at both
+levels and in flat timing lie above release 1.0's less 3 ps, and the
+clock, IR, cell-count and SLVT targets are met. Chip integration should take
+release 1.2 (commit 3764cf2). A first release run of this release,
+make-signoff-6 at commit e8a5ec6, ended with the top in SIGNOFF FAIL on 5
+slice scan-input slews, which commit 066ccc6 mended; the slice's layout of
+both runs is the same. The figures below come from make-signoff-7 unless the
+run column says otherwise, and the commits after 3764cf2 change no layout
+input.
 
 Release 1.2 removes the regressions of release 1.1 at their causes. The
 slice's DRAM request queue keeps its entries in place and reads the head
@@ -48,54 +54,44 @@ release 1.1's routing markers, and `make abstract-check` compares it with
 the slice's GDS. The slice repairs setup to 40 ps on its global routes and
 mends hold as extra uncertainty, the top to 40 ps, and the memory clock
 feeds of both levels choose among LVT and RVT buffers as well, with a delay
-cell where a memory stays early. The top stays within 34,000 placed cells
-(31,790) and keeps release 1.1's wire values and hand-off SPEF.
+cell where a memory stays early. The top's shift stage repairs the slews
+of the slices' scan inputs before their hold. The top stays within 34,000
+placed cells (31,831) and keeps release 1.1's wire values and hand-off SPEF.
 
 | Target | Limit | ule_slice 1.2 | ule_top 1.2 | Release 1.1 (slice / top) | Release 1.0 (slice / top) | Run |
 |---|---|---|---|---|---|---|
-| Setup at SS, 1.0 GHz, extracted | >= 0; release 1.0 less 3 ps | +56.2 ps | +43.3 ps | +25.5 / +3.3 ps | +37.1 / +24.7 ps | make-signoff-6 |
-| Hold at FF, extracted (func) | >= 0; release 1.0 less 3 ps | +11.6 ps | +9.2 ps | +11.5 / +10.7 ps | +10.3 / +9.3 ps | make-signoff-6 |
-| Hold in shift mode, worst corner | >= 0; release 1.0 less 3 ps | +11.6 ps | +9.2 ps | +11.5 / +8.8 ps | +10.3 / +8.4 ps | make-signoff-6 |
-| Setup in shift mode (100 MHz) | >= 0 | met | met | met | met | make-signoff-6 |
-| Port budgets and port-register skew | met, skew <= 50 ps | met, 7.1 ps | met, 13.7 ps | 8.5 / 9.5 ps | 7.0 / 9.9 ps | make-signoff-6 |
-| Electrical (slew, capacitance, a buffer at every port) | met | met | **5 slice scan_in pins over the slew limit** | met / met | met / met | make-signoff-6 |
-| Flat timing, setup at SS / hold at FF, func and shift | >= 0; release 1.0 less 3 ps | | +38.3 / +9.2 and +9.2 ps | +1.7 / +11.3 and +8.8 ps | +19.2 / +9.4 and +8.4 ps | make-signoff-6 (`make flat-timing`) |
-| Clock skew at SS: own sinks / across the hierarchy | 30 / 60 ps (plan) | 14.0 ps | 23.7 / 27.7 ps | 16.4 / 31.9 / 32.3 ps | 20.7 / 24.7 / 28.3 ps | make-signoff-6 (`make clock-tree-slice clock-tree-top`) |
-| Clock insertion at SS: own sinks / across | 230 / 400 ps (plan) | 197.8 to 211.9 ps | 343.0 to 366.7 / 343.0 to 370.7 ps | 218.4 / 391.2 / 391.5 ps at most | 216.7 / 357.9 / 361.6 ps at most | as above |
+| Setup at SS, 1.0 GHz, extracted | >= 0; release 1.0 less 3 ps | +56.2 ps | +45.7 ps | +25.5 / +3.3 ps | +37.1 / +24.7 ps | make-signoff-7 |
+| Hold at FF, extracted (func) | >= 0; release 1.0 less 3 ps | +11.6 ps | +10.8 ps | +11.5 / +10.7 ps | +10.3 / +9.3 ps | make-signoff-7 |
+| Hold in shift mode, worst corner | >= 0; release 1.0 less 3 ps | +11.6 ps | +9.8 ps | +11.5 / +8.8 ps | +10.3 / +8.4 ps | make-signoff-7 |
+| Setup in shift mode (100 MHz) | >= 0 | met | met | met | met | make-signoff-7 |
+| Port budgets and port-register skew | met, skew <= 50 ps | met, 7.1 ps | met, 11.7 ps | 8.5 / 9.5 ps | 7.0 / 9.9 ps | make-signoff-7 |
+| Electrical (slew, capacitance, a buffer at every port) | met | met | met (make-signoff-6: 5 slice scan_in pins over the slew limit) | met / met | met / met | make-signoff-7 |
+| Flat timing, setup at SS / hold at FF, func and shift | >= 0; release 1.0 less 3 ps | | +38.2 / +11.1 and +9.7 ps | +1.7 / +11.3 and +8.8 ps | +19.2 / +9.4 and +8.4 ps | make-signoff-7 (`make flat-timing`) |
+| Clock skew at SS: own sinks / across the hierarchy | 30 / 60 ps (plan) | 14.0 ps | 21.7 / 26.0 ps | 16.4 / 31.9 / 32.3 ps | 20.7 / 24.7 / 28.3 ps | make-signoff-7 (`make clock-tree-slice clock-tree-top`) |
+| Clock insertion at SS: own sinks / across | 230 / 400 ps (plan) | 197.8 to 211.9 ps | 342.8 to 364.5 / 342.8 to 368.8 ps | 218.4 / 391.2 / 391.5 ps at most | 216.7 / 357.9 / 361.6 ps at most | as above |
 | Clock-path transition at SS | <= 60 ps | 53.9 ps | 55.7 ps | 50.2 / 52.4 ps | 48.6 / 50.9 ps | as above |
-| Repeat store | 2 cycles | 2.000 | 2.000 | 2.000 / 2.000 | 2.000 / 2.000 | make-signoff-6, benches |
-| First store, scaled to 24 entries | <= 6 cycles | 9.000 x 16/24 = 6.00 | 8.937 x 16/24 = 5.96 | 6.00 / 5.96 | 6.00 / 5.96 | make-signoff-6, benches |
-| Repeat-store latency, slice entry to last beat | <= 10 cycles | 8 | 8 | 8 / 8 | 8 / 8 | make-signoff-6, benches |
-| Placed cells, taps and macros aside | top at most 34,000 (`make cell-count`) | 42,887 each | 31,790 | 43,013 / 33,899 | 42,701 / 41,141 | make-signoff-6 (`make cell-count`) |
-| Repair buffers / hold cells / port buffers | | 3,817 / 3,212 / 826 | 4,778 / 1,563 / 3,766 | 4,239 / 3,510 / 144, top 5,008 / 2,688 / 3,770 | 3,322 / 3,400 / 144, top 11,850 / 3,489 / 3,769 | as above |
-| SLVT share, routed | <= 32% | 3.8% | 11.4% | 4.2% / 5.6% | 5.8% / 3.4% | make-signoff-6 (`make slvt`) |
-| Utilization | 53% | 51.9% routed | | 51.8% | 51.8% | make-signoff-6 |
-| Outline, die | 22,148 to 22,149 um2; top at most 125,054 um2 | 148.608 x 149.04 um | 301.536 x 414.72 um | unchanged | unchanged | make-signoff-6 |
-| Static IR drop, VDD / VSS | slice 1%, top 2%, 3% in all | 0.646% / 0.608% | 1.465% / 1.516% | sums 2.150% / 2.172% | sums 2.148% / 2.131% | make-signoff-6 (`make ir-split`) |
-| Power at the workload (estimate, typical-only macros) | | 75.5 mW | 321.0 mW with the four slices | 75.4 / 320.8 mW | 75.7 / 321.7 mW | make-signoff-6 (`make power-groups`) |
-| Flow's slack against sign-off's, 100 worst endpoints (setup SS, hold FF) | within 5 ps | setup -1.4 to +0.1 ps, hold -0.1 to 0.0 ps | setup -4.8 to -0.2 ps, hold 0.0 ps | within 1.7 ps | top setup up to 11.7 ps off | make-signoff-6 (`make rc-slacks`) |
-| Hand-off SPEF against sign-off's extraction, median per-net capacitance | within 3% | 0.0% (estimates +14.1% placed, +10.6% global route) | 0.0% (estimates +6.2%, +12.4%) | 0.0% / 0.0% | +13.5% / +13.2% | make-signoff-6 (`make rc-correlation`) |
-| Withdrawn `fakeram7_64x256` | absent | absent | absent | absent | absent | make-signoff-6, `make views`, CI |
-| DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | top: 8 sign-off routing markers | clean | make-signoff-6 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.4% | 100/100, 98.7/97.4% | 100/100, 98.7/97.4% | make-signoff-6 |
-| Mutants caught, all and control | >= 85%, >= 70% | **80%**, 95% | 96.7%, 90% | 80%/95%, 96.7%/90% | 80%/95%, 96.7%/90% | make-signoff-6 |
-| Gate simulation, synthesized and final netlists | pass | 22 of 22 | 24 of 24 | 22/22, 24/24 | 22/22, 24/24 | make-signoff-6 |
-| Scan flush of every chain, routed netlists | pass | 8 chains | 40 chains, 57,410 flops | pass | pass | make-signoff-6 |
-| Four-state reset, RTL and netlist | no unknown control output | pass | pass | pass | pass | make-signoff-6 |
+| Repeat store | 2 cycles | 2.000 | 2.000 | 2.000 / 2.000 | 2.000 / 2.000 | make-signoff-7, benches |
+| First store, scaled to 24 entries | <= 6 cycles | 9.000 x 16/24 = 6.00 | 8.937 x 16/24 = 5.96 | 6.00 / 5.96 | 6.00 / 5.96 | make-signoff-7, benches |
+| Repeat-store latency, slice entry to last beat | <= 10 cycles | 8 | 8 | 8 / 8 | 8 / 8 | make-signoff-7, benches |
+| Placed cells, taps and macros aside | top at most 34,000 (`make cell-count`) | 42,887 each | 31,831 | 43,013 / 33,899 | 42,701 / 41,141 | make-signoff-7 (`make cell-count`) |
+| Repair buffers / hold cells / port buffers | | 3,817 / 3,212 / 826 | 4,806 / 1,575 / 3,766 | 4,239 / 3,510 / 144, top 5,008 / 2,688 / 3,770 | 3,322 / 3,400 / 144, top 11,850 / 3,489 / 3,769 | as above |
+| SLVT share, routed | <= 32% | 3.8% | 10.6% | 4.2% / 5.6% | 5.8% / 3.4% | make-signoff-7 (`make slvt`) |
+| Utilization | 53% | 51.9% routed | | 51.8% | 51.8% | make-signoff-7 |
+| Outline, die | 22,148 to 22,149 um2; top at most 125,054 um2 | 148.608 x 149.04 um | 301.536 x 414.72 um | unchanged | unchanged | make-signoff-7 |
+| Static IR drop, VDD / VSS | slice 1%, top 2%, 3% in all | 0.646% / 0.608% | 1.465% / 1.516% | sums 2.150% / 2.172% | sums 2.148% / 2.131% | make-signoff-7 (`make ir-split`) |
+| Power at the workload (estimate, typical-only macros) | | 75.5 mW | 321.0 mW with the four slices | 75.4 / 320.8 mW | 75.7 / 321.7 mW | make-signoff-7 (`make power-groups`) |
+| Flow's slack against sign-off's, 100 worst endpoints (setup SS, hold FF) | within 5 ps | setup -1.4 to +0.1 ps, hold -0.1 to 0.0 ps | setup -3.8 to -0.7 ps, hold 0.0 to +0.3 ps | within 1.7 ps | top setup up to 11.7 ps off | make-signoff-7 (`make rc-slacks`) |
+| Hand-off SPEF against sign-off's extraction, median per-net capacitance | within 3% | 0.0% (estimates +14.1% placed, +10.6% global route) | 0.0% (estimates +6.2%, +12.4%) | 0.0% / 0.0% | +13.5% / +13.2% | make-signoff-7 (`make rc-correlation`) |
+| Withdrawn `fakeram7_64x256` | absent | absent | absent | absent | absent | make-signoff-7, `make views`, CI |
+| DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | top: 8 sign-off routing markers | clean | make-signoff-7 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.4% | 100/100, 98.7/97.4% | 100/100, 98.7/97.4% | make-signoff-7 |
+| Mutants caught, all and control | >= 85%, >= 70% | **80%**, 95% | 96.7%, 90% | 80%/95%, 96.7%/90% | 80%/95%, 96.7%/90% | make-signoff-7 |
+| Gate simulation, synthesized and final netlists | pass | 22 of 22 | 24 of 24 | 22/22, 24/24 | 22/22, 24/24 | make-signoff-7 |
+| Scan flush of every chain, routed netlists | pass | 8 chains | 40 chains, 57,410 flops | pass | pass | make-signoff-7 |
+| Four-state reset, RTL and netlist | no unknown control output | pass | pass | pass | pass | make-signoff-7 |
 
 Open items:
 
-- The top's sign-off run fails its electrical check on 5 slice scan inputs
-  (worst `u_slice2/scan_in[2]`, 0.359 ns against the slice view's limit of
-  0.299 ns, and `u_slice2/scan_in[1]`, 0.361 ns against 0.316 ns).
-  Each is driven by the top's port buffer across
-  the die. The functional stages see the scan inputs as constants, and the
-  shift stage after the tree repaired hold only, so nothing repaired these
-  slews. Commit 066ccc6 repairs slews in shift before that hold repair. Its
-  development build (run integ-4) has no slew violation at any stage, and
-  the sign-off command's parasitics, electrical, slack and clock checks pass
-  on it (setup +45.7 ps), but no release run has been made at that
-  commit, so release 1.2's top stays FAIL.
 - The slice's mutant check catches 24 of 30 drawn mutants (85% needed); 19
   of 20 in control logic. The draw is release 1.1's except for the queue's
   own mutant, which is caught, and the six survivors are the same. No input
@@ -103,15 +99,18 @@ Open items:
   (`signoff/pending` gives each). The top's `levels` check stays open with
   it. The benches are locked, so no test was added.
 - The top's own workload power is the next job and was not worked on in
-  this release (`runs/power.rst` holds release 1.1's split).
+  this release (19.25 mW, release 1.1 19.21 mW; `runs/power.rst`).
 - The crossing check leaves the `shift` mode out and judges no scan path
   (`hierarchy:shift-crossings`, tried again with this release's sign-off
-  command, the same note).
+  command on make-signoff-6's and make-signoff-7's tops, the same note).
 - The slice now buffers every output that logic other than a flop or a
   buffer drives, 682 outputs. The electrical check named 337 of them (the
   DRAM request outputs, make-signoff-4); the other 345 were driven without a
   buffer in release 1.1 and passed that check, so their buffers are likely
   not needed. Their drivers were not read one by one.
+- The top's shift stage repairs slews before the guard that keeps the
+  functional paths, so it may resize cells on functional paths; the
+  release's functional figures above are read after it.
 - The estimates of placement and global routing read the median net 6 to
   14% above sign-off's extraction (slice +14.1% placed, +10.6% global
   route; top +6.2%, +12.4%). The hand-off extraction equals sign-off's on
@@ -121,19 +120,20 @@ Open items:
   the mean on its own buffer, after the output buffers had changed the
   placement. The sizing of a clock gate that the top lowers has not run in
   any build since it was written: no gate's enable missed setup at the tree in
-  integ-2, integ-3, integ-4, make-signoff-5 or make-signoff-6, so no gate
+  integ-2, integ-3, integ-4 or make-signoff-5 to make-signoff-7, so no gate
   was lowered. The 66 ps of slew that it answers (integ-1) went with the
   placement of that build, not with the fix.
 - The router's repairs do not buffer against switching neighbours at the
   top, and its padding of narrow hold ends is off at both levels' hold
   repairs that set the margin as uncertainty; crosstalk is not analysed by
   the sign-off command or by the project.
-- `make worst-paths` times flat paths in OpenSTA, where `make flat-timing`
-  counts a port budget from a reference register. On make-signoff-5's
-  layout `make flat-timing` gave +15.2 ps at `host_rsp_data[9]`, where
-  OpenSTA's ten worst flat paths start at +26.0 ps, so the two differ by at
-  least 10.8 ps there. The release's flat figures are those of
-  `make flat-timing`.
+- `make worst-paths` times flat paths in OpenSTA, `make flat-timing` in the
+  router's timer, on the same netlists, parasitics and constraints. In
+  make-signoff-7 `make flat-timing` gives +38.2 ps at `dram0_req_strb[11]`,
+  where OpenSTA's ten worst flat paths start at +43.5 ps, so the two differ
+  by at least 5.3 ps there (at least 10.8 ps on make-signoff-5's host
+  response outputs). The cause was not traced. The release's flat figures
+  are those of `make flat-timing`, the lower.
 
 ## Building
 
@@ -153,7 +153,7 @@ them (`build/ule_slice/views/`), as `make signoff` does.
 | `make place-slice backend-slice` | slice floorplan to GDS and timing views |
 | `make place-top backend-top` | top floorplan to GDS |
 | `make views` | the hand-off views of both levels in `build/views/` (`doc/integration.rst`) |
-| `make picture-top-routed` | the small picture of the routed top |
+| `make pictures` | the small pictures of the routed slice and top, the top on the slice's routed views as `make signoff` lays it out (`make picture-top-routed` alone lays the top out on the placed slice's views) |
 | `make model` | the two protocol models (outside CI) |
 | `make scan-flush-slice scan-flush-top fourstate-slice fourstate-top` | scan flush and four-state reset checks |
 | `make flat-timing clock-tree-slice clock-tree-top ir-split` | flat timing, clock skew, insertion and slew, IR split |
