@@ -104,3 +104,24 @@ ir-split:
 	python3 flow/ir_split.py --signoff $(CHECK_SIGNOFF) \
 	  --level ule_slice $(CHECK_SLICE_LAYOUT) $(IR_SLICE_SHARE) --level ule_top $(CHECK_TOP_LAYOUT) $(IR_TOP_SHARE) \
 	  --total $(IR_TOTAL) --nets VDD VSS
+
+# one flat output path in the router's timer and in OpenSTA, with the register that its budget
+# counts from in each (the two timers read flat port paths differently on the same inputs):
+# setup at SS and hold at FF, each as CORNER:SIDE:PORT
+FLAT_REFERENCE_CASES ?= SS:max:dram0_req_strb[11] FF:min:host_rsp_data[39]
+FLAT_REFERENCE := $(CHECKS_TIMING)/flat_reference
+.PHONY: flat-reference
+flat-reference: check-estimates
+	@rm -rf $(FLAT_REFERENCE)
+	@mkdir -p $(FLAT_REFERENCE)
+	@for case in $(FLAT_REFERENCE_CASES); do \
+	  corner=$${case%%:*}; rest=$${case#*:}; side=$${rest%%:*}; port=$${rest#*:}; \
+	  settings="FLAT_REFERENCE_CORNER=$$corner FLAT_REFERENCE_SIDE=$$side FLAT_REFERENCE_PORT=$$port"; \
+	  echo "flat reference: $$port, $$side at $$corner"; \
+	  env $(CHECK_ENV) $$settings $(PNR) -exit -no_splash -threads $(THREADS) flow/flat_reference.tcl \
+	    > $(FLAT_REFERENCE)/$${corner}_router.rpt 2>&1 || { tail -20 $(FLAT_REFERENCE)/$${corner}_router.rpt; exit 1; }; \
+	  env $(CHECK_ENV) $$settings $(WORST_PATHS_TIMER) flow/flat_reference.tcl \
+	    > $(FLAT_REFERENCE)/$${corner}_opensta.rpt 2>&1 || { tail -20 $(FLAT_REFERENCE)/$${corner}_opensta.rpt; exit 1; }; \
+	  python3 flow/flat_reference.py --port "$$port" \
+	    router=$(FLAT_REFERENCE)/$${corner}_router.rpt opensta=$(FLAT_REFERENCE)/$${corner}_opensta.rpt || exit 1; \
+	done

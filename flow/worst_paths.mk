@@ -6,8 +6,8 @@ WORST_SLICE_VIEW ?= $(BUILD)/ule_slice/views/ule_slice_SS.lib
 WORST_PATHS := $(BUILD)/checks/worst_paths
 WORST_PATHS_RECORD ?= runs/worst_paths.rst
 WORST_PATHS_LABEL ?= commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
-# OpenSTA itself, as sign-off times: the router's timer counts the port budgets from a reference
-# register instead of the mean arrival, which moved an output's slack by 9 ps
+# OpenSTA itself, as sign-off times: on the flat design the router's timer takes another register
+# as the port budgets' reference than OpenSTA does (make flat-reference), which moves port slacks
 WORST_PATHS_TIMER ?= sta -no_init -exit
 
 .PHONY: worst-paths
