@@ -208,11 +208,36 @@ inputs no longer appear. In make-signoff-6 the top's ten worst started at
 ``make flat-timing``, in the router's timer, reads flat setup at +38.2 ps,
 on ``u_slice0/u_port.read_pointer[1]`` to the DRAM output
 ``dram0_req_strb[11]``, a path that is not among OpenSTA's ten worst flat
-paths (worst +43.5 ps). The two timers therefore differ by at least 5.3 ps
-on that output. Both read the same netlists, parasitics and constraints
-(``flow/timing_inputs.tcl``); the cause of the difference was not traced,
-and the lower figure, +38.2 ps, is the one that this release states for
-flat setup.
+paths (worst +43.5 ps). ``make flat-reference`` (run flat-ref-1) shows
+why: both timers read the same netlists, parasitics and constraints
+(``flow/timing_inputs.tcl``), but the port budgets count from the register
+that the sign-off helper takes at the mean clock arrival, and on the flat
+design the two timers take different registers, on either side of the flat
+mean (355.6 ps at SS, 242.9 ps at FF, ``make clock-tree-top``):
+
+=================================== ======= ================================================== ======= =====
+Path                                Timer   Reference register                                 Arrival Slack
+=================================== ======= ================================================== ======= =====
+``dram0_req_strb[11]``, setup at SS router  ``u_egress.g_slice[0].u_lines.g_line[0].low[41]``  331.2   +38.2
+``dram0_req_strb[11]``, setup at SS OpenSTA ``u_slice1/u_hold_buffer.gen_strobe[22].bits[53]`` 380.8   +78.2
+``host_rsp_data[39]``, hold at FF   router  ``u_slice3/u_stage_buffer.read_data[112]``         259.1   +20.0
+``host_rsp_data[39]``, hold at FF   OpenSTA ``u_slice2/u_input.gen_line[0].fields[359]``       225.9   +48.4
+=================================== ======= ================================================== ======= =====
+
+Arrivals and slacks are in ps; a reference register's arrival is its clock
+pin's, from the capture edge.
+
+An early reference makes a timer pessimistic on output setup and input
+hold, a late one on input setup and output hold. The router's timer is the
+pessimistic one on output setup at SS and output hold at FF, OpenSTA on
+input setup at SS and input hold at FF. The release's flat figures in
+``func``, the lower of the two timers on each side, therefore hold for a
+budget counted from either register: setup +38.2 ps (the router's outputs;
+OpenSTA's inputs from +43.5 ps) and hold at FF +11.1 ps, which both timers
+give, on a scan input of a register inside the top where no port budget
+counts. ``shift`` was not timed flat in OpenSTA. Which register the helper takes is the sign-off helper's
+own choice and was not examined further. At the top alone the flow and the
+sign-off run agree within 3.8 ps (``make rc-slacks``).
 
 Runs before the release run
 ---------------------------

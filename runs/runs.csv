@@ -50,3 +50,4 @@ signoff-top-5,2026-12-26,e8a5ec6,ule_top,sign-off,0.0433,0,0.0092,,0,,,"whole ru
 make-signoff-7,2026-12-26,3764cf2,both,release,0.0382,0,0.0097,,0,,,"release 1.2: make signoff from a fresh clone with an empty build folder, 22 of 22 steps pass in 2 h 38 min; slice SIGNOFF OPEN (mutants 24/30), top SIGNOFF OPEN (levels); flat setup +38.2 ps at SS, hold +11.1 ps func FF, +9.7 ps shift FF; clock-tree-top 21.7 / 26.0 ps; slice final.def as make-signoff-6, top final.def as integ-4; runs/release-1.2.rst"
 signoff-slice-10,2026-12-26,3764cf2,ule_slice,sign-off,0.0562,0,0.0116,,0,,35269,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; figures as signoff-slice-9 (same layout); placed 42,887"
 signoff-top-6,2026-12-26,3764cf2,ule_top,sign-off,0.0457,0,0.0098,,0,,,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 28 checks pass, levels open; electrical, routing, DRC, LVS pass; hold +10.8 ps func FF, +9.8 ps shift FF; port skew 11.7 ps; IR 1.465% VDD, 1.516% VSS; 321.0 mW with the slices; placed 31,831"
+flat-ref-1,2026-12-27,e29dd92,both,flat,0.0382,,0.0200,,,,,"make flat-reference on make-signoff-7's layouts: dram0_req_strb[11] setup at SS +38.2 ps in the router's timer (budget from u_egress.g_slice[0].u_lines.g_line[0].low[41] at 331.2 ps) and +78.2 ps in OpenSTA (u_slice1/u_hold_buffer.gen_strobe[22].bits[53] at 380.8 ps), flat mean 355.6 ps; host_rsp_data[39] hold at FF +20.0 ps router (reference at 259.1 ps) and +48.4 ps OpenSTA (225.9 ps), mean 242.9 ps"

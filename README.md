@@ -127,13 +127,16 @@ Open items:
   top, and its padding of narrow hold ends is off at both levels' hold
   repairs that set the margin as uncertainty; crosstalk is not analysed by
   the sign-off command or by the project.
-- `make worst-paths` times flat paths in OpenSTA, `make flat-timing` in the
-  router's timer, on the same netlists, parasitics and constraints. In
-  make-signoff-7 `make flat-timing` gives +38.2 ps at `dram0_req_strb[11]`,
-  where OpenSTA's ten worst flat paths start at +43.5 ps, so the two differ
-  by at least 5.3 ps there (at least 10.8 ps on make-signoff-5's host
-  response outputs). The cause was not traced. The release's flat figures
-  are those of `make flat-timing`, the lower.
+- Flat timing counts the port budgets from the register that the sign-off
+  helper takes at the mean clock arrival, and on the flat design the
+  router's timer (`make flat-timing`) and OpenSTA (`make worst-paths`) take
+  different registers, 24 to 25 ps before and after the flat mean at SS and
+  16 to 17 ps after and before it at FF (`make flat-reference`, run
+  flat-ref-1): `dram0_req_strb[11]` reads +38.2 ps of setup in the one and
+  +78.2 ps in the other. Each timer is pessimistic on one side of the ports,
+  and the release's flat figures in `func` are the lower of the two on each
+  side (`runs/release-1.2.rst`, Worst paths). `shift` was not timed flat in
+  OpenSTA, and the helper's choice was not examined further.
 
 ## Building
 
@@ -157,6 +160,7 @@ them (`build/ule_slice/views/`), as `make signoff` does.
 | `make model` | the two protocol models (outside CI) |
 | `make scan-flush-slice scan-flush-top fourstate-slice fourstate-top` | scan flush and four-state reset checks |
 | `make flat-timing clock-tree-slice clock-tree-top ir-split` | flat timing, clock skew, insertion and slew, IR split |
+| `make flat-reference` | one flat output path at SS (setup) and FF (hold) in the router's timer and in OpenSTA, with the register that its budget counts from in each |
 | `make cell-count` | placed cells of each level by kind; fails when the top places more than 34,000 |
 | `make top-cells` | the top's repair, port and hold cells by cause, net class, layer and stage |
 | `make power-groups` | the workload power of each level by group, on the sign-off run's inputs |
