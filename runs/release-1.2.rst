@@ -14,8 +14,9 @@ the release run). Commit 3764cf2 differs from e8a5ec6 in the layout only by
 commit 066ccc6, which repairs slews in the top's shift stage on the tree; the
 other commits in between fold two copies of the slice's memory-feed trial
 into one procedure and add records. The slice's routed ``final.def`` and its
-timing views in make-signoff-7 are byte for byte those of make-signoff-6,
-and the top's ``final.def`` is byte for byte that of the development build
+FF timing view in make-signoff-7 are byte for byte those of make-signoff-6
+(the other views were not compared; the slice's sign-off figures are the
+same), and the top's ``final.def`` is byte for byte that of the development build
 integ-4.
 
 Releases 1.1 (commit 1b42b02, make-signoff-3) and 1.0 (commit 4390db4,
