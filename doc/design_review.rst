@@ -108,8 +108,11 @@ levels. The run names are those of ``runs/runs.csv``.
    same layout (+45.7 ps).
 14 The host ports meet setup and hold at every corner in both modes in make-signoff-7, with the
    650 ps budget counted from the top's registers' mean clock arrival. Flat timing of the four
-   slices inside the top, which counts from the mean of all registers, meets setup at SS by
-   +38.2 ps and hold at FF by +11.1 ps (+9.7 ps in ``shift``). The top repairs setup to 40 ps
+   slices inside the top, which counts from a register that the sign-off helper takes at the mean
+   of all registers (24.4 ps before that mean at SS in the router's timer, 25.2 ps after it in
+   OpenSTA, run flat-ref-1), meets setup at SS by +38.2 ps and hold at FF by +11.1 ps in
+   ``func``, the lower of the two timers on each side of the ports, and hold at FF by +9.7 ps in
+   ``shift`` (the router's timer only). The top repairs setup to 40 ps
    on its routes, because flat timing reads the host response outputs 12 ps worse than the top
    alone does (``runs/release-1.2.rst``).
 15 Hold at FF of the routed slice, memory inputs included, is met in make-signoff-7 (+11.6 ps).

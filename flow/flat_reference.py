@@ -6,7 +6,6 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--port", required=True)
-parser.add_argument("--mean", type=float, help="flat mean register arrival at SS in ps, if known")
 parser.add_argument("reports", nargs="+", help="LABEL=REPORT")
 args = parser.parse_args()
 
@@ -41,10 +40,7 @@ for item in args.reports:
     rows.append((label, float(slack.group(1)), pin, float(arrival) - float(edge.group(1))))
 
 for label, slack, pin, arrival in rows:
-    note = ""
-    if args.mean is not None:
-        note = f", {arrival - args.mean:+.1f} ps against the mean of {args.mean:.1f} ps"
-    print(f"flat reference {label}: {args.port} slack {slack:+.1f} ps, budget from {pin} at {arrival:.1f} ps{note}")
+    print(f"flat reference {label}: {args.port} slack {slack:+.1f} ps, budget from {pin} at {arrival:.1f} ps")
 for fault in faults:
     print(f"flat reference: FAIL {fault}")
 if faults or not rows:

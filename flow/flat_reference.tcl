@@ -3,11 +3,6 @@
 # takes at the loaded design's mean clock arrival, so the same inputs read by two timers can give
 # different references; make flat-reference runs this session in each, for a setup path at SS and
 # a hold path at FF.
-if {[info commands suppress_message] eq ""} {
-  proc suppress_message {tool id} {
-    suppress_msg $id
-  }
-}
 source [file join [file dirname [file normalize [info script]]] timing_inputs.tcl]
 
 set port $::env(FLAT_REFERENCE_PORT)

@@ -1,3 +1,10 @@
+# OpenSTA alone names its message filter otherwise; the router's timer has suppress_message
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {tool id} {
+    suppress_msg $id
+  }
+}
+
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 set signoff_dir $::env(CHECK_SIGNOFF)

@@ -1,9 +1,3 @@
-# OpenSTA alone names its message filter otherwise
-if {[info commands suppress_message] eq ""} {
-  proc suppress_message {tool id} {
-    suppress_msg $id
-  }
-}
 source [file join [file dirname [file normalize [info script]]] timing_inputs.tcl]
 
 set scope $::env(WORST_SCOPE)

@@ -147,9 +147,13 @@ integ-1). That sizing has not run since: in integ-2 and later, and in this
 release, no gate's enable missed setup at the tree, so no gate was lowered,
 and the slew went with integ-1's placement.
 
-Flat setup. Flat timing counts the host response outputs' budget from the
-mean of every register, where the top alone counts it from its own, and it
-read them 12 ps worse than the top did. With the top's setup repaired to
+Flat setup. Flat timing counts the host response outputs' budget from a
+register that the sign-off helper takes at the mean arrival of every
+register, where the top alone counts it from its own, and it read them
+12 ps worse than the top did. In the router's timer that register lies
+24.4 ps before the flat mean at SS in this release (run flat-ref-1, Worst
+paths below), so part of that difference is the helper's choice of
+register, not the mean. With the top's setup repaired to
 25 ps on the routes, flat setup was +15.2 ps (integ-2, release candidate
 make-signoff-5); at 40 ps it is +38.2 ps in this release (+38.3 ps in
 make-signoff-6).
