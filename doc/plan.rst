@@ -520,8 +520,9 @@ synchronous input. Its minimum length in the interface specification
 bound.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with ``SE`` driven by
-``scan_en``. The enable of each gate includes the reset, so that gated registers
-see their synchronous reset.
+``scan_en``. The enable of each register gate includes the reset, so that gated
+registers see their synchronous reset. Each memory clock pin has a gate of its
+own, enabled by that pin's access alone (Power).
 
 Clock tree limits
 ~~~~~~~~~~~~~~~~~
@@ -584,11 +585,89 @@ view hands it to the top. A longer slice tree would have to be fed from
 higher up the top's tree, over a longer wire. The insertion limits are
 derived at SS and hold at the faster corners too.
 
-How the top meets them: each slice clock pin and each of the top's memory
-clock pins has a buffer of its own, and its feed and cell are chosen after the
-tree, and again on the global routes, so that the slice's registers (the
-pin's arrival plus the insertion that the slice's view gives at the pin's
-slew) or the memory's clock land nearest the top registers' mean arrival.
+How the top meets them: each slice clock pin has a buffer of its own and each
+of the top's memory clock pins a clock gate of its own, and the feed and cell
+of each are chosen after the tree, and again on the global routes for the
+slices, so that the slice's registers (the pin's arrival plus the insertion
+that the slice's view gives at the pin's slew) or the memory's clock land
+nearest the top registers' mean arrival.
+
+Power
+-----
+
+The workload power of release 1.2 is 75.46 mW in each slice and 19.25 mW in
+the top without the slices, 321.0 mW in all. The memories' Liberty charges
+2.69 pJ for every cycle of a running clock pin, whether the memory is
+enabled or not, and every memory clock ran in every cycle. The memory clock
+pins therefore drew 45.73 mW of each slice and 5.38 mW of the top, about
+188 mW of the whole design.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each memory clock pin sits behind an ``ule_icg`` of its own inside the
+memory's wrapper, placed beside the macro. The gate's enable is the access
+enable of that pin, the same net that drives the macro's own enable, which
+stays connected, so that every access happens in the same cycle as before.
+In ``shift`` the test enable (``scan_en``) runs every memory clock. The
+memory gates leave the reset out of their enable, because the memories have
+no reset; the filter's sweep after a reset is an access like any other and
+runs its clock.
+
+=================== ======================== =========================== =======
+Memory              Clock pin                Gate enable                 Gates
+=================== ======================== =========================== =======
+Logged-line filter  ``clk``                  ``lookup | update | sweep``  1
+Hold buffer         ``wclk``, ``rclk`` of 4  write and read enable        8
+Log staging buffer  ``wclk``, ``rclk`` of 4  write and read enable        8
+Transaction table   ``clk``                  table enable                 1
+Completion tags     ``clk``                  tag enable                   1
+=================== ======================== =========================== =======
+
+Before the tree is built the gates' clock pins are taken off the clock net.
+After it, each gate is fed from the net of one of the register leaves
+nearest to its memory, that leaf's input or the net above, and takes one of
+the ``ICGx2`` to ``ICGx5`` cells in SLVT, LVT or RVT, so that its memory's
+clock pin lands nearest the registers' mean arrival at SS with the clock slew
+within 50 ps. The memory pins therefore keep their place in the tree, within
+the slice's 15 ps and the top's 30 ps of skew, and the gate stands where the
+memory's clock buffer stood, on the nearest M5 strap. No memory has a
+clock buffer of its own any more.
+
+The enable must settle at the gate's clock pin, which is earlier than the
+memory's by the gate's delay (about 40 ps at SS with a memory pin as its
+load), less the gate's setup (about 45 ps at SS), where the memory asked
+only 50 ps before its own pin. An enable path thus loses about 35 ps. In
+release 1.2 the memories' enables had at least 132 ps of setup slack at SS
+(the read enable of the hold buffer), so no enable needs to be made a cycle
+earlier. Hold on the gate is no concern: its clock arrives earlier than that
+of the registers that drive the enable.
+
+The saving follows from the duty of each enable in the sustained workload,
+the share of cycles in which it is high, read from sign-off's activity of
+release 1.2. A gated pin draws duty times its release 1.2 power. The gates
+themselves, on the free clock in every cycle, draw a few microwatts each,
+about what the memory clock buffers that they replace drew.
+
+=================== ======= ====================== ===================
+Memory pins         Duty    Release 1.2 (mW)       Planned (mW)
+=================== ======= ====================== ===================
+Filter ``clk``      0.267   2.690                  0.718
+Hold ``wclk`` x4    0.179   10.760                 1.929
+Hold ``rclk`` x4    0.174   10.760                 1.868
+Staging ``wclk`` x4 0.091   10.760                 0.975
+Staging ``rclk`` x4 0.091   10.760                 0.975
+Slice               \       45.730                 6.465
+Table ``clk``       0.605   2.690                  1.626
+Tags ``clk``        0.009   2.690                  0.024
+Top                 \       5.380                  1.650
+=================== ======= ====================== ===================
+
+The planned saving is 39.3 mW in each slice and 3.7 mW in the top, 160.8 mW
+in the whole design, which would bring it from 321.0 mW to about 160 mW. The
+table's enable is high in 60% of the workload's cycles because it reads the
+entry of the ingress head in every cycle that the head waits; gating leaves
+that as it is.
 
 Test
 ----
