@@ -2,6 +2,7 @@ module ule_filter
   import ule_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               lookup,
   input  logic               update,
   input  logic               insert,
@@ -88,6 +89,7 @@ module ule_filter
 
   ule_ram_filter u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (lookup | update | sweep),
     .write      (update | sweep),
     .set        (set_index),

@@ -17,10 +17,30 @@ module ule_ram_buffer (
   logic         read_clk;
 
   // four width slices side by side
+  // Each clock pin of a macro runs only in the cycles of its own access: the write clock with the write
+  // enable and the read clock with the read enable, each behind a gate of its own beside the macro. The
+  // macro's enables stay as they were, so that no access moves, and in shift the test enable runs both.
   for (genvar i = 0; i < 4; i++) begin : gen_slice
+    logic write_clk;
+    logic macro_read_clk;
+
+    ule_icg u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    ule_icg u_macro_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (macro_read_clk)
+    );
+
     fakeregfile_64x64 u_macro (
-      .wclk      (clk),
-      .rclk      (clk),
+      .wclk      (write_clk),
+      .rclk      (macro_read_clk),
       .waddr_in  (write_row),
       .raddr_in  (read_row),
       .wen_in    (write_enable),

@@ -382,6 +382,7 @@ module ule_slice
 
   ule_filter u_filter (
     .clk        (clk),
+    .scan_en    (scan_en),
     .lookup     (filter_lookup),
     .update     (filter_update),
     .insert     (filter_insert),

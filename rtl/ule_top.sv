@@ -261,6 +261,7 @@ module ule_top
   // transaction table
   ule_top_table u_table (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (logic_rst_n),
     .check_enable    (check_enable),
     .clear_done      (table_ready),
@@ -389,6 +390,7 @@ module ule_top
   // commit sequencer
   ule_top_commit u_commit (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (logic_rst_n),
     .check_enable  (check_enable),
     .push          (commit_push),

@@ -2,6 +2,7 @@ module ule_top_commit
   import ule_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        check_enable,
   input  logic        push,
@@ -313,6 +314,7 @@ module ule_top_commit
 
   ule_ram_tags u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .addr       (ram_addr),

@@ -1,5 +1,6 @@
 module ule_top_table (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        check_enable,
   output logic        clear_done,
@@ -116,6 +117,7 @@ module ule_top_table (
 
   ule_ram_table u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .addr       (ram_addr),
