@@ -267,6 +267,7 @@ module ule_top
     .clear_done      (table_ready),
     .lookup_valid    (head_valid),
     .lookup_tid      (head_tid),
+    .lookup_take     (head_pop),
     .read_issued     (read_issued),
     .read_state      (read_state),
     .read_epoch      (read_epoch),

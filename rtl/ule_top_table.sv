@@ -6,6 +6,7 @@ module ule_top_table (
   output logic        clear_done,
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_tid,
+  input  logic        lookup_take,
   output logic        read_issued,
   output logic [1:0]  read_state,
   output logic [15:0] read_epoch,
@@ -94,6 +95,8 @@ module ule_top_table (
   end
 
   // single port: clear, then a pending write, then the lookup
+  // The head waits at the lookup until the read stage takes it, and only the read in the cycle in which
+  // it is taken is used, so the memory is read only then.
   assign read_issued = clear_done & !write_valid & lookup_valid;
 
   always_comb begin
@@ -108,7 +111,7 @@ module ule_top_table (
       ram_addr = write_tid;
       ram_write_data = {45'd0, write_flag, write_epoch, write_state};
     end else begin
-      ram_enable = lookup_valid;
+      ram_enable = lookup_take;
       ram_write = 1'b0;
       ram_addr = lookup_tid;
       ram_write_data = 64'd0;
@@ -133,6 +136,7 @@ module ule_top_table (
   end
 
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) !(sequencer_write & decide_write));
+  assert property (@(posedge clk) disable iff (check_enable !== 1'b1) lookup_take |-> read_issued);
   assert property (@(posedge clk) disable iff (check_enable !== 1'b1) (sequencer_write | decide_write) |-> clear_done);
 
 endmodule
