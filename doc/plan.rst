@@ -194,7 +194,7 @@ Logged-line filter  slice ``fakeram_256x128``   1     256 sets of two 55-bit way
 Hold buffer         slice ``fakeregfile_64x64`` 4     Width slices of one 64 x 256 array, 32
                                                       line slots of two rows, bit write mask
 Log staging buffer  slice ``fakeregfile_64x64`` 4     Width slices of one 64 x 256 array,
-                                                      three rows reserved per record
+                                                      two rows owned by each scoreboard entry
 Transaction table   top   ``fakeram_256x64``    1     By TID: state, flag, epoch
 Completion tags     top   ``fakeram7_256x32``   1     By TID: the commit's completion tag
 =================== ===== ===================== ===== =======================================
@@ -202,10 +202,9 @@ Completion tags     top   ``fakeram7_256x32``   1     By TID: the commit's compl
 Each slice holds nine macros, eight of 8.36 x 28 um and one of 16.72 x 84 um,
 3,277 um2 in all. The design holds 4 x 9 + 2 = 38.
 
-The staging buffer does not limit the rate. A record holds its rows from its
-read's issue until its header leaves, about 70 cycles, so at one first store
-every 6 cycles about 12 records (36 rows) are in flight, and the 64 rows
-allow 21.
+The staging buffer does not limit the rate. Each scoreboard entry owns two
+fixed rows, which hold its returned old line from the read's issue until the
+record's beats leave, so the rows are free whenever the entry is.
 
 Budgets
 -------
@@ -596,7 +595,9 @@ Power
 -----
 
 The workload power of release 1.2 is 75.46 mW in each slice and 19.25 mW in
-the top without the slices, 321.0 mW in all. The memories' Liberty charges
+the top without the slices, 321.1 mW in all (sign-off's own figure for the
+whole design is 321.0 mW, as it leaves out the top's nets that the slices
+drive). The memories' Liberty charges
 2.69 pJ for every cycle of a running clock pin, whether the memory is
 enabled or not, and every memory clock ran in every cycle. The memory clock
 pins therefore drew 45.73 mW of each slice and 5.38 mW of the top, about
@@ -609,10 +610,21 @@ Each memory clock pin sits behind an ``ule_icg`` of its own inside the
 memory's wrapper, placed beside the macro. The gate's enable is the access
 enable of that pin, the same net that drives the macro's own enable, which
 stays connected, so that every access happens in the same cycle as before.
-In ``shift`` the test enable (``scan_en``) runs every memory clock. The
-memory gates leave the reset out of their enable, because the memories have
-no reset; the filter's sweep after a reset is an access like any other and
-runs its clock.
+In ``shift`` the test enable (``scan_en``) runs every memory clock, and the
+memories then read and write as their own enables say, as before. The gate
+is a latch that is open while the clock is low, in the cell and in the
+project's model alike, so a gated edge is never early. The memory gates
+leave the reset out of their enable, because the memories have no reset.
+The filter's sweep after a reset and the table's clear during and after it
+are accesses like any other and run their clocks.
+
+A memory's read data is registered in the cycle after the read by a
+register of the wrapper, never by the memory's gated clock. Without a read
+clock edge the memory's output holds the last data read, where the
+project's models of the memories give unknown data on an edge without a
+read, and nothing uses it then. A write and a read of one row of a register
+file in the same cycle stay excluded, and an assertion in the wrapper checks
+it, since the write and read clocks now come from separate gates.
 
 =================== ======================== =========================== =======
 Memory              Clock pin                Gate enable                 Gates
@@ -620,19 +632,22 @@ Memory              Clock pin                Gate enable                 Gates
 Logged-line filter  ``clk``                  ``lookup | update | sweep``  1
 Hold buffer         ``wclk``, ``rclk`` of 4  write and read enable        8
 Log staging buffer  ``wclk``, ``rclk`` of 4  write and read enable        8
-Transaction table   ``clk``                  table enable                 1
-Completion tags     ``clk``                  tag enable                   1
+Transaction table   ``clk``                  clear, write, or the head's  1
+                                             lookup as it is taken
+Completion tags     ``clk``                  tag write or read            1
 =================== ======================== =========================== =======
 
 Before the tree is built the gates' clock pins are taken off the clock net.
 After it, each gate is fed from the net of one of the register leaves
 nearest to its memory, that leaf's input or the net above, and takes one of
-the ``ICGx2`` to ``ICGx5`` cells in SLVT, LVT or RVT, so that its memory's
-clock pin lands nearest the registers' mean arrival at SS with the clock slew
-within 50 ps. The memory pins therefore keep their place in the tree, within
-the slice's 15 ps and the top's 30 ps of skew, and the gate stands where the
-memory's clock buffer stood, on the nearest M5 strap. No memory has a
-clock buffer of its own any more.
+the ``ICGx4`` to ``ICGx8DC`` cells in SLVT, LVT or RVT, so that its memory's
+clock pin lands nearest the registers' mean arrival at SS with the clock
+slew within 50 ps. A memory clock pin (25 fF) is too large a load for the
+smaller gates within that slew. The memory pins therefore keep their place
+in the tree, within the skew limits (Clock tree limits) and the 15 ps to
+which the slice's tree is built, and the gate stands where the memory's
+clock buffer stood, on the nearest M5 strap. No memory has a clock buffer
+of its own any more.
 
 The enable must settle at the gate's clock pin, which is earlier than the
 memory's by the gate's delay (about 40 ps at SS with a memory pin as its
@@ -640,34 +655,42 @@ load), less the gate's setup (about 45 ps at SS), where the memory asked
 only 50 ps before its own pin. An enable path thus loses about 35 ps. In
 release 1.2 the memories' enables had at least 132 ps of setup slack at SS
 (the read enable of the hold buffer), so no enable needs to be made a cycle
-earlier. Hold on the gate is no concern: its clock arrives earlier than that
-of the registers that drive the enable.
+earlier. The gates' enable pins are hold endpoints like any other, repaired
+at FF in both modes; a register up to 30 ps early can clock before a gate at
+FF, where the gate's delay is short.
 
 The saving follows from the duty of each enable in the sustained workload,
 the share of cycles in which it is high, read from sign-off's activity of
 release 1.2. A gated pin draws duty times its release 1.2 power. The gates
 themselves, on the free clock in every cycle, draw a few microwatts each,
-about what the memory clock buffers that they replace drew.
+about what the memory clock buffers that they replace drew. The figures
+rest on the memories' typical-only Liberty and are estimates.
 
 =================== ======= ====================== ===================
 Memory pins         Duty    Release 1.2 (mW)       Planned (mW)
 =================== ======= ====================== ===================
-Filter ``clk``      0.267   2.690                  0.718
-Hold ``wclk`` x4    0.179   10.760                 1.929
-Hold ``rclk`` x4    0.174   10.760                 1.868
-Staging ``wclk`` x4 0.091   10.760                 0.975
-Staging ``rclk`` x4 0.091   10.760                 0.975
-Slice               \       45.730                 6.465
-Table ``clk``       0.605   2.690                  1.626
-Tags ``clk``        0.009   2.690                  0.024
-Top                 \       5.380                  1.650
+Filter ``clk``      0.2670  2.690                  0.718
+Hold ``wclk`` x4    0.1792  10.760                 1.929
+Hold ``rclk`` x4    0.1736  10.760                 1.868
+Staging ``wclk`` x4 0.0906  10.760                 0.975
+Staging ``rclk`` x4 0.0906  10.760                 0.975
+Slice               \       45.730                 6.466
+Table ``clk``       0.1949  2.690                  0.524
+Tags ``clk``        0.0089  2.690                  0.024
+Top                 \       5.380                  0.548
 =================== ======= ====================== ===================
 
-The planned saving is 39.3 mW in each slice and 3.7 mW in the top, 160.8 mW
-in the whole design, which would bring it from 321.0 mW to about 160 mW. The
-table's enable is high in 60% of the workload's cycles because it reads the
-entry of the ingress head in every cycle that the head waits; gating leaves
-that as it is.
+In release 1.2 the table's enable was high in 60.5% of the workload's cycles,
+because the table read the entry of the ingress head in every cycle in which
+the head waited. The read stage uses only the read of the cycle in which it
+takes the head, keeps its own copy from then on, and marks a head whose TID's
+completion has left since (Operation), so the other reads were never used. The
+table now reads only in that cycle, 17.0% of the cycles in release 1.2's
+workload, besides its writes (2.5%), and the table's duty in the plan is the
+sum of the two.
+
+The planned saving is 39.3 mW in each slice and 4.8 mW in the top, 161.9 mW
+in the whole design, which would bring it from 321.1 mW to about 159 mW.
 
 Test
 ----
