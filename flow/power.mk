@@ -30,3 +30,17 @@ power-groups-slice:
 power-groups-top:
 	$(call power_groups,ule_top,$(POWER_TOP_SIGNOFF),--partition ule_slice \
 	  --partition-signoff $(POWER_SLICE_SIGNOFF) --partition-def $(BUILD)/ule_slice/final.def)
+
+# access duty of the memory clock pins and register gating, on the same runs
+POWER_SLICE_GROUPS ?= $(POWER)/ule_slice
+POWER_TOP_GROUPS ?= $(POWER)/ule_top
+POWER_DUTY = python3 flow/power_duty.py --slice-signoff $(POWER_SLICE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
+  --slice-power $(POWER_SLICE_GROUPS) --top-power $(POWER_TOP_GROUPS) --rtl rtl --out $(POWER)/duty
+
+.PHONY: power-duty power-duty-gated
+power-duty:
+	$(POWER_DUTY)
+
+# fails while any memory clock pin toggles away from its enable's duty
+power-duty-gated:
+	$(POWER_DUTY) --gated
