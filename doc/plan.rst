@@ -692,6 +692,44 @@ sum of the two.
 The planned saving is 39.3 mW in each slice and 4.8 mW in the top, 161.9 mW
 in the whole design, which would bring it from 321.1 mW to about 159 mW.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the registers' clock pins, 6.05 of 6.34 mW in each slice and 2.30 of
+3.37 mW in the top are drawn by flops that no clock gate stops (Power by
+group, Access duty and register gating). Banks of 32 flops or more whose
+load enable is idle in more than half of the workload's cycles get a gate
+where the saving is at least 0.1 mW. Below that, the gate, its enable and
+the tree branch under it are judged to cost about what they save, so 14
+small idle banks in the slice and 5 in the top stay on the free clock.
+
+====================================== ===== ====== ======= ===================================
+Bank                                   Gates Duty   Saving  Enable
+====================================== ===== ====== ======= ===================================
+DRAM request queue entries (slice)     4     0.0936 1.417   the entry's load, or reset
+Issue queue entries (slice)            8     0.0127 0.518   the entry's load
+Failed-transaction flags (slice)       1     0.0078 0.306   a refusal or a commit's close, or
+                                                            reset
+Ring registers of each slice (top)     4     0.0042 0.45    a register write to that slice, or
+                                                            reset
+====================================== ===== ====== ======= ===================================
+
+The savings are in mW for one slice or for the top, from release 1.2's clock
+pin power of each bank less the gates' own. The gates are ``ule_icg`` cells
+written in the RTL, like the design's other gates, whose scan flush,
+equivalence and four-state runs are known to pass. Synthesis can infer gates
+as well, but that was not tried, because its gates would need their test
+enable tied to ``scan_en`` by hand and their own hints for the equivalence
+check. The gated registers take their input without a load condition, so
+the multiplexers that held them fall away. Each enable is a decode of
+registers (the queue's write pointer, the decision state, the APB write
+request). In release 1.2 the banks' data inputs, which their enables
+reached through the load multiplexers, had at least 65 ps of setup slack at
+SS (the queue's payload; 96 ps in the issue queue, 172 ps and more in the
+other banks). The gate's clock pin stands above the branch that it drives,
+so its enable loses about the insertion of that branch. Together they are planned to save about 2.2 mW
+in each slice and 0.45 mW in the top, 9.4 mW in the whole design.
+
 Test
 ----
 
