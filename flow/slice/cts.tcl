@@ -48,22 +48,30 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# memory clock pins
-# the tree builder puts memories on a tree of their own, balanced apart from the registers,
-# so their clock pins leave the clock net here and join a register leaf next to them after the tree
-set macro_clock_iterms {}
+# memory clock gates
+# Each memory clock pin sits behind a gate of its own beside the macro. The tree builder would balance the
+# gate's clock pin as a leaf and leave the memory late by the gate's delay, so the gates leave the clock net
+# here and are fed from the tree near their memory afterwards.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
-      lappend macro_clock_iterms $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    require {$driver ne "NULL" && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} \
+      "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    set gate [$driver getInst]
+    require {![dict exists $memory_gates [$gate getName]]} "[$gate getName] drives more than one memory clock pin"
+    require {[llength [[$iterm getNet] getITerms]] == 2} "[$inst getName]/[[$iterm getMTerm] getName] shares its gated net"
+    dict set memory_gates [$gate getName] $iterm
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "memory clock pins taken off the clock net: [llength $macro_clock_iterms]"
+puts "memory clock gates taken off the clock net: [dict size $memory_gates]"
 
 # clock gates
 size_clock_gates $clock_gate_pattern $clock_gate_cell
@@ -78,31 +86,28 @@ set leaves [register_leaves]
 set ::clock_tree_built 1
 read_modes
 
-# a memory's clock arrival against the registers' mean at SS, and the worst slew at its first pin and the
-# buffer pins named
-proc memory_clock_trial {pins target slew_pins} {
+# a memory's clock arrival against the registers' mean at SS, and the worst slew at its pin and the pins named
+proc memory_clock_trial {pin target slew_pins} {
   estimate_parasitics -placement
-  set slew [get_property [lindex $pins 0] slew_max]
+  set slew [get_property $pin slew_max]
   foreach name $slew_pins {
     set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
   }
-  list [expr {[pin_arrival [lindex $pins 0] SS] - $target}] $slew
+  list [expr {[pin_arrival $pin SS] - $target}] $slew
 }
 
-# memories back on the tree
-# a memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own, fed from
-# the net of one of the register leaves nearest to it, that leaf's input or the net above; of the pairs of
-# feed and cell that keep the tree's slew limit at SS, the one whose arrival lies nearest the registers'
-# mean is kept
-set memory_pins {}
-foreach iterm $macro_clock_iterms {
-  dict lappend memory_pins [[$iterm getInst] getName] $iterm
-}
+# memory gates back on the tree
+# A memory clock pin loads a net as much as fifty flops, and its gate drives it alone. The gate is fed from
+# the net of one of the register leaves nearest to the memory, that leaf's input or the net above, and of the
+# pairs of feed and gate cell that keep the tree's slew limit at SS, the one whose memory arrival lies
+# nearest the registers' mean is kept.
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 set target [mean_clock_arrival clk SS]
-dict for {memory iterms} $memory_pins {
-  lassign [box_centre [[lindex $iterms 0] getBBox]] x y
+dict for {gate_name iterm} $memory_gates {
+  set memory "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins $memory]
+  lassign [box_centre [$iterm getBBox]] x y
   set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
   set feeds {}
   foreach leaf $near {
@@ -114,72 +119,74 @@ dict for {memory iterms} $memory_pins {
   }
   set feeds [concat [list [[lindex $near 0] getNet]] [lsort -unique [lrange $feeds 1 end]]]
 
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect [lindex $feeds 0]
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set buffer [insert_buffer -buffer_cell [lindex $memory_clock_cells 0] -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
-  set buffer_name [get_full_name $buffer]
-  set input [[$block findInst $buffer_name] findITerm A]
-
-  set inst [$block findInst $buffer_name]
+  set inst [$block findInst $gate_name]
+  set input [$inst findITerm CLK]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   set choice {}
   foreach feed $feeds {
-    $input disconnect
     $input connect $feed
-    foreach cell $memory_clock_cells {
-      replace_cell $buffer_name $cell
-      lassign [memory_clock_trial $pins $target [list $buffer_name/A $buffer_name/Y]] gap slew
+    foreach cell $memory_gate_cells {
+      replace_cell $gate_name $cell
+      lassign [memory_clock_trial $pin $target [list $gate_name/CLK $gate_name/GCLK]] gap slew
       if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
-        set choice [list $gap $feed $cell]
+        set choice [list $gap $feed $cell ""]
       }
     }
+    $input disconnect
   }
-  require {[llength $choice] > 0} "no buffer keeps the clock slew at $memory within $clock_slew_aim ps"
-  lassign $choice gap feed cell
-  $input disconnect
-  $input connect $feed
-  replace_cell $buffer_name $cell
 
-  # A memory that is still early on its best feed, because only strong cells drive its two clock pins
-  # within the slew aim, gets a small buffer ahead of its own, whose delay fills the step.
-  if {$gap < -$memory_clock_step} {
-    set delay [insert_buffer -buffer_cell [lindex $memory_delay_cells 0] -load_pins [get_pins $buffer_name/A] \
+  # A gate that lands off the mean on every feed, or whose clock pin would load an upper net beyond the slew
+  # aim, gets a small buffer ahead of it, which takes the gate's clock pin off the feed and whose delay fills
+  # the step.
+  if {$choice eq "" || abs([lindex $choice 0]) > $memory_clock_step} {
+    $input connect $feed
+    set delay [insert_buffer -buffer_cell [lindex $memory_delay_cells 0] -load_pins [get_pins $gate_name/CLK] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
     set delay_name [get_full_name $delay]
-    set delay_choice [list $gap ""]
-    foreach delay_cell $memory_delay_cells {
-      replace_cell $delay_name $delay_cell
-      lassign [memory_clock_trial $pins $target [list $buffer_name/A $delay_name/A]] delay_gap slew
-      if {$slew <= $clock_slew_aim && abs($delay_gap) < abs([lindex $delay_choice 0])} {
-        set delay_choice [list $delay_gap $delay_cell]
+    set delay_inst [$block findInst $delay_name]
+    set delay_input [$delay_inst findITerm A]
+    $delay_input disconnect
+    foreach feed $feeds {
+      $delay_input connect $feed
+      foreach delay_cell $memory_delay_cells {
+        replace_cell $delay_name $delay_cell
+        foreach cell $memory_gate_cells_behind_delay {
+          replace_cell $gate_name $cell
+          lassign [memory_clock_trial $pin $target [list $delay_name/A $delay_name/Y $gate_name/CLK $gate_name/GCLK]] \
+            gap slew
+          if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+            set choice [list $gap $feed $cell $delay_cell]
+          }
+        }
       }
+      $delay_input disconnect
     }
-    lassign $delay_choice delay_gap delay_cell
-    if {$delay_cell eq ""} {
-      set delay_inst [$block findInst $delay_name]
+    if {$choice ne "" && [lindex $choice 3] eq ""} {
       set delay_net [[$delay_inst findITerm Y] getNet]
       $input disconnect
-      $input connect $feed
       odb::dbInst_destroy $delay_inst
       odb::dbNet_destroy $delay_net
-    } else {
-      replace_cell $delay_name $delay_cell
-      puts [format "%s: a %s ahead of its clock buffer moves it from %+.1f to %+.1f ps" $memory $delay_cell $gap $delay_gap]
-      set gap $delay_gap
     }
-    estimate_parasitics -placement
   }
+  require {[llength $choice] > 0} "no gate keeps the clock slew at $memory within $clock_slew_aim ps"
+  lassign $choice gap feed cell delay_cell
+  replace_cell $gate_name $cell
+  if {$delay_cell eq ""} {
+    $input connect $feed
+    puts "$memory: behind a $cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
+  } else {
+    $delay_input connect $feed
+    replace_cell $delay_name $delay_cell
+    puts "$memory: behind a $cell and a $delay_cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
+  }
+  estimate_parasitics -placement
 
-  # A memory clock buffer switches the memory's clock pins every cycle. Left at the row's end beside the
-  # macro, its current runs along the rail to the strap and made the worst static drop of the slice, so it
-  # moves to the nearest M5 strap of the cell grid.
-  lassign [box_centre [$inst getBBox]] buffer_x buffer_y
-  set strap_x [nearest_strap $power_net $strap_layer $buffer_x $buffer_y [expr {$macro_halo_x + 1.0}]]
+  # A gate that switches a memory's clock pin and is left at the row's end beside the macro sends its
+  # current along the rail to the strap, which made the worst static drop of the slice, so it moves to the
+  # nearest M5 strap of the cell grid.
+  lassign [box_centre [$inst getBBox]] gate_x gate_y
+  set strap_x [nearest_strap $power_net $strap_layer $gate_x $gate_y [expr {$macro_halo_x + 1.0}]]
   $inst setLocation [expr {$strap_x - [[$inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
-  puts "$memory: [llength $iterms] clock pins behind a $cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
 }
 
 source [file join $script_dir .. scan_order.tcl]
