@@ -21,19 +21,24 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# memory clock pins
-# The tree builder puts memories on a tree of their own with the slices, balanced apart from the registers,
-# so their clock pins leave the clock net here and join a register leaf next to them after the tree.
-set memory_pins {}
+# memory clock gates
+# Each memory's clock pin sits behind a gate of its own beside the macro. The tree builder would balance the
+# gate's clock pin as a leaf and leave the memory late by the gate's delay, so the gates leave the clock net
+# here and are fed from the tree near their memory afterwards.
+set memory_gates {}
 foreach master $memory_masters {
   foreach name [instances_of $master] {
     set iterm [[$block findInst $name] findITerm $memory_clock_pin]
     require {[$iterm getNet] ne "NULL"} "$name/$memory_clock_pin is not connected"
-    dict set memory_pins $name $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    require {$driver ne "NULL" && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} \
+      "$name/$memory_clock_pin is not driven by a clock gate"
+    require {[llength [[$iterm getNet] getITerms]] == 2} "$name/$memory_clock_pin shares its gated net"
+    dict set memory_gates $name [$driver getInst]
+    [[$driver getInst] findITerm CLK] disconnect
   }
 }
-puts "memory clock pins taken off the clock net: [dict size $memory_pins]"
+puts "memory clock gates taken off the clock net: [dict size $memory_gates]"
 
 # clock gates
 size_clock_gates $clock_gate_pattern $clock_gate_cell
@@ -49,13 +54,13 @@ set leaves [register_leaves]
 set ::clock_tree_built 1
 read_backend_constraints
 
-# A memory clock pin loads a net as much as fifty flops, so each memory gets a buffer of its own, first hung
-# on the register leaf nearest to it and then moved to the feed and cell that put the memory's clock nearest
-# the registers' mean arrival, among the nets of the nearest leaves and those above and below them.
-dict for {memory iterm} $memory_pins {
-  lassign [box_centre [$iterm getBBox]] x y
+# A memory clock pin loads a net as much as fifty flops, and its gate drives it alone. The gate is first hung
+# on the register leaf nearest to the memory and then moved to the feed and cell that put the memory's clock
+# nearest the registers' mean arrival, among the nets of the nearest leaves and those above and below them.
+dict for {memory gate} $memory_gates {
+  lassign [box_centre [[[$block findInst $memory] findITerm $memory_clock_pin] getBBox]] x y
   set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
-  $iterm connect [[lindex $near 0] getNet]
+  [$gate findITerm CLK] connect [[lindex $near 0] getNet]
   set more_feeds {}
   foreach driver $near {
     lappend more_feeds [$driver getNet]
@@ -63,86 +68,12 @@ dict for {memory iterm} $memory_pins {
       lappend more_feeds [driver_input $driver]
     }
   }
-  feed_clock_pin $memory $memory_clock_pin memory_clock $memory_clock_cells no_insertion -placement $more_feeds
+  feed_clock_pin $memory $memory_clock_pin memory_clock $memory_gate_cells no_insertion -placement $more_feeds
 }
 
 source [file join $script_dir .. scan_order.tcl]
 order_scan_chains [concat {*}[dict values $scan_chains]] $scan_band_height $sync_first_stages
 global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# clock gates with late enables
-proc tree_cell {iterm} {
-  global clock_cell_pattern clock_gate_pattern
-  set master [[[$iterm getInst] getMaster] getName]
-  expr {[regexp $clock_cell_pattern $master] && ![string match $clock_gate_pattern $master]}
-}
-
-# A clock gate whose enable misses setup takes its clock one level further down the tree, and the buffer
-# that it drives moves above it.
-proc lower_clock_gate {inst} {
-  set clock [$inst findITerm CLK]
-  set output [$inst findITerm GCLK]
-  set gated [$output getNet]
-  set loads {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || ![tree_cell [lindex $loads 0]]} {
-    return 0
-  }
-  set buffer [[lindex $loads 0] getInst]
-  set trunk [$clock getNet]
-  set below [[$buffer findITerm Y] getNet]
-  foreach iterm [list $clock $output [$buffer findITerm A] [$buffer findITerm Y]] {
-    $iterm disconnect
-  }
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $gated
-  $clock connect $gated
-  $output connect $below
-  return 1
-}
-
-# worst slew at the loads of a net
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-# A lowered gate drives what the buffer above it drove, so it takes the smallest of the stronger
-# gate cells that keeps that net within the slew aim.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match $clock_gate_pattern $master]} {
-    continue
-  }
-  set enable [get_pins [$inst getName]/ENA]
-  set slack [get_property $enable slack_max]
-  if {$slack < 0} {
-    if {[lower_clock_gate $inst]} {
-      foreach cell $lowered_gate_cells {
-        replace_cell [$inst getName] $cell
-        estimate_parasitics -placement
-        set slew [load_slew [[$inst findITerm GCLK] getNet]]
-        if {$slew <= $clock_slew_aim} {
-          break
-        }
-      }
-      puts [format "%s: enable at %.1f ps, clock taken one level down, now %.1f ps, a %s with %.1f ps at its loads" \
-        [$inst getName] $slack [get_property $enable slack_max] $cell $slew]
-    }
-  }
-}
 detailed_placement
 estimate_parasitics -placement
 

@@ -36,16 +36,13 @@ set clock_cell_pattern {^(BUF|INV|HB)}
 set clock_gate_pattern {ICG*}
 # the RTL's x1 clock gates are sized up before the tree
 set clock_gate_cell ICGx4_ASAP7_75t_SL
-set lowered_gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set memory_clock_pin clk
 set memory_leaf_choices 6
-# The table's memory stands some 36 um west of the nearest leaf, so its feed carries that wire and only strong
-# cells beside the pin keep the slew aim. The SLVT cells then left it 20 ps early from the one feed within the
-# aim, and the LVT and RVT cells, slower at each size, fill that step.
-set memory_clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-  BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
-  BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# The table's memory stands some 36 um west of the nearest leaf, so its gate's feed carries that wire. The
+# LVT and RVT gates, slower at each size, fill the steps that the SLVT cells leave between feeds.
+set memory_gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
+  ICGx8DC_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
 # repair
 # Setup is repaired to 40 ps on the routes, and hold repair keeps that much. Flat timing counts the host
@@ -197,13 +194,19 @@ proc slice_insertion_at_ss {slew} {
 }
 
 proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {}}} {
-  global clock_slew_aim clock_feed_levels_below
+  global clock_slew_aim clock_feed_levels_below clock_gate_pattern
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [get_pins $name/$pin_name]
   set iterm [[$block findInst $name] findITerm $pin_name]
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
+  set input_pin A
+  set output_pin Y
+  if {$driver ne "NULL" && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+    set inst [$driver getInst]
+    set input_pin CLK
+    set output_pin GCLK
+  } elseif {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
     set inst [$driver getInst]
   } else {
     lassign [box_centre [$iterm getBBox]] x y
@@ -211,7 +214,7 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name $prefix]
     set inst [$block findInst [get_full_name $buffer]]
   }
-  set input [$inst findITerm A]
+  set input [$inst findITerm $input_pin]
 
   # feeds through buffers alone, so that the edge keeps its sense
   lassign [box_centre [$iterm getBBox]] x y
@@ -266,8 +269,8 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
         replace_cell [$inst getName] $cell
         estimate_parasitics {*}$estimate
         set slew [get_property $pin slew_max]
-        set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
-        set drive_slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        set feed_slew [get_property [get_pins [$inst getName]/$input_pin] slew_max]
+        set drive_slew [get_property [get_pins [$inst getName]/$output_pin] slew_max]
         set gap [expr {[pin_arrival $pin SS] + [$insertion $slew] - $target}]
         if {max($slew, $feed_slew, $drive_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
           set choice [list $gap $feed $cell $place_x $place_y]
