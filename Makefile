@@ -286,7 +286,7 @@ ROUTED_SLICE_VIEWS = TOP_SLICE_LIB=$(BUILD)/ule_slice/views/ule_slice_SS.lib TOP
 SIGNOFF_STEPS := backend-slice signoff-slice backend-top signoff-top views \
   scan-flush-slice scan-flush-top fourstate-slice fourstate-top \
   flat-timing clock-tree-slice clock-tree-top ir-split check-withdrawn slvt check-floorplan cell-count \
-  top-cells power-groups rc-correlation rc-slacks worst-paths
+  top-cells power-groups power-duty power-duty-gated rc-correlation rc-slacks worst-paths
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 # pictures of the routed levels; the top on the routed slice's views, as make signoff lays it out
