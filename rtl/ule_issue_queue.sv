@@ -6,7 +6,6 @@ module ule_issue_queue
   input  logic              clk,
   input  logic              rst_n,
   input  logic              check_enable,
-  input  logic              scan_en,
 
   input  logic              push,
   input  logic [1:0]        push_kind,
@@ -53,19 +52,9 @@ module ule_issue_queue
     end
   end
 
-  // each entry has a clock gate of its own, as the queue takes a push in about one cycle of ten
-  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
-    logic entry_clk;
-
-    ule_icg u_entry_gate (
-      .clk         (clk),
-      .enable      (push & (write_ptr == PTR_W'(k))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      fields[k] <= {push_kind, push_addr, push_tid, push_index, push_group};
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fields[write_ptr] <= {push_kind, push_addr, push_tid, push_index, push_group};
     end
   end
 

@@ -4,7 +4,6 @@ module ule_slice_control
   input  logic               clk,
   input  logic               rst_n,
   input  logic               check_enable,
-  input  logic               scan_en,
   input  logic               cfg_enable,
   input  logic               init_done,
   input  logic               egress_credit,
@@ -340,35 +339,20 @@ module ule_slice_control
     end
   end
 
-  // failed transactions
-  // a bit changes only at a refusal or a commit's close, so the 256 flops share a clock gate
-  logic failed_clk;
-
-  ule_icg u_failed_gate (
-    .clk         (clk),
-    .enable      ((act & (refuse | close_commit)) | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (failed_clk)
-  );
-
-  always_ff @(posedge failed_clk) begin
-    if (!rst_n) begin
-      failed <= '0;
-    end else if (refuse) begin
-      failed[tid] <= 1'b1;
-    end else begin
-      failed[tid] <= 1'b0;
-    end
-  end
-
-  // egress credits and counts
+  // egress credits, failed transactions and counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress <= '0;
+      failed <= '0;
       overflow_count <= '0;
       conflict_count <= '0;
     end else begin
       egress <= egress + 3'(egress_credit) - 3'(egress_take);
+      if (act && refuse) begin
+        failed[tid] <= 1'b1;
+      end else if (act && close_commit) begin
+        failed[tid] <= 1'b0;
+      end
       if (act && refuse && overflow_count != '1) begin
         overflow_count <= overflow_count + 1'b1;
       end

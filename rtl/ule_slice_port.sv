@@ -4,7 +4,6 @@ module ule_slice_port
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   check_enable,
-  input  logic                   scan_en,
 
   // a place is reserved when the beat is issued, three cycles before it arrives
   input  logic                   beat_issue,
@@ -51,29 +50,21 @@ module ule_slice_port
   assign space = reserved != 3'(DEPTH);
 
   // entries
-  // an entry is loaded in about one cycle of ten, so each has a clock gate of its own
   for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
-    logic entry_clk;
-
     assign load[k] = push & (write_pointer == 2'(k));
 
-    ule_icg u_entry_gate (
-      .clk         (clk),
-      .enable      (load[k] | !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         control[k] <= '0;
-      end else begin
+      end else if (load[k]) begin
         control[k] <= {push_op, push_addr, push_tag, push_last};
       end
     end
 
-    always_ff @(posedge entry_clk) begin
-      payload[k] <= {push_data, push_strb};
+    always_ff @(posedge clk) begin
+      if (load[k]) begin
+        payload[k] <= {push_data, push_strb};
+      end
     end
   end
 

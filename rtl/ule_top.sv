@@ -476,7 +476,6 @@ module ule_top
   ule_top_regs u_regs (
     .clk                (clk),
     .rst_n              (logic_rst_n),
-    .scan_en            (scan_en),
     .request            (apb_request),
     .access_addr        (access_addr),
     .access_wdata       (access_wdata),

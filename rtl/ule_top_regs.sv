@@ -1,7 +1,6 @@
 module ule_top_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        request,
   input  logic [11:2] access_addr,
   input  logic [31:0] access_wdata,
@@ -194,21 +193,12 @@ module ule_top_regs (
   end
 
   // ring registers of each slice
-  // software writes them seldom, so each slice's set has a clock gate
   for (genvar n = 0; n < 4; n++) begin : g_slice
     logic selected;
-    logic ring_clk;
 
     assign selected = write_enable & slice_select[n];
 
-    ule_icg u_ring_gate (
-      .clk         (clk),
-      .enable      (selected | !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (ring_clk)
-    );
-
-    always_ff @(posedge ring_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         ring_base_lo[n] <= 32'd0;
         ring_base_hi[n] <= 9'd0;
