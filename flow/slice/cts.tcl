@@ -28,8 +28,10 @@ foreach bterm [$block getBTerms] {
 puts "input buffers added: $port_buffers"
 
 # output buffers
-# outputs driven by logic other than a flop or a buffer, such as the DRAM request queue's read mux,
-# get a buffer of their own as well
+# outputs driven by logic, such as the DRAM request queue's read mux, get a buffer of their own as well
+# The scan flops have an inverted output only, so a registered output leaves through an inverter straight
+# behind its flop. That inverter drives the port load within the limits and serves as the port's buffer,
+# so such an output gets no second one.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -39,6 +41,13 @@ foreach bterm [$block getBTerms] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [regexp $port_load_pattern [[[$driver getInst] getMaster] getName]]} {
     continue
+  }
+  set input [driver_input $driver]
+  if {[regexp {^INV} [[[$driver getInst] getMaster] getName]] && $input ne "NULL"} {
+    set source [$input getFirstOutput]
+    if {$source ne "NULL" && [regexp $port_load_pattern [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
   }
   insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
   incr port_buffers
