@@ -14,8 +14,58 @@ if {$step eq "tree"} {
 
   # The functional stages see the scan inputs as constants, so the slews of their nets into the slices
   # (a port buffer driving the length of the die, 360 ps at sign-off against the slice view's 300 ps)
-  # are repaired here.
+  # are repaired here. Every other net had its slews repaired in the functional stage and is held while
+  # this repair runs, so that no functional path changes after its own repair.
+  set block [ord::get_db_block]
+  set scan_path_cells {^(BUF|INV|HB)}
+  set scan_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match "${scan_in_port}\\\[*" [$bterm getName]]} {
+      # from the scan input through its buffers
+      set front [list $net]
+      while {[llength $front] > 0} {
+        set front [lassign $front net]
+        dict set scan_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || ![regexp $scan_path_cells [[$inst getMaster] getName]]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend front [$output getNet]
+            }
+          }
+        }
+      }
+    } elseif {[string match "${scan_out_port}\\\[*" [$bterm getName]]} {
+      # back from the scan output through the buffers that feed it alone
+      while {$net ne "NULL"} {
+        dict set scan_nets [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp $scan_path_cells [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net [driver_input $driver]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+          break
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $scan_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "shift slew repair: [dict size $scan_nets] scan nets open, [llength $held] nets held"
   repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   corner_summary shift_tree_limits $repair_corners
 
   guard_functional_paths $build_dir/$stage_cts.guard
