@@ -262,10 +262,11 @@ make-signoff-3; the same counts were first read on a development build whose
    inputs' hold needs their delay, and they keep their cells while hold is
    repaired, since hold repair had turned some into ``HB1xp67`` delay cells
    that drove long wires with slews over 150 ps.
-4. and 5. The request and response chains were not rebuilt in the RTL, which
-   stays frozen. With the fitted wire values (Parasitic correlation) and the
-   repairs of items 1 and 2, the request class holds 1,643 cells (4,858
-   before) and the response class 615 (3,249).
+4. The request chains were not rebuilt in the RTL, which stays frozen. With
+   the fitted wire values (Parasitic correlation) and the repairs of items 1
+   and 2, the request class holds 1,643 cells (4,858 before).
+5. The response chains were not rebuilt either. With the same wire values
+   and repairs, the response class holds 615 cells (3,249 before).
 6. No per-net layer assignment was made. The fitted values price M5 to M7
    at their own resistance, and the cells that drive nets mostly on M2 and
    M3 fell from 10,712 to 7,190.
