@@ -638,21 +638,25 @@ Completion tags     ``clk``                  tag write or read            1
 =================== ======================== =========================== =======
 
 Before the tree is built the gates' clock pins are taken off the clock net.
-After it, each gate is fed from the net of one of the register leaves
-nearest to its memory, that leaf's input or the net above, and takes one of
-the ``ICGx4`` to ``ICGx8DC`` cells in SLVT, LVT or RVT, so that its memory's
-clock pin lands nearest the registers' mean arrival at SS with the clock
-slew within 50 ps. A memory clock pin (25 fF) is too large a load for the
-smaller gates within that slew. The memory pins therefore keep their place
-in the tree, within the skew limits (Clock tree limits) and the 15 ps to
-which the slice's tree is built, and the gate stands where the memory's
-clock buffer stood, on the nearest M5 strap. No memory has a clock buffer
-of its own any more.
+A memory clock pin (25 fF) is too large a load for the smaller gates within
+the tree's 50 ps slew aim, so each memory gate is an ``ICGx6p67DC`` or
+``ICGx8DC``. Their clock pin loads a net as much as ten register clock pins,
+so each gate takes its clock through a small buffer of its own, which keeps
+that load off the tree's upper nets. After the tree is built, the buffer is
+fed from the net of one of the register leaves nearest to the memory or one
+of the nets above it, and the buffer and gate cells (SLVT, LVT or RVT) are
+chosen so that the memory's clock pin lands nearest the registers' mean
+arrival at SS. The memory pins therefore keep their place in the tree,
+within the skew limits (Clock tree limits), and the gate and its buffer
+stand where the memory's clock buffer stood, on the nearest M5 strap. The
+top does the same for its two memories.
 
 The enable must settle at the gate's clock pin, which is earlier than the
 memory's by the gate's delay (about 40 ps at SS with a memory pin as its
 load), less the gate's setup (about 45 ps at SS), where the memory asked
-only 50 ps before its own pin. An enable path thus loses about 35 ps. In
+only 50 ps before its own pin. An enable path thus loses about 35 ps. In the
+first routed slice with the gates the worst enable had 106.9 ps of setup
+slack at SS. In
 release 1.2 the memories' enables had at least 132 ps of setup slack at SS
 (the read enable of the hold buffer), so no enable needs to be made a cycle
 earlier. The gates' enable pins are hold endpoints like any other, repaired
@@ -697,38 +701,38 @@ Register clock gating
 
 Of the registers' clock pins, 6.05 of 6.34 mW in each slice and 2.30 of
 3.37 mW in the top are drawn by flops that no clock gate stops (Power by
-group, Access duty and register gating). Banks of 32 flops or more whose
-load enable is idle in more than half of the workload's cycles get a gate
-where the saving is at least 0.1 mW. Below that, the gate, its enable and
-the tree branch under it are judged to cost about what they save, so 14
-small idle banks in the slice and 5 in the top stay on the free clock.
+group, Access duty and register gating). The banks of 32 flops or more whose
+load enable is idle in more than half of the workload's cycles and whose gate
+would save at least 0.1 mW were gated in a first form of this change:
 
-====================================== ===== ====== ======= ===================================
-Bank                                   Gates Duty   Saving  Enable
-====================================== ===== ====== ======= ===================================
-DRAM request queue entries (slice)     4     0.0936 1.417   the entry's load, or reset
-Issue queue entries (slice)            8     0.0127 0.518   the entry's load
-Failed-transaction flags (slice)       1     0.0078 0.306   a refusal or a commit's close, or
-                                                            reset
-Ring registers of each slice (top)     4     0.0042 0.45    a register write to that slice, or
-                                                            reset
-====================================== ===== ====== ======= ===================================
+====================================== ===== ====== =======
+Bank                                   Gates Duty   Saving
+====================================== ===== ====== =======
+DRAM request queue entries (slice)     4     0.0936 1.417
+Issue queue entries (slice)            8     0.0127 0.518
+Failed-transaction flags (slice)       1     0.0078 0.306
+Ring registers of each slice (top)     4     0.0042 0.45
+====================================== ===== ====== =======
 
 The savings are in mW for one slice or for the top, from release 1.2's clock
-pin power of each bank less the gates' own. The gates are ``ule_icg`` cells
-written in the RTL, like the design's other gates, whose scan flush,
-equivalence and four-state runs are known to pass. Synthesis can infer gates
-as well, but that was not tried, because its gates would need their test
-enable tied to ``scan_en`` by hand and their own hints for the equivalence
-check. The gated registers take their input without a load condition, so
-the multiplexers that held them fall away. Each enable is a decode of
-registers (the queue's write pointer, the decision state, the APB write
-request). In release 1.2 the banks' data inputs, which their enables
-reached through the load multiplexers, had at least 65 ps of setup slack at
-SS (the queue's payload; 96 ps in the issue queue, 172 ps and more in the
-other banks). The gate's clock pin stands above the branch that it drives,
-so its enable loses about the insertion of that branch. Together they are planned to save about 2.2 mW
-in each slice and 0.45 mW in the top, 9.4 mW in the whole design.
+pin power of each bank less the gates' own, about 2.2 mW in each slice and
+0.45 mW in the top. The gates were ``ule_icg`` cells in the RTL, like the
+design's other gates, and not inferred by synthesis, which would have needed
+its gates' test enable tied to ``scan_en`` by hand and hints of its own for
+the equivalence check.
+
+The banks stay ungated. Behind the new gates the slice's tree builder ran
+224.6 to 234.1 ps of latency, where the design with the memory gates alone
+ran 210.6 to 222.2 ps, and the routed slices of two trial builds reached
+231.4 and 232.6 ps of insertion against the limit of 230 ps. The top, which
+brings its own registers to the slices' mean, ran 30 ps later than in
+release 1.2 and came to 398 of the 400 ps allowed across the hierarchy. A
+gated bank needs a branch of its own below its gate, and in those builds the
+gates' clock pins sat 23 to 28 ps later in the tree than in release 1.2,
+where the widest new branch, the request queue's 338 flops in each entry
+along the DRAM edge, took about 105 ps below its gate. The saving, under 3% of a slice's workload
+power once its memories are gated, does not pay for the insertion, and the
+14 smaller idle banks of the slice and 5 of the top save less still.
 
 Test
 ----
