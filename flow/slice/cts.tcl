@@ -106,10 +106,12 @@ proc memory_clock_trial {pin target slew_pins} {
 }
 
 # memory gates back on the tree
-# A memory clock pin loads a net as much as fifty flops, and its gate drives it alone. The gate is fed from
-# the net of one of the register leaves nearest to the memory, that leaf's input or the net above, and of the
-# pairs of feed and gate cell that keep the tree's slew limit at SS, the one whose memory arrival lies
-# nearest the registers' mean is kept.
+# A memory clock pin loads a net as much as fifty flops, and only the large gates drive it alone within the
+# slew aim. Their clock pin loads a net as much as ten flops, so each gate takes its clock through a small
+# buffer of its own, which keeps that load off the tree's upper nets. The buffer is fed from the net of one
+# of the register leaves nearest to the memory or from one of the nets above it, and of the feeds,
+# buffers and gates that keep the tree's slew limit at SS, the one whose memory arrival lies nearest the
+# registers' mean is kept.
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 set target [mean_clock_arrival clk SS]
@@ -119,83 +121,94 @@ dict for {gate_name iterm} $memory_gates {
   lassign [box_centre [$iterm getBBox]] x y
   set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
   set feeds {}
+  set low_feeds {}
   foreach leaf $near {
-    lappend feeds [$leaf getNet] [driver_input $leaf]
-    set above [[driver_input $leaf] getFirstOutput]
-    if {$above ne "NULL" && [regexp $clock_cell_pattern [[[$above getInst] getMaster] getName]]} {
-      lappend feeds [driver_input $above]
+    lappend feeds [$leaf getNet]
+    lappend low_feeds [$leaf getNet] [driver_input $leaf]
+    set net [driver_input $leaf]
+    for {set level 0} {$level < $memory_feed_levels && $net ne "NULL"} {incr level} {
+      lappend feeds $net
+      set above [$net getFirstOutput]
+      if {$above eq "NULL" || ![regexp $clock_cell_pattern [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      set net [driver_input $above]
     }
   }
   set feeds [concat [list [[lindex $near 0] getNet]] [lsort -unique [lrange $feeds 1 end]]]
 
+  # A gate that switches a memory's clock pin and is left at the row's end beside the macro sends its
+  # current along the rail to the strap, which made the worst static drop of the slice, so it stands at the
+  # nearest M5 strap of the cell grid, with its buffer beside it.
   set inst [$block findInst $gate_name]
-  set input [$inst findITerm CLK]
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  set strap_x [nearest_strap $power_net $strap_layer $x $y [expr {$macro_halo_x + 1.0}]]
+  $inst setLocation [expr {$strap_x - [[$inst getMaster] getWidth] / 2}] $y
+  [$inst findITerm CLK] connect [lindex $feeds 0]
+  set buffer [insert_buffer -buffer_cell [lindex $memory_feed_cells 0] -load_pins [get_pins $gate_name/CLK] \
+    -location [list [expr {double($strap_x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
+  set buffer_name [get_full_name $buffer]
+  set input [[$block findInst $buffer_name] findITerm A]
+  # Each feed is first tried with the fastest pair, and only a feed that leaves the memory early or on time
+  # with it, by no more than the slowest pair can make up, is tried with every pair.
   set choice {}
+  set slew_pins [list $buffer_name/A $buffer_name/Y $gate_name/CLK $gate_name/GCLK]
   foreach feed $feeds {
-    $input connect $feed
-    foreach cell $memory_gate_cells {
-      replace_cell $gate_name $cell
-      lassign [memory_clock_trial $pin $target [list $gate_name/CLK $gate_name/GCLK]] gap slew
-      if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
-        set choice [list $gap $feed $cell ""]
-      }
-    }
     $input disconnect
-  }
-
-  # A gate that lands off the mean on every feed, or whose clock pin would load an upper net beyond the slew
-  # aim, gets a small buffer ahead of it, which takes the gate's clock pin off the feed and whose delay fills
-  # the step.
-  if {$choice eq "" || abs([lindex $choice 0]) > $memory_clock_step} {
     $input connect $feed
-    set delay [insert_buffer -buffer_cell [lindex $memory_delay_cells 0] -load_pins [get_pins $gate_name/CLK] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock]
-    set delay_name [get_full_name $delay]
-    set delay_inst [$block findInst $delay_name]
-    set delay_input [$delay_inst findITerm A]
-    $delay_input disconnect
-    foreach feed $feeds {
-      $delay_input connect $feed
-      foreach delay_cell $memory_delay_cells {
-        replace_cell $delay_name $delay_cell
-        foreach cell $memory_gate_cells_behind_delay {
-          replace_cell $gate_name $cell
-          lassign [memory_clock_trial $pin $target [list $delay_name/A $delay_name/Y $gate_name/CLK $gate_name/GCLK]] \
-            gap slew
-          if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
-            set choice [list $gap $feed $cell $delay_cell]
-          }
+    replace_cell $buffer_name [lindex $memory_feed_cells 0]
+    replace_cell $gate_name [lindex $memory_gate_cells 0]
+    lassign [memory_clock_trial $pin $target $slew_pins] fastest slew
+    if {$fastest > $memory_clock_step || $fastest < -$memory_feed_range} {
+      continue
+    }
+    foreach buffer_cell $memory_feed_cells {
+      replace_cell $buffer_name $buffer_cell
+      foreach cell $memory_gate_cells {
+        replace_cell $gate_name $cell
+        lassign [memory_clock_trial $pin $target $slew_pins] gap slew
+        if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+          set choice [list $gap $feed $buffer_cell $cell]
         }
       }
-      $delay_input disconnect
     }
-    if {$choice ne "" && [lindex $choice 3] eq ""} {
-      set delay_net [[$delay_inst findITerm Y] getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay_inst
-      odb::dbNet_destroy $delay_net
+  }
+
+  # A memory that stays off the mean by more than a step may take its gate straight on a leaf's net or input
+  # instead, where the gate's clock pin weighs on a few leaves only.
+  set gate_input [$inst findITerm CLK]
+  set buffered_net [$gate_input getNet]
+  if {$choice eq "" || abs([lindex $choice 0]) > $memory_clock_step} {
+    $input disconnect
+    $gate_input disconnect
+    foreach feed [lsort -unique $low_feeds] {
+      $gate_input connect $feed
+      foreach cell $memory_gate_cells {
+        replace_cell $gate_name $cell
+        lassign [memory_clock_trial $pin $target [list $gate_name/CLK $gate_name/GCLK]] gap slew
+        if {$slew <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
+          set choice [list $gap $feed "" $cell]
+        }
+      }
+      $gate_input disconnect
     }
+    $gate_input connect $buffered_net
   }
   require {[llength $choice] > 0} "no gate keeps the clock slew at $memory within $clock_slew_aim ps"
-  lassign $choice gap feed cell delay_cell
+  lassign $choice gap feed buffer_cell cell
+  $input disconnect
   replace_cell $gate_name $cell
-  if {$delay_cell eq ""} {
-    $input connect $feed
+  if {$buffer_cell eq ""} {
+    $gate_input disconnect
+    odb::dbInst_destroy [$block findInst $buffer_name]
+    odb::dbNet_destroy $buffered_net
+    $gate_input connect $feed
     puts "$memory: behind a $cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
   } else {
-    $delay_input connect $feed
-    replace_cell $delay_name $delay_cell
-    puts "$memory: behind a $cell and a $delay_cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
+    $input connect $feed
+    replace_cell $buffer_name $buffer_cell
+    puts "$memory: behind a $cell and a $buffer_cell from [$feed getName], [format %+.1f $gap] ps from the registers' mean at SS"
   }
   estimate_parasitics -placement
-
-  # A gate that switches a memory's clock pin and is left at the row's end beside the macro sends its
-  # current along the rail to the strap, which made the worst static drop of the slice, so it moves to the
-  # nearest M5 strap of the cell grid.
-  lassign [box_centre [$inst getBBox]] gate_x gate_y
-  set strap_x [nearest_strap $power_net $strap_layer $gate_x $gate_y [expr {$macro_halo_x + 1.0}]]
-  $inst setLocation [expr {$strap_x - [[$inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
 }
 
 source [file join $script_dir .. scan_order.tcl]

@@ -54,13 +54,17 @@ set leaves [register_leaves]
 set ::clock_tree_built 1
 read_backend_constraints
 
-# A memory clock pin loads a net as much as fifty flops, and its gate drives it alone. The gate is first hung
-# on the register leaf nearest to the memory and then moved to the feed and cell that put the memory's clock
-# nearest the registers' mean arrival, among the nets of the nearest leaves and those above and below them.
+# A memory clock pin loads a net as much as fifty flops, and its gate drives it alone. The gate's buffer is
+# first hung on the register leaf nearest to the memory and then moved to the feed and cell that put the
+# memory's clock nearest the registers' mean arrival, among the nets of the nearest leaves and those above
+# and below them.
 dict for {memory gate} $memory_gates {
   lassign [box_centre [[[$block findInst $memory] findITerm $memory_clock_pin] getBBox]] x y
   set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
+  replace_cell [$gate getName] $memory_gate_cell
   [$gate findITerm CLK] connect [[lindex $near 0] getNet]
+  insert_buffer -buffer_cell [lindex $memory_feed_cells 0] -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock
   set more_feeds {}
   foreach driver $near {
     lappend more_feeds [$driver getNet]
@@ -68,7 +72,7 @@ dict for {memory gate} $memory_gates {
       lappend more_feeds [driver_input $driver]
     }
   }
-  feed_clock_pin $memory $memory_clock_pin memory_clock $memory_gate_cells no_insertion -placement $more_feeds
+  feed_clock_pin $memory $memory_clock_pin memory_clock $memory_feed_cells no_insertion -placement $more_feeds
 }
 
 source [file join $script_dir .. scan_order.tcl]

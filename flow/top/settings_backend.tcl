@@ -38,11 +38,13 @@ set clock_gate_pattern {ICG*}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set memory_clock_pin clk
 set memory_leaf_choices 6
-# The table's memory stands some 36 um west of the nearest leaf, so its gate's feed carries that wire. The
-# LVT and RVT gates, slower at each size, fill the steps that the SLVT cells leave between feeds.
-set memory_gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
-  ICGx8DC_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
-  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+# A memory's clock gate is one that drives the memory's pin within the slew aim, and it takes its clock
+# through a small buffer, which keeps the gate's large clock pin off the tree's upper nets. The table's
+# memory stands some 36 um west of the nearest leaf, so that buffer's feed carries the wire, and its LVT and
+# RVT cells and delay cells fill the steps between feeds.
+set memory_gate_cell ICGx8DC_ASAP7_75t_SL
+set memory_feed_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # repair
 # Setup is repaired to 40 ps on the routes, and hold repair keeps that much. Flat timing counts the host
@@ -200,13 +202,12 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
   set pin [get_pins $name/$pin_name]
   set iterm [[$block findInst $name] findITerm $pin_name]
   set driver [[$iterm getNet] getFirstOutput]
-  set input_pin A
-  set output_pin Y
+  # behind a clock gate, the buffer that feeds the gate is the one to place
   if {$driver ne "NULL" && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
-    set inst [$driver getInst]
-    set input_pin CLK
-    set output_pin GCLK
-  } elseif {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
+    set driver [[[$driver getInst] findITerm CLK] getNet]
+    set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
+  }
+  if {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]} {
     set inst [$driver getInst]
   } else {
     lassign [box_centre [$iterm getBBox]] x y
@@ -214,7 +215,7 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name $prefix]
     set inst [$block findInst [get_full_name $buffer]]
   }
-  set input [$inst findITerm $input_pin]
+  set input [$inst findITerm A]
 
   # feeds through buffers alone, so that the edge keeps its sense
   lassign [box_centre [$iterm getBBox]] x y
@@ -269,8 +270,8 @@ proc feed_clock_pin {name pin_name prefix cells insertion estimate {more_feeds {
         replace_cell [$inst getName] $cell
         estimate_parasitics {*}$estimate
         set slew [get_property $pin slew_max]
-        set feed_slew [get_property [get_pins [$inst getName]/$input_pin] slew_max]
-        set drive_slew [get_property [get_pins [$inst getName]/$output_pin] slew_max]
+        set feed_slew [get_property [get_pins [$inst getName]/A] slew_max]
+        set drive_slew [get_property [get_pins [$inst getName]/Y] slew_max]
         set gap [expr {[pin_arrival $pin SS] + [$insertion $slew] - $target}]
         if {max($slew, $feed_slew, $drive_slew) <= $clock_slew_aim && ($choice eq "" || abs($gap) < abs([lindex $choice 0]))} {
           set choice [list $gap $feed $cell $place_x $place_y]
