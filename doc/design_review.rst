@@ -191,25 +191,26 @@ follow, and the plan was changed for each.
 == ============================================= ======== ============================================ ============================================
 #  Failing case                                  Severity Fix                                          Covered by
 == ============================================= ======== ============================================ ============================================
-1  The plan said that the table reads the        medium   The read stage uses only the read of the     Top testbench on RTL and on both netlists
-   ingress head's entry in every cycle that the           cycle in which it takes the head and marks a (its commit and write cases and the
-   head waits. A write taken before its TID's             head whose TID's completion has left since,  sustained workload's figures), with the
-   completion and decided after it would then             so the other reads were never used. The      table read only as the head is taken
-   find the TID idle and open a new transaction,          table now reads only in that cycle, and the
-   where write error 2 is due. If the reads are           plan says so. Its duty falls from 60.5% to
-   unused, the 60.5% duty is not needed.                  about 19.5% of the workload's cycles.
+1  The plan said that the table reads the        medium   The read stage uses only the read of the     Top testbench on RTL and on both netlists,
+   ingress head's entry in every cycle that the           cycle in which it takes the head, keeps its  with an assertion that the table is read
+   head waits. A write taken before its TID's             own copy, and marks a head whose TID's       only when a read is issued. No case of the
+   completion and decided after it would then             completion has left since, so the other      fixed testbench is known to hold a write at
+   find the TID idle and open a new transaction,          reads were never used. The table now reads   the ingress head across its TID's
+   where write error 2 is due. If the reads are           only in that cycle, and the plan says so.    completion, and none was added.
+   unused, the 60.5% duty is not needed.                  Its duty falls from 60.5% to about 19.5% of
+                                                          the workload's cycles.
 2  The plan claimed that a gate's enable has no  low      The claim is withdrawn. The gates' enable    Sign-off hold at FF in ``func`` and
    hold concern. At FF the gate's clock pin is            pins are hold endpoints like any other and   ``shift`` on the release layouts
    only a short gate delay ahead of the mean,             are repaired at FF in both modes.
    and a register up to 30 ps early can clock
    before it.
-3  Nothing observes the gates. A gate held open  low      The sign-off power run gives each gated      ``make power-duty`` on the release run's
-   passes every test, since the macro's own               memory pin's toggle rate, which is set       activity: toggle rate against duty for every
-   enable still decides the access, and no run            against its enable's duty. No assertion was  memory clock pin
+3  Nothing observes the gates. A gate held open  low      The release run's power step gives each      ``make power-duty-gated`` in ``make
+   passes every test, since the macro's own               gated memory pin's toggle rate, which is set signoff``: toggle rate against duty for
+   enable still decides the access, and no run            against its enable's duty. No assertion was  every memory clock pin
    measures the saving.                                   added, as the testbench is fixed.
 4  The plan gave the memory pins the slice's 15  low      The Power section now names the clock tree   ``make clock-tree-slice`` and ``make clock-
-   ps of skew, where its Clock tree limits table          limits and the 15 ps to which the slice's    tree-top`` on the release layouts
-   gives the slice 30 ps.                                 tree is built.
+   ps of skew, where its Clock tree limits table          limits.                                      tree-top`` on the release layouts
+   gives the slice 30 ps.
 5  The plan's totals did not recompute from its  low      Duties are given to four digits. Release     None beyond finding 3
    three-digit duties, and release 1.2's total            1.2's total is 321.1 mW by groups (321.0 mW
    by groups is 321.1 mW, not 321.0 mW.                   is sign-off's own figure).

@@ -88,29 +88,36 @@ SS to meet it, which leaves margin at TT and FF.
 
 Both trees are built of SLVT buffers under a skew bound, and the RTL's x1
 clock gates are sized to ``ICGx4_ASAP7_75t_SL`` before the tree, which takes
-two levels out of the gated branches. The slice's tree is balanced to within
-15 ps. The top's tree drives the top's registers and clock gates. Each slice
-``clk`` pin and each top memory clock pin has a buffer of its own, whose feed
-(a net of the top's tree near the block, or above or below it) and cell are
-chosen after the tree, so that the memory's clock pin, or the slice's
-registers at the pin's arrival plus the insertion delay that the slice's
-Liberty view gives at the pin's slew, land on the mean arrival of the top's
-own registers at SS. The slices' feeds are chosen again on the global routes.
-These buffers may be SLVT, LVT or RVT cells, because the slower thresholds
-give the steps of a few picoseconds that lie between two levels of the tree.
-A feed and cell are taken only where the slew at the buffer's input, at its
-output and at the pin stays within 50 ps at SS, which leaves room for routed
-wires that come out slower than estimated. The nine memories inside each
-slice hang on buffers of their own in the same way, fed from the nets of the
-six register leaves nearest to each, from the same choice of cells, and
-placed at an M5 strap. A memory that stays more than 8 ps early on its best
-feed, because only strong cells drive its two clock pins within the slew
-aim, gets a small buffer or delay cell ahead of its own (none did in
-release 1.2). A clock
-gate that the top moves one level down the tree, because its enable misses
-setup, drives the net of the buffer that stood below it and takes the
-smallest gate cell that keeps that net within the slew aim. No gate was
-lowered in release 1.2.
+two levels out of the gated branches. The slice's tree is built to a 15 ps
+bound. The top's tree drives the top's registers and clock gates. Each slice
+``clk`` pin has a buffer of its own, whose feed (a net of the top's tree near
+the block, or above or below it) and cell are chosen after the tree, so that
+the slice's registers at the pin's arrival plus the insertion delay that the
+slice's Liberty view gives at the pin's slew land on the mean arrival of the
+top's own registers at SS. The slices' feeds are chosen again on the global
+routes. These buffers may be SLVT, LVT or RVT cells, because the slower
+thresholds give the steps of a few picoseconds that lie between two levels of
+the tree. A feed and cell are taken only where the slew at the buffer's
+input, at its output and at the pin stays within 50 ps at SS, which leaves
+room for routed wires that come out slower than estimated.
+
+Every memory clock pin is gated by its own access: the write and read clocks
+of each register file by its write and read enables, and the clock of each
+single-port memory by its chip enable. The gate (``ule_icg``) stands inside
+the memory's wrapper, its test enable is ``scan_en``, and the memory's own
+enables stay connected, so each access happens in the same cycle as with a
+free clock. In ``shift`` every memory clock runs. Without a read clock edge
+a memory's output holds the last data read. Each gate is an
+``ICGx6p67DC`` or ``ICGx8DC``, which drive a memory clock pin within the
+slew aim, and takes its clock through a small buffer of its own, since its
+clock pin loads a net as much as ten register clock pins. The gates are taken
+off the clock net before the tree is built. After it, each gate's buffer is
+fed from the net of one of the register leaves nearest to its memory or from
+one of the nets above (a memory still more than 3 ps off may take its gate
+straight on a leaf's net or input), and the buffer and gate cells are chosen
+so that the memory's clock pin lands on the registers' mean arrival at SS.
+Gate and buffer stand at the nearest M5 strap of the cell grid. The slice
+holds 17 memory gates and the top two.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and
