@@ -304,8 +304,11 @@ Memory                Level Count  Power
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
 the sustained workload was 75.5 mW for one slice and 321.0 mW for the top
-with its four slices (make-signoff-7). Both are estimates, since the
-memories' power is the figure above.
+with its four slices in release 1.2 (make-signoff-7). With the memory clocks
+gated (make-signoff-9, commit 0566893, not a release) it was 36.05 mW for
+one slice and 158.6 mW for the top with its slices, of which the memory
+clock pins drew 6.47 mW in each slice and 0.54 mW in the top. All are
+estimates, since the memories' power is the figure above.
 
 Scan
 ----

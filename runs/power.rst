@@ -520,3 +520,31 @@ draws no clock pin power while its gate is closed. Only the typical corner
 and the sustained workload are covered. The RTL is read from the working
 tree and must be the one that the sign-off run covered. The script checks
 only that each always_ff block it uses has a coverage count at its line.
+
+Release 1.3 run
+---------------
+
+``make power-groups`` and ``make power-duty-gated`` on make-signoff-9
+(commit 0566893), the release run with the memory clocks gated, which did not
+become a release (``runs/release-1.3.rst``). In mW.
+
+====================================== ======= ======= =======
+Group                                  1.2     Run     Change
+====================================== ======= ======= =======
+Slice: memory clock pins               45.730  6.466   -39.264
+Slice: clock tree and gates            3.086   3.040   -0.046
+Slice: register clock pins             6.336   6.333   -0.003
+Slice, whole                           75.463  36.053  -39.410
+Top: memory clock pins                 5.380   0.537   -4.843
+Top: clock tree and gates              2.157   2.010   -0.147
+Top: hold buffers                      0.053   0.293   +0.240
+Top without the slices                 19.254  14.508  -4.746
+Total                                  321.107 158.719 -162.388
+Sign-off ``power_mw``                  320.975 158.604 -162.371
+====================================== ======= ======= =======
+
+Every memory clock pin toggles at its enable's duty (``make
+power-duty-gated``: 19 of 19 agree, the slice's duties as in release 1.2 and
+the table's 0.1907 where it was 0.6046), and no pin at either level is
+without workload activity. The slice's memory clock pins draw exactly the
+planned 6.466 mW and the top's 0.537 mW.

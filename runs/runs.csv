@@ -51,3 +51,8 @@ make-signoff-7,2026-12-26,3764cf2,both,release,0.0382,0,0.0097,,0,,,"release 1.2
 signoff-slice-10,2026-12-26,3764cf2,ule_slice,sign-off,0.0562,0,0.0116,,0,,35269,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 27 checks pass, mutants 24/30; figures as signoff-slice-9 (same layout); placed 42,887"
 signoff-top-6,2026-12-26,3764cf2,ule_top,sign-off,0.0457,0,0.0098,,0,,,"whole run in make-signoff-7 with --record: SIGNOFF OPEN, 28 checks pass, levels open; electrical, routing, DRC, LVS pass; hold +10.8 ps func FF, +9.8 ps shift FF; port skew 11.7 ps; IR 1.465% VDD, 1.516% VSS; 321.0 mW with the slices; placed 31,831"
 flat-ref-1,2026-12-27,e29dd92,both,flat,0.0382,,0.0200,,,,,"make flat-reference on make-signoff-7's layouts: dram0_req_strb[11] setup at SS +38.2 ps in the router's timer (budget from u_egress.g_slice[0].u_lines.g_line[0].low[41] at 331.2 ps) and +78.2 ps in OpenSTA (u_slice1/u_hold_buffer.gen_strobe[22].bits[53] at 380.8 ps), flat mean 355.6 ps; host_rsp_data[39] hold at FF +20.0 ps router (reference at 259.1 ps) and +48.4 ps OpenSTA (225.9 ps), mean 242.9 ps"
+dev-memgate-1,2026-12-27,3822f03,ule_slice,dev,0.0497,0,0.0119,,,,,"slice with memory gates hung straight on the tree (no feed buffers), signoff --only slack,electrical,clocks: pass; sign-off clock skew 29.5 ps; gate enables +106.9 ps at SS"
+dev-reggate-1,2026-12-27,298a30a,ule_slice,dev,0.0563,0,0.0115,,,,,"slice with memory and register gates: builder latency 222.4-233.4 ps; routed insertion 209.7-231.4 ps (over 230); signoff skew 21.8 ps; top tree mean 397.5 ps, across 398.1 of 400 ps"
+dev-feed-1,2026-12-27,0566893,ule_slice,dev,,,,,,,,"memory-gated slice with the gates' feed buffers: 17 memory pins -0.9 to +5.2 ps from the mean at the tree; routed registers 200.0-220.1 ps (skew 20.1); builder 210.6-222.2 ps; top own 18.6 ps, across 25.9 ps"
+make-signoff-8,2026-12-27,7d29fd3,both,release,,,,,,,,"release run stopped in backend-slice: a dev build of the same commit put the slice's insertion over 230 ps"
+make-signoff-9,2026-12-27,0566893,both,release,0.0450,0,0.0092,,0,,,"release run, fresh clone, empty build: all steps pass but cell-count (top 34,045 > 34,000, 909 more hold cells than 1.2); slice SIGNOFF OPEN (mutants 24/30) setup +57.3 hold +11.7 36.05 mW; top SIGNOFF OPEN (levels) setup +45.0 hold +10.1 func +9.2 shift 158.6 mW; flat +40.5 / +8.9; slice skew 20.1 ps"

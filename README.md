@@ -21,7 +21,8 @@ memories, budgets, floorplan, cell count, clocking and test),
 `integration.rst` (hand-off notes for chip integration). Run records are in
 `runs/`, with the table of runs and their commits in `runs/runs.csv`, the
 closure work in `runs/closure.rst` and the release runs in
-`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`.
+`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst` and
+`runs/release-1.3.rst` (a release run that did not become a release).
 
 ## Status
 
@@ -39,8 +40,20 @@ clock, IR, cell-count and SLVT targets are met. Chip integration should take
 release 1.2 (commit 3764cf2). A first release run of this release,
 make-signoff-6 at commit e8a5ec6, ended with the top in SIGNOFF FAIL on 5
 slice scan-input slews, which commit 066ccc6 mended; the slice's layout of
-both runs is the same. The figures below come from make-signoff-7 unless the
-run column says otherwise, and the commits after 3764cf2 change no layout
+both runs is the same. The figures of the first table come from
+make-signoff-7 unless the run column says otherwise.
+
+Release 1.3, power recovery, is not made yet. Its release run,
+make-signoff-9 at commit 0566893 (`runs/release-1.3.rst`), gates every
+memory clock pin by its own access and reads the top's transaction table
+only when its read stage takes the ingress head. The whole design's
+workload power falls from 321.0 to 158.6 mW. Every step passed but
+`cell-count`: the top places 34,045 cells against 34,000, with 909 more hold
+cells than release 1.2, mostly on the DRAM ports, where the slice's wider
+tree (20.1 ps of skew against 14.0 ps) clocks the DRAM-input registers
+later (a reading of the run's reports, not yet tested by a build). Chip integration should take release 1.2 until a release 1.3 run
+passes every step. The second table gives make-signoff-9 against the targets
+of release 1.3. The commits after 0566893 change records and no layout
 input.
 
 Release 1.2 removes the regressions of release 1.1 at their causes. The
@@ -90,6 +103,25 @@ placed cells (31,831) and keeps release 1.1's wire values and hand-off SPEF.
 | Scan flush of every chain, routed netlists | pass | 8 chains | 40 chains, 57,410 flops | pass | pass | make-signoff-7 |
 | Four-state reset, RTL and netlist | no unknown control output | pass | pass | pass | pass | make-signoff-7 |
 
+| Target of release 1.3 | Bound | make-signoff-9 | Met |
+|---|---|---|---|
+| Memory clock pins, slice / top | duty x release 1.2's pin power + 10%: 7.11 / 0.59 mW | 6.466 / 0.537 mW | yes |
+| Own workload power, slice / top | 80% of the planned saving: at most 44.1 / 15.4 mW | 36.05 / 14.51 mW (planned saving 100% / 98% reached) | yes |
+| Whole design at the workload | against 321.0 mW | 158.6 mW (sign-off), 158.7 mW (groups) | |
+| Setup at SS: slice / top / flat | release 1.2 less 10 ps: 46.2 / 35.7 / 28.2 ps | +57.3 / +45.0 / +40.5 ps | yes |
+| Hold at FF, func and shift: slice / top / flat | release 1.2 less 3 ps | +11.7, +11.7 / +10.1, +9.2 / +8.9, +8.9 ps | yes |
+| Clock skew at SS: slice own / top own / across | 15 / 30 / 60 ps | 20.1 / 18.6 / 25.9 ps | **no** (slice) |
+| Insertion at SS: slice / across | 230 / 400 ps | 220.1 / 370.4 ps | yes |
+| Clock-path slew | 60 ps | 50.2 / 56.2 ps | yes |
+| Throughput and latency | 2.000, 9.000 (8.937 at the top), 8 cycles | the same | yes |
+| SLVT, routed | 32% | 4.2% / 9.6% | yes |
+| IR drop, slice / top / sum | 1% / 2% / 3% | VDD 0.832 / 0.700 / 1.532%, VSS 0.502 / 0.724 / 1.227% | yes |
+| DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | yes |
+| Outlines | unchanged | unchanged | yes |
+| Top placed cells, taps and blocks aside | at most 34,000 | **34,045** | **no** |
+| Withdrawn macro | absent | absent | yes |
+| Mutants, slice | no fewer than release 1.2 (24 of 30, control 19 of 20) | 24 of 30, 19 of 20 | yes |
+
 Open items:
 
 - The slice's mutant check catches 24 of 30 drawn mutants (85% needed); 19
@@ -98,31 +130,36 @@ Open items:
   that the slice's interface allows at 16 scoreboard entries kills them
   (`signoff/pending` gives each). The top's `levels` check stays open with
   it. The benches are locked, so no test was added.
-- The top's own workload power is the next job and was not worked on in
-  this release (19.25 mW, release 1.1 19.21 mW; `runs/power.rst`).
+- Release 1.3 is open: its run make-signoff-9 fails `cell-count` (the top
+  at 34,045 placed cells against 34,000) and misses the slice's 15 ps skew
+  (20.1 ps). Both follow the slice's tree, whose registers spread 200.0 to
+  220.1 ps at SS where release 1.2's spread 197.8 to 211.9 ps; the memory
+  pins lie inside that spread. The tree builder reported 11.6 ps of skew
+  before routing, against 7.9 ps in release 1.2, on a placement that
+  differs from release 1.2's by the memory gates and the output-buffer mend.
+- The register banks stay ungated (`doc/plan.rst`, Power): gates on the four
+  largest idle banks deepened the slice's tree past its 230 ps insertion
+  limit in two trial builds, for about 2.2 mW per slice.
 - The crossing check leaves the `shift` mode out and judges no scan path
   (`hierarchy:shift-crossings`, tried again with this release's sign-off
   command on make-signoff-6's and make-signoff-7's tops, the same note).
-- The slice now buffers every output that logic other than a flop or a
-  buffer drives, 682 outputs. The electrical check named 337 of them (the
-  DRAM request outputs, make-signoff-4); the other 345 were driven without a
-  buffer in release 1.1 and passed that check, so their buffers are likely
-  not needed. Their drivers were not read one by one.
-- The top's shift stage repairs slews before the guard that keeps the
-  functional paths, so it may resize cells on functional paths; the
-  release's functional figures above are read after it.
+- In release 1.2 the slice buffered every output that logic other than a
+  flop or a buffer drives, 682 outputs; since commit 004eaf9 only the 337
+  DRAM request outputs, driven by the queue's read mux, keep a buffer, and
+  the 345 outputs driven by an inverter straight behind a flop do not
+  (make-signoff-9). In release 1.2 the top's shift stage repaired slews
+  before the guard of the functional paths and buffered four slice response
+  inputs; since commit fe97b93 it holds every net but the scan nets while it
+  repairs (make-signoff-9). Release 1.2 itself keeps both.
 - The estimates of placement and global routing read the median net 6 to
   14% above sign-off's extraction (slice +14.1% placed, +10.6% global
   route; top +6.2%, +12.4%). The hand-off extraction equals sign-off's on
   every net.
-- The slice's delay cell ahead of an early memory's clock buffer has not
-  run in any build: in integ-2 and later every memory landed within 3 ps of
-  the mean on its own buffer, after the output buffers had changed the
-  placement. The sizing of a clock gate that the top lowers has not run in
-  any build since it was written: no gate's enable missed setup at the tree in
-  integ-2, integ-3, integ-4 or make-signoff-5 to make-signoff-7, so no gate
-  was lowered. The 66 ps of slew that it answers (integ-1) went with the
-  placement of that build, not with the fix.
+- In release 1.2 the slice's delay cell ahead of an early memory's clock
+  buffer and the sizing of a clock gate that the top lowers never ran in any
+  build. Both branches are removed since commits 8c8a8ec and dd7d46e; the
+  memory gates' feed buffers, which take their place, run in every build and
+  log their choice for each memory (make-signoff-9).
 - The router's repairs do not buffer against switching neighbours at the
   top, and its padding of narrow hold ends is off at both levels' hold
   repairs that set the margin as uncertainty; crosstalk is not analysed by
@@ -164,6 +201,7 @@ them (`build/ule_slice/views/`), as `make signoff` does.
 | `make cell-count` | placed cells of each level by kind; fails when the top places more than 34,000 |
 | `make top-cells` | the top's repair, port and hold cells by cause, net class, layer and stage |
 | `make power-groups` | the workload power of each level by group, on the sign-off run's inputs |
+| `make power-duty power-duty-gated` | access duty of every memory clock pin and register bank from the workload, and each gated memory pin's toggle rate against its enable's duty |
 | `make rc-correlation rc-slacks` | the flow's wire estimates and extraction against sign-off's, net by net, and its slacks against sign-off's on the 100 worst endpoints |
 | `make picture-slice-routed` | the small picture of the routed slice |
 | `make port-queue-proof` | proof that the slice's DRAM request queue behaves at its ports as the shift queue of release 1.1 did, in every cycle of legal input (needs SymbiYosys) |
