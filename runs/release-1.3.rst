@@ -13,8 +13,8 @@ stage, a reST warning).
 The release run, make-signoff-9, built commit 0566893 with one ``make
 signoff`` from a fresh clone and an empty build folder, with four threads
 (``make signoff THREADS=4``) and ``FLOW_HOME``, ``PDK_ROOT`` and ``TMPDIR``
-as ``.ci/run`` sets them. It started at 04:22:33 on 2026-12-27 and its last
-step began at 07:17:54. Every step passed but ``cell-count``: the top
+as ``.ci/run`` sets them. It started at 04:22:33 on 2026-12-27 and ended at
+07:24:10 (3 h 2 min). Of its 24 steps 23 passed and ``cell-count`` failed: the top
 places 34,045 cells, taps and blocks aside, against the limit of 34,000.
 The run therefore did not become release 1.3, and release 1.2 stays the
 release for chip integration. No testbench, case, limit or lock file
@@ -65,7 +65,7 @@ power-duty         07:15:47  pass    access duties of the memory clock pins and 
 power-duty-gated   07:16:19  pass    all 19 memory clock pins toggle at their enable's duty
 rc-correlation     07:16:48  pass    hand-off SPEF against sign-off's
 rc-slacks          07:17:40  pass    flow against sign-off on the 100 worst endpoints
-worst-paths        07:17:54          running when this record was written
+worst-paths        07:17:54  pass    the ten worst setup paths of each scope, not copied into runs/
 ================== ========= ======= ==============================================================
 
 Power
@@ -95,7 +95,7 @@ cycles now, the tags' in 0.89%). ``make power-duty-gated`` finds each of the
 19 memory clock pins behind its own gate, toggling at exactly its enable's
 duty, and no pin without workload activity at either level (sign-off's
 power runs list none either). The slice's saving is 100% of the plan's and
-the top's 98%.
+the top's 98%. The run's workload window is release 1.2's (41,967 cycles).
 
 Timing and clocks against release 1.2
 -------------------------------------
@@ -211,8 +211,9 @@ Failed or unchecked
   30 ps limit. One attempt at it was made (the memory gates' feed buffers,
   which brought the memory pins inside the registers' spread); the
   registers' own spread was not worked on.
-- ``worst-paths`` was still running when this record was written, and
-  ``runs/worst_paths.rst`` and ``runs/signoff.csv`` remain release 1.2's.
+- ``runs/worst_paths.rst`` and ``runs/signoff.csv``, which the run rewrote
+  in its own clone, remain release 1.2's here, since the run is not a
+  release; its figures above are read from its sign-off reports.
 - Shift-mode flat timing was not run in OpenSTA, and crosstalk is not
   analysed, as in release 1.2.
 - The gates' enable hold at FF is covered by sign-off's hold check only; no
