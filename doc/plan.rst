@@ -648,8 +648,11 @@ of the nets above it, and the buffer and gate cells (SLVT, LVT or RVT) are
 chosen so that the memory's clock pin lands nearest the registers' mean
 arrival at SS. The memory pins therefore keep their place in the tree,
 within the skew limits (Clock tree limits), and the gate and its buffer
-stand where the memory's clock buffer stood, on the nearest M5 strap. The
-top does the same for its two memories.
+stand where the memory's clock buffer stood, on the nearest M5 strap. A
+memory that no buffered feed brings within 3 ps of the mean may take its
+gate straight on a leaf's net or input, where the gate's clock pin weighs
+on a few leaves only (four of the slice's 17 in make-signoff-9). The top
+does the same for its two memories, with the buffer always.
 
 The enable must settle at the gate's clock pin, which is earlier than the
 memory's by the gate's delay (about 40 ps at SS with a memory pin as its
@@ -730,7 +733,9 @@ release 1.2 and came to 398 of the 400 ps allowed across the hierarchy. A
 gated bank needs a branch of its own below its gate, and in those builds the
 gates' clock pins sat 23 to 28 ps later in the tree than in release 1.2,
 where the widest new branch, the request queue's 338 flops in each entry
-along the DRAM edge, took about 105 ps below its gate. The saving, under 3% of a slice's workload
+along the DRAM edge, took about 105 ps below its gate (late arrivals with
+placement parasitics, read by a probe of the trial build's tree database,
+not by a committed target). The saving, about 6% of a slice's workload
 power once its memories are gated, does not pay for the insertion, and the
 14 smaller idle banks of the slice and 5 of the top save less still.
 

@@ -164,8 +164,8 @@ other than a flop or a buffer drives, and the scan flops' inverted output
 made every registered output such a one. Only the 337 DRAM request outputs,
 driven by the queue's read mux, need a buffer by the port rule. The other
 345 are driven by an inverter straight behind a flop, within every
-electrical limit, and no longer get one (490 port buffers where release 1.2
-had 826, input buffers included).
+electrical limit, and no longer get one (482 port buffers by ``make
+cell-count`` where release 1.2 had 826, input buffers included).
 
 The top's shift stage. Its slew repair buffered four slice response inputs
 that meet their limits narrowly (``rsp_data[176]``, ``[178]``, ``[184]``)
@@ -184,8 +184,11 @@ top's DRAM inputs reach later-clocked registers and need more delay for
 hold. That
 reading was made from the run's reports and was not tested by a build. The
 memory pins do not set the slice's skew: its 11,790 registers span 200.0 to
-220.1 ps and its 17 memory pins 203.6 to 211.1 ps (router's extraction). The
-slice's tree builder reported 11.6 ps of skew before routing, against 7.9 ps
+220.1 ps and its 17 memory pins 203.6 to 211.1 ps. These figures, and those
+of the register groups above, were read with the project's clock-tree script
+on the run's routed slice (router's extraction) with a dump of every sink
+added, a probe that is not a committed target; ``make clock-tree-slice``
+itself gives only the spread and its two ends. The slice's tree builder reported 11.6 ps of skew before routing, against 7.9 ps
 in release 1.2.
 
 Mutants

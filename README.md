@@ -134,7 +134,8 @@ Open items:
   at 34,045 placed cells against 34,000) and misses the slice's 15 ps skew
   (20.1 ps). Both follow the slice's tree, whose registers spread 200.0 to
   220.1 ps at SS where release 1.2's spread 197.8 to 211.9 ps; the memory
-  pins lie inside that spread. The tree builder reported 11.6 ps of skew
+  pins lie inside that spread (read by a probe of the run's routed slice,
+  not by a committed target). The tree builder reported 11.6 ps of skew
   before routing, against 7.9 ps in release 1.2, on a placement that
   differs from release 1.2's by the memory gates and the output-buffer mend.
 - The register banks stay ungated (`doc/plan.rst`, Power): gates on the four
