@@ -33,7 +33,11 @@ report_tns
 report_design_area
 set worst [open $build_dir/$stage_place.worst.txt w]
 foreach path [find_timing_paths -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 -sort_by_slack] {
-  puts $worst [format "%9.2f  %-12s %-60s %s" [get_property $path slack] [get_property [get_property $path endpoint_clock] full_name] \
+  # a path under a plain maximum delay, such as the reset input's into the bypass of its synchronizer, has no
+  # clock at its end and is listed with a dash
+  set clock [get_property $path endpoint_clock]
+  set clock_name [expr {$clock eq "" ? "-" : [get_property $clock full_name]}]
+  puts $worst [format "%9.2f  %-12s %-60s %s" [get_property $path slack] $clock_name \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $worst
