@@ -389,6 +389,19 @@ same way, so that the slice keeps release 1.0's +10.3 ps at FF after
 detailed routing takes a few tenths from some ends. Both levels read the
 constraints' hold uncertainty of each clock from the loaded constraints.
 
+The slice's hold repairs also take its DRAM inputs as arriving 25 ps earlier
+than the constraints say. At the top these inputs run from the die pin
+through one port buffer straight to the slice's pin, on a budget that counts
+from the top's mean clock arrival, and at FF the slice's registers lie later
+against that mean than at SS, since the slice's tree is mostly cells and the
+top's path to the slice's clock pin mostly wire. In make-signoff-9 the
+slice's views asked the top for 94 ps of hold at the DRAM read data on
+average at FF (release 1.2: 80 ps), and the top's repair put 809 hold cells
+on these pins. With the reserve the slice keeps that hold inside, where one
+layout serves all four slices, and its views carry the smaller requirement
+to the top. The reserve is the layout flow's only: sign-off, the views and
+``make flat-timing`` read the constraints as they stand.
+
 A repair in ``shift`` runs at 100 MHz, where every functional path has
 time to spare, so it would pad or slow cells of functional paths that are
 close to their setup limit at 1 GHz. The functional stage before it lists

@@ -18,8 +18,10 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin_groute
-  with_hold_cells {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  with_dram_hold_reserve {
+    with_hold_cells {
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    }
   }
   detailed_placement
   check_placement -verbose
@@ -64,10 +66,11 @@ foreach mode $repair_modes {
     set_clock_uncertainty -hold [expr {$value + $hold_margin_routed}] [get_clocks $clock]
   }
 }
-with_hold_cells {
-  repair_timing -hold -hold_margin $hold_repair_aim -max_buffer_percent $hold_buffer_percent
+with_dram_hold_reserve {
+  with_hold_cells {
+    repair_timing -hold -hold_margin $hold_repair_aim -max_buffer_percent $hold_buffer_percent
+  }
 }
-read_modes
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

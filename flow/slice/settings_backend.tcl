@@ -70,6 +70,16 @@ set hold_buffer_percent 40
 # The platform bars the HB delay cells with the other small cells. Hold repair alone may use them,
 # since one does the work of about three buffers.
 set hold_cells {HB*xp67_ASAP7_75t_*}
+# At the top each DRAM input runs from its die pin through one port buffer straight to this pin, against a
+# budget that counts from the top's mean clock arrival. The slice's tree is mostly cells and the top's path
+# to the slice's clock pin mostly wire, so at FF the slice's registers lie later against the top's mean than
+# at SS (in make-signoff-9's top after its tree, some 23 ps at FF, while the DRAM inputs had over 69 ps of
+# hold to spare at SS). The slice's own repair had left its DRAM read data about 14 ps of hold slack at FF,
+# its views asked the top for 94 ps of hold at these pins on average (release 1.2: 80 ps), and the top's
+# hold repair padded the pins that met its margin narrowly: 809 hold cells, against 7 in release 1.2. The slice's hold repairs therefore
+# take these inputs as arriving this much earlier than its constraints say, which the views then carry to
+# the top as a smaller hold requirement.
+set dram_hold_reserve 25
 set scan_enable_slew_margin 20
 
 # global route
@@ -141,6 +151,20 @@ proc open_corners {stage {tree_built 1}} {
   source [file join $script_dir .. rc_layers.tcl]
   set_dont_use $dont_use
   set_layers
+}
+
+# runs a hold repair with the DRAM inputs' early arrival moved earlier by the reserve above, in every mode,
+# and reads the constraints again after it
+proc with_dram_hold_reserve {script} {
+  global repair_modes dram_hold_reserve
+  foreach mode $repair_modes {
+    set_mode $mode
+    set inputs [get_ports -filter "direction == input" dram_*]
+    require {[llength $inputs] > 0} "mode $mode: no DRAM inputs for the hold reserve"
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$dram_hold_reserve}] $inputs
+  }
+  uplevel 1 $script
+  read_modes
 }
 
 # the scan enable is held constant in each mode, which hides the slews of its tree from the timer,
