@@ -56,3 +56,8 @@ dev-reggate-1,2026-12-27,298a30a,ule_slice,dev,0.0563,0,0.0115,,,,,"slice with m
 dev-feed-1,2026-12-27,0566893,ule_slice,dev,,,,,,,,"memory-gated slice with the gates' feed buffers: 17 memory pins -0.9 to +5.2 ps from the mean at the tree; routed registers 200.0-220.1 ps (skew 20.1); builder 210.6-222.2 ps; top own 18.6 ps, across 25.9 ps"
 make-signoff-8,2026-12-27,7d29fd3,both,release,,,,,,,,"release run stopped in backend-slice: a dev build of the same commit put the slice's insertion over 230 ps"
 make-signoff-9,2026-12-27,0566893,both,release,0.0450,0,0.0092,,0,,,"release run, fresh clone, empty build: all steps pass but cell-count (top 34,045 > 34,000, 909 more hold cells than 1.2); slice SIGNOFF OPEN (mutants 24/30) setup +57.3 hold +11.7 36.05 mW; top SIGNOFF OPEN (levels) setup +45.0 hold +10.1 func +9.2 shift 158.6 mW; flat +40.5 / +8.9; slice skew 20.1 ps"
+dev-holdres-1,2026-12-27,d67e585,both,dev,0.0453,0,0.0097,,,,32377,"make-signoff-9's placed slice from the tree on with the 25 ps DRAM hold reserve (code as d67e585), top rebuilt on the routed slice's views: signoff --only slack,electrical,clocks passes at both levels, slice +56.2 / +11.4 ps, top +45.3 / +9.7 ps; the slice's FF views ask 65 ps of hold at the DRAM read data (94 in make-signoff-9); top 32,377 placed cells with 1,711 hold, slice 43,359; router's extraction: slice skew 20.1 ps, top own 23.2, across 29.8, insertion to 383.7 ps; flat +42.0 / +11.6 func / +9.7 shift"
+dev-even-1,2026-12-27,uncommitted,ule_slice,dev,,,,,,,,"slice tree evened out by the router's clock-tree repair straight after the builder, before the constraints follow the tree: the repair's own skew 22.9 to 21.1 ps; routed sinks 182.0 to 218.9 ps at SS (36.9, router's extraction); not taken"
+dev-even-2,2026-12-27,uncommitted,ule_slice,dev,0.0536,0,0.0097,,,,,"as dev-even-1, evened once the constraints follow the tree: routed registers alone 200.6 to 218.9 ps (18.3), but the evened leaves left two staging-buffer memories only a level-two feed, 28 ps early, and all sinks 182.0 to 218.9 ps (36.9); not taken"
+dev-feedcost-1,2026-12-27,uncommitted,ule_slice,dev,,,,,,,,"memory feeds barred from making their registers more than 1.0 ps later: stopped in the tree stage with memories up to 48 ps off the registers' mean; not taken"
+dev-feedcost-2,2026-12-27,uncommitted,ule_slice,dev,0.0482,0,0.0108,,,,,"each memory feed chosen by the farther of its memory and the registers below the feed from the registers' mean: routed sinks 199.4 to 219.4 ps at SS (19.9, router's extraction); the staging buffers' gates still hang on level-four nets; not taken"
