@@ -33,21 +33,8 @@ set strap_layer M5
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set clock_cell_pattern {^(BUF|INV|HB)}
-# the memories' clock gates choose their feed among the nets of this many register leaves nearest to them
-set memory_leaf_choices 12
-# and from this many nets above each leaf, since the buffer and gate take about two levels of the tree
-set memory_feed_levels 3
-# the buffers ahead of the memories' clock gates, fastest first, whose slower cells give the steps between
-# two levels of the tree
-set memory_feed_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R
-  BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# the memories' clock gates, the cells that drive a memory clock pin within the slew aim, fastest first
-set memory_gate_cells {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
-  ICGx8DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R}
-# a feed is tried with every pair if the fastest pair leaves the memory at most this early (ps), or late by
-# no more than the step of a cell
-set memory_feed_range 60
-set memory_clock_step 3
+# the memories' clock gates: the fastest of the cells that drive a memory clock pin within the slew aim
+set memory_gate_cell ICGx8DC_ASAP7_75t_SL
 
 # repair
 set setup_margin_cts 15
