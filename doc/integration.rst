@@ -107,17 +107,15 @@ single-port memory by its chip enable. The gate (``ule_icg``) stands inside
 the memory's wrapper, its test enable is ``scan_en``, and the memory's own
 enables stay connected, so each access happens in the same cycle as with a
 free clock. In ``shift`` every memory clock runs. Without a read clock edge
-a memory's output holds the last data read. Each gate is an
-``ICGx6p67DC`` or ``ICGx8DC``, which drive a memory clock pin within the
-slew aim, and takes its clock through a small buffer of its own, since its
-clock pin loads a net as much as ten register clock pins. The gates are taken
-off the clock net before the tree is built. After it, each gate's buffer is
-fed from the net of one of the register leaves nearest to its memory or from
-one of the nets above (a memory still more than 3 ps off may take its gate
-straight on a leaf's net or input), and the buffer and gate cells are chosen
-so that the memory's clock pin lands on the registers' mean arrival at SS.
-Gate and buffer stand at the nearest M5 strap of the cell grid. The slice
-holds 17 memory gates and the top two.
+a memory's output holds the last data read. Each gate is an ``ICGx8DC``,
+which drives a memory clock pin within the slew aim. In the slice each gate
+(``ICGx8DC_ASAP7_75t_SL``) stands at the M5 strap of the cell grid nearest
+to its memory's clock pin and stays on the clock net while the tree is
+built, so that the tree builder balances the memory behind it with the
+registers. In the top each gate takes its clock through a small buffer of
+its own, fed after the tree from a net near its memory, with the buffer and
+gate chosen so that the memory's clock pin lands on the mean arrival of the
+top's registers at SS. The slice holds 17 memory gates and the top two.
 
 Insertion delay is counted from the level's ``clk`` port, with the SDC's
 driver, to every register and memory clock pin, midway between the early and

@@ -378,8 +378,12 @@ FF in ``shift``, 9.3 ps in ``func``). The router pads every end that meets a
 positive hold margin narrowly, against coupling and variation that sign-off
 does not count, and at the top that padding took several thousand cells.
 The top therefore sets the margin as extra hold uncertainty (8 + 7 = 15 ps)
-while it repairs hold, and the repair aims just under 0 ps, which ends the
-padding. Hold is repaired first in ``shift`` on the tree, because the
+while it repairs hold, and the repair aims just under 0 ps, which ends most
+of the padding. Not all: in a probe of the shift stage's repair on
+make-signoff-9's top after its tree, the DRAM read-data pins, the worst of
+which lay between 0.4 ps under and 0.3 ps over the margin at FF, all came
+out at least 9.3 ps over it. The router's option that keeps nothing in hand at ends that meet the
+margin was not tried. Hold is repaired first in ``shift`` on the tree, because the
 ``func`` mode holds the scan inputs at 0 and leaves ``scan_out`` and the
 test-mode reset bypass untimed, then in ``func`` on the global routes, and
 the routed stages mend what falls below the margin in each mode. The slice
@@ -650,22 +654,24 @@ Transaction table   ``clk``                  clear, write, or the head's  1
 Completion tags     ``clk``                  tag write or read            1
 =================== ======================== =========================== =======
 
-Before the tree is built the gates' clock pins are taken off the clock net.
 A memory clock pin (25 fF) is too large a load for the smaller gates within
-the tree's 50 ps slew aim, so each memory gate is an ``ICGx6p67DC`` or
-``ICGx8DC``. Their clock pin loads a net as much as ten register clock pins,
-so each gate takes its clock through a small buffer of its own, which keeps
-that load off the tree's upper nets. After the tree is built, the buffer is
-fed from the net of one of the register leaves nearest to the memory or one
-of the nets above it, and the buffer and gate cells (SLVT, LVT or RVT) are
-chosen so that the memory's clock pin lands nearest the registers' mean
-arrival at SS. The memory pins therefore keep their place in the tree,
-within the skew limits (Clock tree limits), and the gate and its buffer
-stand where the memory's clock buffer stood, on the nearest M5 strap. A
-memory that no buffered feed brings within 3 ps of the mean may take its
-gate straight on a leaf's net or input, where the gate's clock pin weighs
-on a few leaves only (four of the slice's 17 in make-signoff-9). The top
-does the same for its two memories, with the buffer always.
+the tree's 50 ps slew aim, so each memory gate is an ``ICGx8DC``. In the
+slice the gates stay on the clock net while the tree is built: each is
+sized to ``ICGx8DC_ASAP7_75t_SL`` and placed on the M5 strap nearest to its
+memory's clock pin, and the tree builder, which counts the time behind the
+design's own gates, balances each memory behind its gate with the
+registers. The memory pins therefore keep their place in the tree, within
+the skew limits (Clock tree limits). Release 1.3's first run,
+make-signoff-9, took the gates off the clock net before the tree and hung
+each back on it afterwards through a small buffer, fed from a net near its
+memory and chosen by the memory's arrival alone. Four staging-buffer gates
+then took level-four nets, whose load made every register below them later:
+the registers lay 12.0 ps apart after the builder and 19.1 ps apart after
+the feeds (a probe of that run's tree stage, placement's estimate at SS),
+and the routed slice read 20.1 ps. The top keeps that scheme for its two
+memories: each gate (``ICGx8DC_SL``) takes its clock through a small buffer
+on the feed that brings its memory nearest the mean arrival of the top's
+registers at SS.
 
 The enable must settle at the gate's clock pin, which is earlier than the
 memory's by the gate's delay (about 40 ps at SS with a memory pin as its

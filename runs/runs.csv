@@ -61,3 +61,4 @@ dev-even-1,2026-12-27,uncommitted,ule_slice,dev,,,,,,,,"slice tree evened out by
 dev-even-2,2026-12-27,uncommitted,ule_slice,dev,0.0536,0,0.0097,,,,,"as dev-even-1, evened once the constraints follow the tree: routed registers alone 200.6 to 218.9 ps (18.3), but the evened leaves left two staging-buffer memories only a level-two feed, 28 ps early, and all sinks 182.0 to 218.9 ps (36.9); not taken"
 dev-feedcost-1,2026-12-27,uncommitted,ule_slice,dev,,,,,,,,"memory feeds barred from making their registers more than 1.0 ps later: stopped in the tree stage with memories up to 48 ps off the registers' mean; not taken"
 dev-feedcost-2,2026-12-27,uncommitted,ule_slice,dev,0.0482,0,0.0108,,,,,"each memory feed chosen by the farther of its memory and the registers below the feed from the registers' mean: routed sinks 199.4 to 219.4 ps at SS (19.9, router's extraction); the staging buffers' gates still hang on level-four nets; not taken"
+make-signoff-10,2026-12-27,d67e585,both,release,,,,,,,,"release run with the DRAM hold reserve, fresh clone, empty build: backend-slice passed at 09:34; stopped at 09:41 in signoff-slice to make the release with the slice's memory gates on the tree (7ec3e07), which a probe had shown to meet the slice's skew target"
