@@ -126,20 +126,20 @@ clock-tree-top`` fails on any figure over them.
 =================== ====== ================= ============ ===== ============
 Level               Corner Insertion (ps)    Skew (ps)    Limit Run
 =================== ====== ================= ============ ===== ============
-ule_slice           SS     197.8 to 211.9    14.0         230   make-signoff-7
-ule_slice           FF     129.0 to 142.4    13.4         230   make-signoff-7
-ule_top, own sinks  SS     342.8 to 364.5    21.7         400   make-signoff-7
-ule_top, own sinks  FF     228.8 to 243.8    15.1         400   make-signoff-7
-across the levels   SS     342.8 to 368.8    26.0         400   make-signoff-7
-across the levels   FF     228.8 to 254.6    25.8         400   make-signoff-7
+ule_slice           SS     200.5 to 212.5    12.0         230   make-signoff-11
+ule_slice           FF     128.1 to 147.5    19.4         230   make-signoff-11
+ule_top, own sinks  SS     321.1 to 331.9    10.7         400   make-signoff-11
+ule_top, own sinks  FF     213.4 to 231.6    18.2         400   make-signoff-11
+across the levels   SS     321.1 to 345.0    23.8         400   make-signoff-11
+across the levels   FF     213.4 to 241.7    28.3         400   make-signoff-11
 =================== ====== ================= ============ ===== ============
 
 The figures are read with the sign-off command's extraction. The skew
 limits are 30 ps for each level and 60 ps across the levels. The worst
-transition on any pin of the clock networks was 55.7 ps at SS in the top
-and 53.9 ps in the slice, against the limit of 60 ps. The slice's sign-off
-run gives a mean register arrival of 202.3 ps at SS, 158.1 ps at TT and
-135.2 ps at FF.
+transition on any pin of the clock networks was 54.9 ps at SS in the top
+and 54.6 ps in the slice, against the limit of 60 ps. The slice's sign-off
+run gives a mean register arrival of 205.9 ps at SS, 160.7 ps at TT and
+137.3 ps at FF.
 
 Port timing budgets
 -------------------
@@ -284,8 +284,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.646%       1.465%       2.111% make-signoff-7
-VSS       0.608%       1.516%       2.124% make-signoff-7
+VDD       0.576%       0.704%       1.280% make-signoff-11
+VSS       0.627%       0.729%       1.355% make-signoff-11
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -302,11 +302,11 @@ Memory                Level Count  Power
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
 the sustained workload was 75.5 mW for one slice and 321.0 mW for the top
-with its four slices in release 1.2 (make-signoff-7). With the memory clocks
-gated (make-signoff-9, commit 0566893, not a release) it was 36.05 mW for
-one slice and 158.6 mW for the top with its slices, of which the memory
-clock pins drew 6.47 mW in each slice and 0.54 mW in the top. All are
-estimates, since the memories' power is the figure above.
+with its four slices in release 1.2 (make-signoff-7). In release 1.3
+(make-signoff-11, commit 7ec3e07), with the memory clocks gated, it is
+36.26 mW for one slice and 159.1 mW for the top with its slices, of which
+the memory clock pins draw 6.47 mW in each slice and 0.54 mW in the top.
+All are estimates, since the memories' power is the figure above.
 
 Scan
 ----
@@ -317,7 +317,7 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
 100 MHz. The routed top holds 57,410 scan flops, and its longest chain 1,474
-(make-signoff-7). The chains of both levels are ordered by clock leaf after
+(make-signoff-11). The chains of both levels are ordered by clock leaf after
 the tree, so the order differs between layouts. The chain order is in
 ``scan_chains.txt`` of each level's build folder.
 

@@ -521,30 +521,36 @@ and the sustained workload are covered. The RTL is read from the working
 tree and must be the one that the sign-off run covered. The script checks
 only that each always_ff block it uses has a coverage count at its line.
 
-Release 1.3 run
----------------
+Release 1.3 runs
+----------------
 
-``make power-groups`` and ``make power-duty-gated`` on make-signoff-9
-(commit 0566893), the release run with the memory clocks gated, which did not
-become a release (``runs/release-1.3.rst``). In mW.
+``make power-groups`` and ``make power-duty-gated`` on make-signoff-11
+(commit 7ec3e07), the release run of release 1.3, and on make-signoff-9
+(commit 0566893), its first release run, which failed ``cell-count``
+(``runs/release-1.3.rst``). In mW.
 
-====================================== ======= ======= =======
-Group                                  1.2     Run     Change
-====================================== ======= ======= =======
-Slice: memory clock pins               45.730  6.466   -39.264
-Slice: clock tree and gates            3.086   3.040   -0.046
-Slice: register clock pins             6.336   6.333   -0.003
-Slice, whole                           75.463  36.053  -39.410
-Top: memory clock pins                 5.380   0.537   -4.843
-Top: clock tree and gates              2.157   2.010   -0.147
-Top: hold buffers                      0.053   0.293   +0.240
-Top without the slices                 19.254  14.508  -4.746
-Total                                  321.107 158.719 -162.388
-Sign-off ``power_mw``                  320.975 158.604 -162.371
-====================================== ======= ======= =======
+====================================== ======= ======= ======= =======
+Group                                  1.2     Run 9   Run 11  Change
+====================================== ======= ======= ======= =======
+Slice: memory clock pins               45.730  6.466   6.466   -39.264
+Slice: clock tree and gates            3.086   3.040   3.202   +0.116
+Slice: register clock pins             6.336   6.333   6.336   0.000
+Slice: hold buffers                    0.418   0.319   0.440   +0.022
+Slice, whole                           75.463  36.053  36.262  -39.201
+Top: memory clock pins                 5.380   0.537   0.537   -4.843
+Top: clock tree and gates              2.157   2.010   1.916   -0.241
+Top: hold buffers                      0.053   0.293   0.064   +0.011
+Top without the slices                 19.254  14.508  14.176  -5.078
+Total                                  321.107 158.719 159.226 -161.881
+Sign-off ``power_mw``                  320.975 158.604 159.113 -161.862
+====================================== ======= ======= ======= =======
 
-Every memory clock pin toggles at its enable's duty (``make
-power-duty-gated``: 19 of 19 agree, the slice's duties as in release 1.2 and
-the table's 0.1907 where it was 0.6046), and no pin at either level is
-without workload activity. The slice's memory clock pins draw exactly the
-planned 6.466 mW and the top's 0.537 mW.
+The change is run 11 against release 1.2. In both runs every memory clock
+pin toggles at its enable's duty (``make power-duty-gated``: 19 of 19 agree,
+the slice's duties as in release 1.2 and the table's 0.1907 where it was
+0.6046), and no pin at either level is without workload activity. The
+slice's memory clock pins draw exactly the planned 6.466 mW and the top's
+0.537 mW. In run 11, with the slice's memory gates on the tree during its
+build and the slice's hold reserve on the DRAM inputs, each slice's hold
+buffers draw 0.12 mW more than in run 9, and the top's hold buffers 0.23 mW
+and its clock tree 0.09 mW less.

@@ -62,3 +62,6 @@ dev-even-2,2026-12-27,uncommitted,ule_slice,dev,0.0536,0,0.0097,,,,,"as dev-even
 dev-feedcost-1,2026-12-27,uncommitted,ule_slice,dev,,,,,,,,"memory feeds barred from making their registers more than 1.0 ps later: stopped in the tree stage with memories up to 48 ps off the registers' mean; not taken"
 dev-feedcost-2,2026-12-27,uncommitted,ule_slice,dev,0.0482,0,0.0108,,,,,"each memory feed chosen by the farther of its memory and the registers below the feed from the registers' mean: routed sinks 199.4 to 219.4 ps at SS (19.9, router's extraction); the staging buffers' gates still hang on level-four nets; not taken"
 make-signoff-10,2026-12-27,d67e585,both,release,,,,,,,,"release run with the DRAM hold reserve, fresh clone, empty build: backend-slice passed at 09:34; stopped at 09:41 in signoff-slice to make the release with the slice's memory gates on the tree (7ec3e07), which a probe had shown to meet the slice's skew target"
+dev-topsetup-1,2026-12-27,uncommitted,ule_top,dev,0.0348,0,0.0109,,,,32938,"top of 7ec3e07 with the shift stage's hold repair guarding functional paths under 120 ps of setup at SS instead of 60: layout flow's final setup +34.8 ps (+35.2 without), the worst path moved from host_req_data[347] into an ingress entry to dram3_req_ready into the slice; not taken"
+dev-topsetup-2,2026-12-27,uncommitted,both,dev,0.0253,0,0.0122,,,,32904,"as dev-topsetup-1 with dram_req_ready left out of the slice's DRAM hold reserve (its setup requirement at SS in the slice's view 320.0 ps at most, 207.5 without the reserve, 212.7 in make-signoff-9): top's layout flow final setup +25.3 ps on host_req_data[412]; slice hold +8.9 ps at FF in the flow; not taken"
+make-signoff-11,2026-12-27,7ec3e07,both,release,0.0355,0,0.0050,,0,,32845,"release run of release 1.3, fresh clone, empty build, 09:41:50 to 12:29:59: all 24 steps pass; slice SIGNOFF OPEN (mutants 24/30) setup +55.8 hold +11.1 36.26 mW skew 12.0 ps; top SIGNOFF OPEN (levels) setup +35.5 hold +10.8 func +5.0 shift 159.1 mW, own skew 10.7, across 23.8 ps; flat +28.0 / +10.7 / +10.7; top 32,845 cells; misses: top and flat setup by 0.2 ps, top shift hold by 1.8 ps"

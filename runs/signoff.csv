@@ -3,36 +3,36 @@ ule_slice,bench_first_store_cycles,9
 ule_slice,bench_repeat_store_cycles,2
 ule_slice,bench_repeat_store_latency_cycles,8
 ule_slice,bench_scoreboard_entries,16
-ule_slice,cell_area_um2,7460.69
+ule_slice,cell_area_um2,7457.9
 ule_slice,core_area_um2,20881.4
 ule_slice,die_area_um2,22148.5
 ule_slice,excepted_endpoints,8
 ule_slice,exceptions,3
 ule_slice,first_store_cycles_scaled,6
-ule_slice,hold_slack_ns,0.011649
+ule_slice,hold_slack_ns,0.011137
 ule_slice,period_ns,1
-ule_slice,power_mw,75.4633
-ule_slice,setup_slack_ns,0.056155
-ule_slice,synth_cells,35269
-ule_slice,timed_endpoints,50640
-ule_slice,wire_length_um,422066
+ule_slice,power_mw,36.2626
+ule_slice,setup_slack_ns,0.055806
+ule_slice,synth_cells,36552
+ule_slice,timed_endpoints,50674
+ule_slice,wire_length_um,429280
 ule_top,bench_first_store_cycles,8.937
 ule_top,bench_parked_read_repeat_store_cycles,2
 ule_top,bench_read_lines_per_kcycle_per_slice,27.4
 ule_top,bench_repeat_store_cycles,2
 ule_top,bench_repeat_store_latency_cycles,8
 ule_top,bench_scoreboard_entries,16
-ule_top,cell_area_um2,5829.36
+ule_top,cell_area_um2,5893.57
 ule_top,core_area_um2,125053
 ule_top,die_area_um2,125053
 ule_top,excepted_endpoints,1946
 ule_top,exceptions,10
 ule_top,first_store_cycles_scaled,5.958
-ule_top,hold_slack_ns,0.009757
+ule_top,hold_slack_ns,0.004979
 ule_top,max_delays_ns,1
 ule_top,period_ns,1
-ule_top,power_mw,320.975
-ule_top,setup_slack_ns,0.045695
-ule_top,synth_cells,21489
-ule_top,timed_endpoints,53434
-ule_top,wire_length_um,799648
+ule_top,power_mw,159.113
+ule_top,setup_slack_ns,0.035497
+ule_top,synth_cells,21412
+ule_top,timed_endpoints,53438
+ule_top,wire_length_um,793786

@@ -13,8 +13,8 @@ transaction table, commit sequencer and APB register file (two SRAM macros),
 ![ule_top, routed: four slices in a 2x2 array, the south pair mirrored, the spine between the rows and a band of rows at each DRAM edge](runs/ule_top.png)
 
 The picture is drawn by `make pictures` from the routed top of
-release 1.2 (make-signoff-7); `runs/ule_slice.png` shows the routed slice of
-release 1.2 without its wires (`make pictures`, `make picture-slice-routed`). The specification is in `doc/`: `plan.rst` (units, pipeline,
+release 1.3 (make-signoff-11); `runs/ule_slice.png` shows the routed slice of
+release 1.3 without its wires (`make pictures`, `make picture-slice-routed`). The specification is in `doc/`: `plan.rst` (units, pipeline,
 memories, budgets, floorplan, cell count, clocking and test),
 `interface.rst` (ports, registers, log format, recovery, resets),
 `design_review.rst` (review findings and what covers each) and
@@ -22,39 +22,41 @@ memories, budgets, floorplan, cell count, clocking and test),
 `runs/`, with the table of runs and their commits in `runs/runs.csv`, the
 closure work in `runs/closure.rst` and the release runs in
 `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst` and
-`runs/release-1.3.rst` (a release run that did not become a release).
+`runs/release-1.3.rst`.
 
 ## Status
 
-**Not signed off.** Release 1.2 is commit 3764cf2, built and judged by one
+**Not signed off.** Release 1.3 is commit 7ec3e07, built and judged by one
 `make signoff` from a fresh clone with an empty build folder (run
-make-signoff-7, `runs/release-1.2.rst`); all 22 steps pass. Release 1.1 is
+make-signoff-11, `runs/release-1.3.rst`); all 24 steps pass. Release 1.2 is
+commit 3764cf2 (make-signoff-7, `runs/release-1.2.rst`), release 1.1 is
 commit 1b42b02 (make-signoff-3, `runs/release-1.1.rst`) and release 1.0 is
-commit 4390db4 (make-signoff-2, `runs/release-1.0.rst`). The slice's whole
-run ends in SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85%
-needed). The top's ends in SIGNOFF OPEN, with every check passed but
-`levels`, which stays open because the slice's run is OPEN and not PASS.
-Both open items are listed in `signoff/pending`. Setup and hold at both
-levels and in flat timing lie above release 1.0's less 3 ps, and the
-clock, IR, cell-count and SLVT targets are met. Chip integration should take
-release 1.2 (commit 3764cf2). A first release run of this release,
-make-signoff-6 at commit e8a5ec6, ended with the top in SIGNOFF FAIL on 5
-slice scan-input slews, which commit 066ccc6 mended; the slice's layout of
-both runs is the same. The figures of the first table come from
-make-signoff-7 unless the run column says otherwise.
+commit 4390db4 (make-signoff-2, `runs/release-1.0.rst`). In release 1.3, as
+in release 1.2, the slice's whole run ends in SIGNOFF OPEN, with every check
+passed but mutants (24 of 30, 85% needed), and the top's in SIGNOFF OPEN,
+with every check passed but `levels`, which stays open because the slice's run is OPEN and
+not PASS. Both open items are listed in `signoff/pending`. Chip integration
+should take release 1.3 (commit 7ec3e07). Three of its targets, bounds on
+how far timing may fall from release 1.2's, are missed narrowly, with
+positive slack at sign-off: the top's setup at SS (+35.5 ps) and flat setup
+(+28.0 ps) are 0.2 ps under release 1.2 less 10 ps, and the top's hold at FF
+in `shift` (+5.0 ps) is 1.8 ps under release 1.2 less 3 ps (second table,
+open items and `signoff/pending`).
 
-Release 1.3, power recovery, is not made yet. Its release run,
-make-signoff-9 at commit 0566893 (`runs/release-1.3.rst`), gates every
-memory clock pin by its own access and reads the top's transaction table
-only when its read stage takes the ingress head. The whole design's
-workload power falls from 321.0 to 158.6 mW. Every step passed but
-`cell-count`: the top places 34,045 cells against 34,000, with 909 more hold
-cells than release 1.2, mostly on the DRAM ports, where the slice's wider
-tree (20.1 ps of skew against 14.0 ps) clocks the DRAM-input registers
-later (a reading of the run's reports, not yet tested by a build). Chip integration should take release 1.2 until a release 1.3 run
-passes every step. The second table gives make-signoff-9 against the targets
-of release 1.3. The commits after 0566893 change records and no layout
-input.
+Release 1.3 is power recovery on release 1.2. Every memory clock pin is
+gated by its own access, and the top's transaction table is read only when
+its read stage takes the ingress head. The whole design's workload power
+falls from 321.0 to 159.1 mW. Its first release run, make-signoff-9 at
+commit 0566893, failed `cell-count` (the top at 34,045 placed cells against
+34,000) and missed the slice's 15 ps skew (20.1 ps). Two changes followed,
+each tried in a development build first. The slice's hold repair now keeps a
+25 ps reserve on its DRAM inputs, which the top had padded with 809 hold
+cells. The slice's memory gates now stay on the clock net through the tree
+builder, which balances each memory behind its gate, where make-signoff-9
+hung them back on the tree afterwards and the load of four of them on upper
+nets made the registers below later. The second table gives make-signoff-11
+against the targets of release 1.3. The commits after 7ec3e07 change records
+and no layout input.
 
 Release 1.2 removes the regressions of release 1.1 at their causes. The
 slice's DRAM request queue keeps its entries in place and reads the head
@@ -70,6 +72,8 @@ feeds of both levels choose among LVT and RVT buffers as well, with a delay
 cell where a memory stays early. The top's shift stage repairs the slews
 of the slices' scan inputs before their hold. The top stays within 34,000
 placed cells (31,831) and keeps release 1.1's wire values and hand-off SPEF.
+The first table gives release 1.2 (make-signoff-7) against its targets, with
+releases 1.1 and 1.0.
 
 | Target | Limit | ule_slice 1.2 | ule_top 1.2 | Release 1.1 (slice / top) | Release 1.0 (slice / top) | Run |
 |---|---|---|---|---|---|---|
@@ -103,24 +107,33 @@ placed cells (31,831) and keeps release 1.1's wire values and hand-off SPEF.
 | Scan flush of every chain, routed netlists | pass | 8 chains | 40 chains, 57,410 flops | pass | pass | make-signoff-7 |
 | Four-state reset, RTL and netlist | no unknown control output | pass | pass | pass | pass | make-signoff-7 |
 
-| Target of release 1.3 | Bound | make-signoff-9 | Met |
-|---|---|---|---|
-| Memory clock pins, slice / top | duty x release 1.2's pin power + 10%: 7.11 / 0.59 mW | 6.466 / 0.537 mW | yes |
-| Own workload power, slice / top | 80% of the planned saving: at most 44.1 / 15.4 mW | 36.05 / 14.51 mW (planned saving 100% / 98% reached) | yes |
-| Whole design at the workload | against 321.0 mW | 158.6 mW (sign-off), 158.7 mW (groups) | |
-| Setup at SS: slice / top / flat | release 1.2 less 10 ps: 46.2 / 35.7 / 28.2 ps | +57.3 / +45.0 / +40.5 ps | yes |
-| Hold at FF, func and shift: slice / top / flat | release 1.2 less 3 ps | +11.7, +11.7 / +10.1, +9.2 / +8.9, +8.9 ps | yes |
-| Clock skew at SS: slice own / top own / across | 15 / 30 / 60 ps | 20.1 / 18.6 / 25.9 ps | **no** (slice) |
-| Insertion at SS: slice / across | 230 / 400 ps | 220.1 / 370.4 ps | yes |
-| Clock-path slew | 60 ps | 50.2 / 56.2 ps | yes |
-| Throughput and latency | 2.000, 9.000 (8.937 at the top), 8 cycles | the same | yes |
-| SLVT, routed | 32% | 4.2% / 9.6% | yes |
-| IR drop, slice / top / sum | 1% / 2% / 3% | VDD 0.832 / 0.700 / 1.532%, VSS 0.502 / 0.724 / 1.227% | yes |
-| DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | yes |
-| Outlines | unchanged | unchanged | yes |
-| Top placed cells, taps and blocks aside | at most 34,000 | **34,045** | **no** |
-| Withdrawn macro | absent | absent | yes |
-| Mutants, slice | no fewer than release 1.2 (24 of 30, control 19 of 20) | 24 of 30, 19 of 20 | yes |
+| Target of release 1.3 | Bound | make-signoff-11 (7ec3e07) | Met | make-signoff-9 (0566893) |
+|---|---|---|---|---|
+| Memory clock pins, slice / top | duty x release 1.2's pin power + 10%: 7.11 / 0.59 mW | 6.466 / 0.537 mW | yes | 6.466 / 0.537 mW |
+| Own workload power, slice / top | 80% of the planned saving: at most 44.1 / 15.4 mW | 36.26 / 14.18 mW (planned saving 99.7% / 106% reached) | yes | 36.05 / 14.51 mW |
+| Whole design at the workload | against 321.0 mW | 159.1 mW (sign-off), 159.2 mW (groups) | | 158.6 mW |
+| Setup at SS: slice / top / flat | release 1.2 less 10 ps: 46.2 / 35.7 / 28.2 ps | +55.8 / +35.5 / +28.0 ps | **no** (top and flat, 0.2 ps short) | +57.3 / +45.0 / +40.5 ps |
+| Hold at FF, func and shift: slice / top / flat | release 1.2 less 3 ps: 8.6, 8.6 / 7.8, 6.8 / 8.1, 6.7 ps | +11.1, +11.1 / +10.8, **+5.0** / +10.7, +10.7 ps | **no** (top in shift, 1.8 ps short) | +11.7, +11.7 / +10.1, +9.2 / +8.9, +8.9 ps |
+| Clock skew at SS: slice own / top own / across | 15 / 30 / 60 ps | 12.0 / 10.7 / 23.8 ps | yes | 20.1 / 18.6 / 25.9 ps |
+| Insertion at SS: slice / across | 230 / 400 ps | 212.5 / 345.0 ps | yes | 220.1 / 370.4 ps |
+| Clock-path slew | 60 ps | 54.6 / 54.9 ps | yes | 50.2 / 56.2 ps |
+| Throughput and latency | 2.000, 9.000 (8.937 at the top), 8 cycles | the same | yes | the same |
+| SLVT, routed | 32% | 4.2% / 6.9% | yes | 4.2% / 9.6% |
+| IR drop, slice / top / sum | 1% / 2% / 3% | VDD 0.576 / 0.704 / 1.280%, VSS 0.627 / 0.729 / 1.355% | yes | VDD 0.832 / 0.700 / 1.532%, VSS 0.502 / 0.724 / 1.227% |
+| DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | yes | 0, pass, 0, 0 |
+| Outlines | unchanged | unchanged | yes | unchanged |
+| Top placed cells, taps and blocks aside | at most 34,000 | 32,845 | yes | **34,045** |
+| Withdrawn macro | absent | absent | yes | absent |
+| Mutants, slice | no fewer than release 1.2 (24 of 30, control 19 of 20) | 24 of 30, 19 of 20 | yes | 24 of 30, 19 of 20 |
+| Port budgets and port-register skew, slice / top | met, skew <= 50 ps | met, 7.2 / 6.4 ps | yes | met, 11.8 / 11.5 ps |
+| Electrical (slew, capacitance, a buffer at every port) | met | met / met | yes | met / met |
+| Coverage, lines and branches, slice / top | >= 90% | 100, 100 / 98.7, 97.4% | yes | the same |
+| Gate simulation, synthesized and final netlists | pass | 22 of 22 / 24 of 24 | yes | the same |
+| Scan flush of every chain, routed netlists | pass | 8 chains / 40 chains, 57,410 flops | yes | the same |
+| Four-state reset, RTL and netlist | no unknown control output | pass / pass | yes | pass / pass |
+| Flow's slack against sign-off's, 100 worst endpoints (setup SS, hold FF, func) | within 5 ps | slice setup -0.7 to +0.4, hold 0.0 to +0.1 ps; top setup +0.8 to +1.0, hold 0.0 to +0.1 ps | yes | slice setup -5.5 to -0.1 ps (95 of 100 within 5 ps), the rest within 3.3 ps |
+| Hand-off SPEF against sign-off's extraction, median per-net capacitance | within 3% | 0.0% / 0.0% | yes | 0.0% / 0.0% |
+| Utilization, slice | 53% | 51.9% routed | | 51.8% |
 
 Open items:
 
@@ -130,41 +143,55 @@ Open items:
   that the slice's interface allows at 16 scoreboard entries kills them
   (`signoff/pending` gives each). The top's `levels` check stays open with
   it. The benches are locked, so no test was added.
-- Release 1.3 is open: its run make-signoff-9 fails `cell-count` (the top
-  at 34,045 placed cells against 34,000) and misses the slice's 15 ps skew
-  (20.1 ps). Both follow the slice's tree, whose registers spread 200.0 to
-  220.1 ps at SS where release 1.2's spread 197.8 to 211.9 ps; the memory
-  pins lie inside that spread (read by a probe of the run's routed slice,
-  not by a committed target). The tree builder reported 11.6 ps of skew
-  before routing, against 7.9 ps in release 1.2, on a placement that
-  differs from release 1.2's by the memory gates and the output-buffer mend.
+- Release 1.3 misses three of its bounds, each with positive slack at
+  sign-off. The top's setup at SS (+35.5 ps) and flat setup (+28.0 ps) are
+  0.2 ps under their bounds (35.7 and 28.2 ps), on one host input path
+  (`host_req_data[347]`) that passes three hold cells into an ingress entry
+  register. Two development attempts did not recover it: the shift stage's
+  hold repair guarding paths under 120 ps of setup instead of 60 (+34.8 ps
+  in the layout flow, the worst path moving to `dram3_req_ready`), and that
+  with `dram_req_ready` left out of the slice's DRAM hold reserve (+25.3
+  ps). The top's hold at FF in `shift` (+5.0 ps, at the head of scan chain
+  38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps; the layout flow
+  read 11.2 ps in `shift` at FF on its own extraction, and no attempt was
+  made on it. The causes were not isolated; the port budgets count from a
+  register that the layout flow, with two corners loaded, and sign-off,
+  with one, may choose differently (the last item).
 - The register banks stay ungated (`doc/plan.rst`, Power): gates on the four
   largest idle banks deepened the slice's tree past its 230 ps insertion
-  limit in two trial builds, for about 2.2 mW per slice.
+  limit in two trial builds, for about 2.2 mW per slice. Those builds hung
+  the memory gates on the tree after it was built. With the gates on the
+  tree during the build the slice's insertion ends 212.5 ps at SS, not
+  220.1 ps; the register gates were not tried again on it.
 - The crossing check leaves the `shift` mode out and judges no scan path
   (`hierarchy:shift-crossings`, tried again with this release's sign-off
-  command on make-signoff-6's and make-signoff-7's tops, the same note).
+  command on make-signoff-6's, make-signoff-7's and make-signoff-9's tops,
+  the same note).
 - In release 1.2 the slice buffered every output that logic other than a
   flop or a buffer drives, 682 outputs; since commit 004eaf9 only the 337
   DRAM request outputs, driven by the queue's read mux, keep a buffer, and
   the 345 outputs driven by an inverter straight behind a flop do not
-  (make-signoff-9). In release 1.2 the top's shift stage repaired slews
+  (make-signoff-9, make-signoff-11). In release 1.2 the top's shift stage repaired slews
   before the guard of the functional paths and buffered four slice response
   inputs; since commit fe97b93 it holds every net but the scan nets while it
-  repairs (make-signoff-9). Release 1.2 itself keeps both.
+  repairs (make-signoff-9, make-signoff-11). Release 1.2 itself keeps both.
 - The estimates of placement and global routing read the median net 6 to
   14% above sign-off's extraction (slice +14.1% placed, +10.6% global
   route; top +6.2%, +12.4%). The hand-off extraction equals sign-off's on
   every net.
 - In release 1.2 the slice's delay cell ahead of an early memory's clock
   buffer and the sizing of a clock gate that the top lowers never ran in any
-  build. Both branches are removed since commits 8c8a8ec and dd7d46e; the
-  memory gates' feed buffers, which take their place, run in every build and
-  log their choice for each memory (make-signoff-9).
+  build. Both branches are removed since commits 8c8a8ec and dd7d46e. The
+  slice's memory gates stay on the clock net through the tree since commit
+  7ec3e07, and the top's two memory gates take their clock through a feed
+  buffer that runs in every build and logs its choice (make-signoff-11).
 - The router's repairs do not buffer against switching neighbours at the
-  top, and its padding of narrow hold ends is off at both levels' hold
-  repairs that set the margin as uncertainty; crosstalk is not analysed by
-  the sign-off command or by the project.
+  top. Its padding of narrow hold ends is meant to be off at both levels'
+  hold repairs that set the margin as uncertainty, but a probe of the top's
+  shift-stage repair on make-signoff-9 found it still raising the DRAM
+  read-data pins to at least 9.3 ps over the margin (`doc/plan.rst`, Hold
+  margin). Crosstalk is not analysed by the sign-off command or by the
+  project.
 - Flat timing counts the port budgets from the register that the sign-off
   helper takes at the mean clock arrival, and on the flat design the
   router's timer (`make flat-timing`) and OpenSTA (`make worst-paths`) take
