@@ -227,12 +227,18 @@ had raised (+25.3 ps). The cause was not isolated further. Flat timing reads
 The top's hold in ``shift``. The top reads +5.0 ps of hold at FF in
 ``shift`` at sign-off, 1.8 ps under the release's bound (release 1.2's +9.8
 ps less 3), at the head of scan chain 38, from ``scan_in[38]`` through its
-port buffer into ``u_regs.cfg_ring_size[47]``. The layout flow's routed
-shift stage read the top's worst hold in ``shift`` at FF as +11.2 ps on its
-own extraction, so sign-off reads this port path some 6 ps worse than the
-flow; why was not examined, and no attempt was made on it. The flow's
-comparison with sign-off (``make rc-slacks``) covers ``func`` only, where the
-top's hold agrees within 0.1 ps.
+port buffer into ``u_regs.cfg_ring_size[47]``. A probe of the routed top
+(router's extraction, after the run) shows where the flow and sign-off part:
+the port's budget counts from the register that the sign-off helper takes at
+the mean clock arrival, and with SS and FF loaded, as the layout flow times,
+that is ``u_egress.g_out[0].data[12]``, whose early clock arrival at FF is
+210.0 ps, where sign-off, one corner a run, takes
+``u_egress.g_slice[3].u_lines.g_line[1].high[28]`` at 207.9 ps. The flow
+therefore read this path +7.1 ps, above its repair's margin, and sign-off
++5.0 ps. With FF alone loaded the router's timer takes ``u_regs.addr[6]``,
+at 203.6 ps, and reads +0.6 ps. No attempt was made on this miss. The flow's
+comparison with sign-off (``make rc-slacks``) covers ``func`` only, where
+the top's hold agrees within 0.1 ps.
 
 Earlier release runs
 --------------------
@@ -267,8 +273,9 @@ Failed or unchecked
 - The top's setup at SS and flat setup miss the release's bounds by 0.2 ps
   (above); two attempts, not three, were made.
 - The top's hold at FF in ``shift`` misses the release's bound by 1.8 ps
-  (above); no attempt was made, and the 6 ps between the flow's and
-  sign-off's reading of its path was not examined.
+  (above); no attempt was made. The port budgets' reference register
+  differs between the flow's two-corner sessions and sign-off's one-corner
+  runs, which the flow does not correct for.
 - The slice's register gates were not tried again on the slice with its
   memory gates on the tree.
 - Shift-mode flat timing was not run in OpenSTA, and crosstalk is not

@@ -152,11 +152,14 @@ Open items:
   in the layout flow, the worst path moving to `dram3_req_ready`), and that
   with `dram_req_ready` left out of the slice's DRAM hold reserve (+25.3
   ps). The top's hold at FF in `shift` (+5.0 ps, at the head of scan chain
-  38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps; the layout flow
-  read 11.2 ps in `shift` at FF on its own extraction, and no attempt was
-  made on it. The causes were not isolated; the port budgets count from a
-  register that the layout flow, with two corners loaded, and sign-off,
-  with one, may choose differently (the last item).
+  38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps, and no attempt
+  was made on it. Its port budget counts from the register that the
+  sign-off helper takes at the mean clock arrival, and the layout flow,
+  with SS and FF loaded, takes one whose clock arrives 2.1 ps later at FF
+  than sign-off's, with one corner a run, so the flow read the path +7.1
+  ps where sign-off reads +5.0 ps (a probe of the routed top,
+  `runs/release-1.3.rst`). The flow does not correct for that; the same
+  may hold for the host input above, which was not examined.
 - The register banks stay ungated (`doc/plan.rst`, Power): gates on the four
   largest idle banks deepened the slice's tree past its 230 ps insertion
   limit in two trial builds, for about 2.2 mW per slice. Those builds hung
