@@ -236,7 +236,10 @@ that is ``u_egress.g_out[0].data[12]``, whose early clock arrival at FF is
 ``u_egress.g_slice[3].u_lines.g_line[1].high[28]`` at 207.9 ps. The flow
 therefore read this path +7.1 ps, above its repair's margin, and sign-off
 +5.0 ps. With FF alone loaded the router's timer takes ``u_regs.addr[6]``,
-at 203.6 ps, and reads +0.6 ps. No attempt was made on this miss. The flow's
+at 203.6 ps, and reads +0.6 ps. One development build after the run
+(dev-shifthold-1) had the shift stage's hold repairs take the scan inputs as
+arriving 5 ps earlier; sign-off then read -3.5 ps at ``scan_in[39]``, the
+head of the ``pclk`` chain, and +21.2 ps of setup, so it was not taken. The flow's
 comparison with sign-off (``make rc-slacks``) covers ``func`` only, where
 the top's hold agrees within 0.1 ps.
 
@@ -273,7 +276,7 @@ Failed or unchecked
 - The top's setup at SS and flat setup miss the release's bounds by 0.2 ps
   (above); two attempts, not three, were made.
 - The top's hold at FF in ``shift`` misses the release's bound by 1.8 ps
-  (above); no attempt was made. The port budgets' reference register
+  (above); one attempt, not three, was made. The port budgets' reference register
   differs between the flow's two-corner sessions and sign-off's one-corner
   runs, which the flow does not correct for.
 - The slice's register gates were not tried again on the slice with its

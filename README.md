@@ -152,8 +152,10 @@ Open items:
   in the layout flow, the worst path moving to `dram3_req_ready`), and that
   with `dram_req_ready` left out of the slice's DRAM hold reserve (+25.3
   ps). The top's hold at FF in `shift` (+5.0 ps, at the head of scan chain
-  38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps, and no attempt
-  was made on it. Its port budget counts from the register that the
+  38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps. One development
+  attempt, the shift stage's hold repairs taking the scan inputs as
+  arriving 5 ps earlier, made it worse (-3.5 ps at `scan_in[39]` at
+  sign-off, setup +21.2 ps). Its port budget counts from the register that the
   sign-off helper takes at the mean clock arrival, and the layout flow,
   with SS and FF loaded, takes one whose clock arrives 2.1 ps later at FF
   than sign-off's, with one corner a run, so the flow read the path +7.1
