@@ -228,20 +228,28 @@ The top's hold in ``shift``. The top reads +5.0 ps of hold at FF in
 ``shift`` at sign-off, 1.8 ps under the release's bound (release 1.2's +9.8
 ps less 3), at the head of scan chain 38, from ``scan_in[38]`` through its
 port buffer into ``u_regs.cfg_ring_size[47]``. A probe of the routed top
-(router's extraction, after the run) shows where the flow and sign-off part:
-the port's budget counts from the register that the sign-off helper takes at
-the mean clock arrival, and with SS and FF loaded, as the layout flow times,
-that is ``u_egress.g_out[0].data[12]``, whose early clock arrival at FF is
-210.0 ps, where sign-off, one corner a run, takes
-``u_egress.g_slice[3].u_lines.g_line[1].high[28]`` at 207.9 ps. The flow
-therefore read this path +7.1 ps, above its repair's margin, and sign-off
-+5.0 ps. With FF alone loaded the router's timer takes ``u_regs.addr[6]``,
-at 203.6 ps, and reads +0.6 ps. One development build after the run
-(dev-shifthold-1) had the shift stage's hold repairs take the scan inputs as
-arriving 5 ps earlier; sign-off then read -3.5 ps at ``scan_in[39]``, the
-head of the ``pclk`` chain, and +21.2 ps of setup, so it was not taken. The flow's
-comparison with sign-off (``make rc-slacks``) covers ``func`` only, where
-the top's hold agrees within 0.1 ps.
+after the run, on the router's extraction, points to where the flow and
+sign-off part: the port's budget counts from the register that the sign-off
+helper takes at the mean clock arrival. With SS and FF loaded, as the layout
+flow times, that is ``u_egress.g_out[0].data[12]``, whose early clock
+arrival at FF reads 210.0 ps there, and the probe reads this path +7.1 ps.
+Sign-off, one corner a run on its own extraction, takes
+``u_egress.g_slice[3].u_lines.g_line[1].high[28]`` at 207.9 ps and reads
++5.0 ps. The two arrivals come from different extractions, so the 2.1 ps
+between them is a reading, not a measured split; the flow and sign-off
+agree on hold within 0.1 ps in ``func`` (``make rc-slacks``). With FF alone
+loaded the router's timer takes ``u_regs.addr[6]``, at 203.6 ps, and reads
++0.6 ps. The layout flow's own routed shift stage had reported +11.2 ps as
+its worst hold at FF in ``shift``, before the finishing stage; the gap
+between that and the probe's +7.1 ps was not examined. One development
+build after the run (dev-shifthold-1) had the shift stage's hold repairs
+take the scan inputs as arriving 5 ps earlier; sign-off then read -3.5 ps
+at ``scan_in[39]``, the head of the ``pclk`` chain, and +21.2 ps of setup,
+so it was not taken. That trial's wrapper read the constraints again inside
+each shift stage after the repair, and its top came out with the layout
+flow's mean register arrival 50 ps later (377.4 against 327.0 ps at SS),
+which was not explained, so it is a weak attempt. The flow's
+comparison with sign-off (``make rc-slacks``) covers ``func`` only.
 
 Earlier release runs
 --------------------

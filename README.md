@@ -155,13 +155,16 @@ Open items:
   38, `scan_in[38]`) is 1.8 ps under its bound of 6.8 ps. One development
   attempt, the shift stage's hold repairs taking the scan inputs as
   arriving 5 ps earlier, made it worse (-3.5 ps at `scan_in[39]` at
-  sign-off, setup +21.2 ps). Its port budget counts from the register that the
-  sign-off helper takes at the mean clock arrival, and the layout flow,
-  with SS and FF loaded, takes one whose clock arrives 2.1 ps later at FF
-  than sign-off's, with one corner a run, so the flow read the path +7.1
-  ps where sign-off reads +5.0 ps (a probe of the routed top,
-  `runs/release-1.3.rst`). The flow does not correct for that; the same
-  may hold for the host input above, which was not examined.
+  sign-off, setup +21.2 ps), and is weak: its top's tree came out 50 ps
+  later in the layout flow, which was not explained. Its port budget counts
+  from the register that the sign-off helper takes at the mean clock arrival. Timed as the layout
+  flow times it, with SS and FF loaded, a probe of the routed top takes a
+  register whose early clock arrival at FF reads 2.1 ps later than that of
+  sign-off's register, with one corner a run, on the two tools' own
+  extractions, and reads the path +7.1 ps where sign-off reads +5.0 ps
+  (`runs/release-1.3.rst`); the flow's own routed shift stage had reported
+  +11.2 ps, a gap not examined. The flow does not correct for the reference register; the same may hold for the
+  host input above, which was not examined.
 - The register banks stay ungated (`doc/plan.rst`, Power): gates on the four
   largest idle banks deepened the slice's tree past its 230 ps insertion
   limit in two trial builds, for about 2.2 mW per slice. Those builds hung
