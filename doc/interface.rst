@@ -119,12 +119,16 @@ apb_pslverr    out   1     Error, valid with ``apb_pready``
 The protocol is AMBA APB (version 2.0 with ``pready`` and ``pslverr``).
 Every register lies in the core domain, so each access crosses to ``clk`` by a
 request and acknowledge handshake, and ``apb_pready`` rises within 12
-``apb_pclk`` cycles of the access phase's start. An access while the core is
-in reset ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no
-effect. One that starts within 3 ``apb_pclk`` cycles of an edge of ``rst_n``
-may end either way. An access to an unmapped address ends with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0. A write to a read-only register is ignored without an
-error.
+``apb_pclk`` cycles of the access phase's start. An access to an unmapped
+address ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A write to a
+read-only register is ignored without an error.
+
+An access while the core is in reset ends with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0 and has no effect. One that starts within 3 ``apb_pclk``
+cycles of an edge of ``rst_n``, or is in progress when ``rst_n`` falls, ends
+either with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 or as a normal access,
+in which a read returns the register's value and an unmapped address ends
+with ``apb_pslverr`` = 1.
 
 Registers
 ---------
@@ -140,11 +144,16 @@ Offset Name            Mode Reset Fields
 ====== =============== ==== ===== =========================================================
 0x000  CTRL            RW   0     [0] enable: logging on in every slice
 0x004  RUN             RW   0     [15:0] run number, written into every log entry
-0x008  STATUS          RO   0     [0] ready: table cleared and every slice's filter swept
+0x008  STATUS          RO   0     [0] ready: table cleared, and every slice's filter
+                                  swept and its channel's ``dram_init_done`` seen
 0x00C  CAPS            RO   --    [5:0] scoreboard entries per slice (``SB_ENTRIES``)
 0x010  REFUSED_OPEN    RO   0     [15:0] writes refused with reason 3, saturating
 0x014  REFUSED_CMT     RO   0     [15:0] writes refused with reason 2, saturating
 ====== =============== ==== ===== =========================================================
+
+Enable changes only while every TID is idle, and RUN only while logging is
+off, because entries written around a change of RUN could carry either
+number.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -159,15 +168,23 @@ Offset Name             Mode Reset Fields
 0x08   RING_SIZE        RW   0     [31:0] ring size in beats
 0x0C   RING_TAIL        RW   0     [31:0] tail, as a beat offset from the base
 0x10   RING_HEAD        RO   0     [31:0] head, as a beat offset from the base
-0x14   RING_STATUS      RO   0     [0] full: no room for a record; [1] room for an open
+0x14   RING_STATUS      RO   0x2   [0] full: no room for a record, without meaning
+                                   while logging is off
+                                   [1] room for an open
 0x18   OVERFLOW_COUNT   RO   0     [15:0] first stores refused with reason 1, saturating
 0x1C   CONFLICT_COUNT   RO   0     [15:0] writes of one TID that met another TID's
                                    pending line, saturating
 ====== ================ ==== ===== =======================================================
 
-A beat is 32 bytes. Base, size and enable may change only while no
-transaction is open. The ring size must be at least 64 beats when logging is
-enabled.
+A beat is 32 bytes. Every entry of a slice's ring lies from RING_BASE to
+RING_BASE + RING_SIZE - 1. A write of RING_BASE_LO, RING_BASE_HI or
+RING_SIZE sets the slice's head to 0, so RING_HEAD reads 0 after it.
+
+Base and size change only while every TID is idle and the ring's tail equals
+its head, and software then writes RING_TAIL to the head (0) before logging
+again. Otherwise a marker still pending would land in the changed ring, and
+live entries would be lost to the recovery scan. The ring size must be at
+least 64 beats when logging is enabled.
 
 Operation seen at the ports
 ---------------------------
@@ -188,8 +205,9 @@ read                      The line as left by every write taken before the read,
                           by byte enables, including writes of open transactions.
 write, idle TID           Opens the transaction, if every ring has room for one more
                           marker; else write error 3, the TID stays idle and is flagged.
-write, open TID           Performed after its undo record is persistent (first store to
-                          the line in this transaction) or at once (repeat store).
+write, open TID           A first store (the filter does not hold the line for this
+                          transaction) is performed after its undo record is
+                          persistent, a repeat store at once.
 write, committing TID     Write error 2, not performed.
 commit, open TID          Completes when every write taken before it in every slice is
                           persistent and every slice's marker is persistent: kind 2, or
@@ -200,9 +218,12 @@ commit, committing TID    Completes at once with kind 3. The pending commit goes
 ========================= =================================================================
 
 A flag is cleared by the commit that reports it. A transaction whose commit
-fails has no marker in at least one ring, so recovery undoes it. Until
-software has undone a failed transaction's records and retired them, no
-other transaction may write that transaction's lines.
+fails has no marker in at least one ring, so recovery undoes it. A line that
+one transaction has written is written by no other until that transaction's
+completion has been received, because a commit that is still in progress can
+fail, and its undo would then write the line back over the other
+transaction's bytes. Until software has undone a failed transaction's records
+and retired them, no other transaction may write that transaction's lines.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -212,16 +233,22 @@ Case                                       Outcome
 ========================================== ==================================================
 Read after write, one line                 The read returns the write's bytes, at any spacing.
 Write after write, one line, one TID       The memory ends with the later bytes over the
-                                           earlier ones; only the first is logged.
-Write to a line that another open TID      Not allowed to the host. The engine counts it in
-has written                                CONFLICT_COUNT when it meets the other's pending
+                                           earlier ones. The first is logged, and a later
+                                           one again where the filter has lost the line
+                                           since. Such a store is a first store in every
+                                           respect, reason 1 included.
+Write to a line that another open or       Not allowed to the host. The engine counts it in
+committing TID has written                 CONFLICT_COUNT when it meets the other's pending
                                            line, performs it after that line's data write,
                                            and the memory ends with the later bytes. Undo of
                                            either transaction may erase the other's bytes.
 Commit behind writes of the same TID       The completion follows persistence of every
                                            earlier write, repeat stores included.
-Write after a commit of the same TID       Write error 2 until the completion leaves; after
-                                           it, the write opens a new transaction.
+Write after a commit of the same TID       Write error 2 until the completion is taken, and
+                                           after it the write opens a new transaction. A
+                                           write or commit taken in the cycle in which its
+                                           TID's completion is taken counts as taken before
+                                           it.
 Two reads                                  Responses return in any order; the TID tells them
                                            apart. Reads with one TID may be outstanding.
 Read and commit                            Order of their responses is free.
@@ -244,15 +271,15 @@ commit, so a commit never waits for ring space.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With reads and write acknowledgements returned within 64 cycles (counted
-from the cycle after the request's last beat is taken to the cycle in which
-the second read beat, or the acknowledgement, is at the slice's pins), each slice
+With reads and write acknowledgements returned within 64 cycles, each slice
 sustains one repeat store every 2 cycles and one first store every
-6 x 24 / ``SB_ENTRIES`` cycles, and never better than 6. A repeat store's last
-data beat leaves on the DRAM request port at most 10 cycles after the slice
-takes it on ``req_valid``, with no other traffic. The host channel carries
-one line a cycle, so the top shows the repeat-store rate with traffic to at
-most two channels at a time.
+6 x 24 / ``SB_ENTRIES`` cycles, and never better than 6. A response (the
+second read beat, or the acknowledgement) is within 64 cycles when the slice
+samples it at most 64 rising edges after the edge that took the request's
+last beat. A repeat store's last data beat leaves on the DRAM request port
+at most 10 cycles after the slice takes it on ``req_valid``, with no other
+traffic. The host channel carries one line a cycle, so the top shows the
+repeat-store rate with traffic to at most two channels at a time.
 
 Slice ports
 -----------
@@ -391,14 +418,17 @@ dram_init_done   in    1     The controller's port is out of reset and holds not
                              from before it
 ================ ===== ===== ==========================================================
 
-A read is one beat and asks for a whole line: two beats come back, the
-first (``dram_rd_last`` = 0) from the beat address given and the second from
-the next. A write is one to three beats on successive transfers, with no
-other request between them, beat ``i`` going to the first beat's address plus
-``i``; only the first beat's address counts. A data write is two beats with
-the line's strobes, a log record three beats and a commit marker one, all
-with full strobes except a data write. The two beats of one read return in
-order and are not interleaved with another read's.
+Line A lies at beats 2A and 2A + 1 of its channel's controller, the channel
+bits included. A read is one beat and asks for a whole line: two beats come
+back, the first (``dram_rd_last`` = 0) from the beat address given and the
+second from the next. A write is one to three beats on successive transfers,
+with no other request between them, beat ``i`` going to the first beat's
+address plus ``i``. A request beat and its valid are held until the beat is
+taken. Only the first beat's address and tag count. A data write is two beats
+with the line's strobes, a log record three beats and a commit marker one,
+all with full strobes except a data write. The two beats of one read return
+in order, possibly with idle cycles between them, and are not interleaved
+with another read's.
 
 The controller answers in any order but keeps the order of requests to one
 address: a read returns every earlier write to that address, and of two
@@ -415,6 +445,8 @@ Log format
 
 Each slice owns a ring of ``RING_SIZE`` beats from ``RING_BASE``. The head
 advances in hardware, and software advances the tail after retiring entries.
+RING_HEAD counts an entry once the slice has started it, so during traffic it
+may be ahead of the beats taken on the DRAM port.
 The ring holds ``RING_SIZE - 1`` beats at most. An entry is a record of three
 beats or a marker of one. A record that would cross the ring's end is written
 at offset 0 instead, and the one or two beats skipped hold nothing.
@@ -459,6 +491,12 @@ of any other transaction is undone, newest first, by writing its old line
 back. Software then sets each tail to its head, increments the run number in
 persistent memory, writes RUN, and enables logging. The same steps follow
 every core reset, since the reset restarts sequence numbers and epochs.
+
+Software reads each ring from its channel's controller by a path other than
+this block. A host read of line A through this block reaches beats 2A and
+2A + 1 of channel A[1:0] only. A ring is contiguous in beat addresses, so of
+its beats only those whose address bits [2:1] equal the channel can be read
+that way.
 
 The persistent copy of each tail holds the sequence number expected there,
 and the scan accepts its first entry only with that number, because once a
