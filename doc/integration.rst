@@ -253,11 +253,15 @@ Host and software
 
 The host and its software must keep these rules.
 
-- Two open transactions never write the same line.
+- A line that one transaction has written is written by no other until that
+  transaction's completion has been received.
 - No transaction writes the lines of a transaction whose commit failed until
   software has undone that transaction's records and retired them.
-- Ring base, size and enable change only while no transaction is open, and
-  the ring holds at least 64 beats while logging is enabled.
+- Ring base and size change only while every TID is idle and the ring's tail
+  equals its head, enable only while every TID is idle, and RUN only while
+  logging is off. After a change of base or size, software writes the tail to
+  the head before logging again (Interface specification, Slice registers).
+- The ring holds at least 64 beats while logging is enabled.
 - No tail, nor its persistent copy, passes a transaction's marker until every
   ring's tail has passed that transaction's records.
 - The run number is kept in persistent memory. After a power failure,
@@ -480,19 +484,24 @@ at a time, one for each egress credit that the top grants it, and a credit
 returns only after the top has moved the read's answer from that slice's
 egress line into its output buffer. The read rate of one channel is
 therefore at most two reads for each round trip, which at the 64-cycle DRAM
-latency of the budgets takes 73 cycles. Reads spread over the four channels
+latency of the budgets takes 76 cycles. Reads spread over the four channels
 scale with the channels.
 
 ============================================ ==============================================
 Figure                                       Value
 ============================================ ==============================================
-Host reads per channel, DRAM latency 64      27.4 lines per 1,000 cycles, one every 36.5
-cycles (top testbench, workload run)         cycles (``FIGURE read_lines_per_kcycle_per_slice``)
+Host reads per channel, DRAM latency 64      26.3 lines per 1,000 cycles, one every 38
+cycles                                       cycles
+Host reads over four channels, DRAM latency  105.2 lines per 1,000 cycles
+64 cycles
 Egress lines per slice for one read every    19
 4 cycles
-Egress lines per slice for one read every    37, the most that a slice's two-beat response
+Egress lines per slice for one read every    38, the most that a slice's two-beat response
 2 cycles                                     port can carry
 ============================================ ==============================================
+
+The read figures are those of the top testbench's sustained workload in its
+host-read phase.
 
 A deeper egress would need more lines at the top, a matching read wait
 buffer and a wider credit counter in the slice (3 bits today).
