@@ -7,6 +7,7 @@ module ule_ring
   input  logic                  cfg_enable,
   input  logic [RING_W-1:0]     cfg_ring_size,
   input  logic [RING_W-1:0]     cfg_ring_tail,
+  input  logic                  cfg_ring_moved,
 
   // counted beats
   input  logic                  reserve,
@@ -103,7 +104,9 @@ module ule_ring
       record_next <= '0;
       marker_next <= '0;
     end else begin
-      if (record_start) begin
+      if (cfg_ring_moved) begin
+        head <= '0;
+      end else if (record_start) begin
         head <= record_next;
       end else if (marker_start) begin
         head <= marker_next;
@@ -114,7 +117,7 @@ module ule_ring
       record_started <= record_start;
       marker_started <= marker_start;
       started_id <= marker_start ? {3'b0, marker_group} : record_index;
-      ring_ready <= !(record_start || marker_start);
+      ring_ready <= !(record_start || marker_start || cfg_ring_moved);
       record_offset <= start_offset;
       record_next <= (record_end == cfg_ring_size) ? '0 : record_end;
       marker_next <= (marker_end == cfg_ring_size) ? '0 : marker_end;

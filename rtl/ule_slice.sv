@@ -76,6 +76,9 @@ module ule_slice
   logic [BEAT_ADDR_W-1:0] ring_base;
   logic [RING_W-1:0]      ring_size;
   logic [RING_W-1:0]      ring_tail;
+  logic [BEAT_ADDR_W-1:0] ring_base_last;
+  logic [RING_W-1:0]      ring_size_last;
+  logic                   ring_moved;
   logic                   reserve;
   logic                   egress_credit;
   logic                   init_done;
@@ -278,6 +281,8 @@ module ule_slice
       ring_base <= '0;
       ring_size <= '0;
       ring_tail <= '0;
+      ring_base_last <= '0;
+      ring_size_last <= '0;
       reserve <= 1'b0;
       egress_credit <= 1'b0;
       init_done <= 1'b0;
@@ -287,11 +292,16 @@ module ule_slice
       ring_base <= cfg_ring_base;
       ring_size <= cfg_ring_size;
       ring_tail <= cfg_ring_tail;
+      ring_base_last <= ring_base;
+      ring_size_last <= ring_size;
       reserve <= req_reserve;
       egress_credit <= rsp_credit;
       init_done <= dram_init_done;
     end
   end
+
+  // a new base or size moves the head back to the ring's first beat
+  assign ring_moved = ring_base != ring_base_last || ring_size != ring_size_last;
 
   ule_slice_input u_input (
     .clk           (clk),
@@ -519,6 +529,7 @@ module ule_slice
     .cfg_enable           (enable),
     .cfg_ring_size        (ring_size),
     .cfg_ring_tail        (ring_tail),
+    .cfg_ring_moved       (ring_moved),
     .reserve              (reserve),
     .release_reserve      (ring_release),
     .admit_record         (ring_admit_record),

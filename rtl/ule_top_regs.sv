@@ -145,12 +145,11 @@ module ule_top_regs (
     end
   end
 
-  // read data and error, held for the APB side with the acknowledge
+  // read data and error, held for the APB side until the next access
+  // They have no reset, because a core reset clears the acknowledge that the APB
+  // side may already have taken, and the data that it then reads must be the access's own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-      error <= 1'b0;
-    end else if (busy) begin
+    if (busy) begin
       read_data <= write ? 32'd0 : mux;
       error <= !mapped;
     end

@@ -60,7 +60,7 @@ reason = "the APB request, its acknowledge and the core reset seen by the APB si
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.access_addr", "u_apb.access_wdata", "u_apb.access_write", "u_regs.read_data", "u_regs.error"]
-reason = "address, write data and direction are held while the request is up, and read data and error while the acknowledge is up, and each is read only once the synchronized handshake shows it"
+reason = "address, write data and direction are held while the request is up; read data and error are written at the edge that raises the acknowledge and have no reset, so a core reset that clears the acknowledge leaves them as the access left them, and only a later access, which starts after the APB side has taken them or ended its access with an error, changes them; each is read only once the synchronized handshake shows it"
 
 # pins of the slice that never change
 [[crossing]]
