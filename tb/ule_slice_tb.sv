@@ -1747,9 +1747,11 @@ module ule_slice_tb;
       host_delay_min = 0;
       host_delay_max = 2;
       stimulus.cfg_enable = 1'b1;
-      if (cfg_ring_size < 4096)
-        stimulus.cfg_ring_size = 4096;
       stimulus.cfg_ring_tail = ring_head;
+      if (cfg_ring_size < 4096) begin
+        stimulus.cfg_ring_size = 4096;
+        stimulus.cfg_ring_tail = 0;
+      end
       u_dram.set_ring(RING_BASE, stimulus.cfg_ring_size, 1);
       wait_quiet();
       tid = idle_tid();
@@ -2436,28 +2438,28 @@ module ule_slice_tb;
       u_dram.set_ring(RING_BASE, size, cfg_enable);
     endfunction
 
-    // ring status where the free count hangs on one bit of the size or the tail: with the
-    // head at 50, a tail 2^b + 16 ahead of it or a size of 2^b + 64 leave little room without bit b
+    // ring status where the free count hangs on one bit of the size or the tail: a tail 2^b + 16
+    // ahead of the head, or a size of 2^b + 64 with the head at 51, leave little room without bit b
     task automatic status_by_bit(inout int number);
       int unsigned size;
       size = cfg_ring_size;
-      ring_advance(8'd4, 50, number);
-      host_commit(8'd4);
-      wait_quiet();
-      set_tail(ring_head);
-      wait_quiet();
       for (int b = 6; b < 32; b++) begin
-        set_ring_status((32'd1 << b) + 128, (32'd1 << b) + ring_head + 16);
+        set_ring_status((32'd1 << b) + 128, (32'd1 << b) + 16);
         wait_cycles(8);
         check_status();
         set_ring_status((32'd1 << b) + 64, 0);
         wait_cycles(8);
+        if (ring_head != 0)
+          fail($sformatf("head %0d after a change of the ring size", ring_head));
+        ring_advance(8'd4, 50, number);
+        host_commit(8'd4);
+        wait_quiet();
         check_status();
-        set_ring_status((32'd1 << b) + 64, ring_head + 11);
+        stimulus.cfg_ring_tail = ring_head + 11;
         wait_cycles(8);
         check_status();
       end
-      set_ring_status(size, ring_head);
+      set_ring_status(size, 0);
       wait_quiet();
     endtask
 
@@ -2891,6 +2893,9 @@ module ule_slice_tb;
     rsp_credit = stimulus.rsp_credit;
     cfg_enable = stimulus.cfg_enable;
     cfg_run = stimulus.cfg_run;
+    // a new base or size moves the head back to the ring's first beat
+    if (stimulus.cfg_ring_base !== cfg_ring_base || stimulus.cfg_ring_size !== cfg_ring_size)
+      ring_head = 0;
     cfg_ring_base = stimulus.cfg_ring_base;
     cfg_ring_size = stimulus.cfg_ring_size;
     cfg_ring_tail = stimulus.cfg_ring_tail;
