@@ -101,7 +101,6 @@ module ule_arbiter
   // request in progress
   logic                  more_valid;
   logic                  more_record;
-  logic                  more_first;
   logic [1:0]            more_beat;
   logic [DRAM_TAG_W-1:0] more_tag;
   logic [RING_W-1:0]     more_offset;
@@ -117,6 +116,7 @@ module ule_arbiter
   logic       want_data;
   logic       want_record;
   logic       want_queue;
+  logic       want_old_read;
   logic       grant_marker;
   logic       grant_data;
   logic       grant_record;
@@ -158,7 +158,9 @@ module ule_arbiter
     end
   end
 
-  // markers, then first-store data writes, then records, then the issue queue
+  // markers, then old-line reads, first-store data writes, records and the rest of the queue
+  // A wait for the port adds to a first store's entry lifetime whichever request it meets,
+  // so the shortest request goes first: a read of one beat, a data write of two, a record of three.
   assign idle = !more_valid && port_space;
   assign want_marker = marker_want && ring_ready;
   assign want_data = (|data_ready) && data_tag_free;
@@ -166,10 +168,11 @@ module ule_arbiter
   assign queue_write = queue_kind == QUEUE_DATA_WRITE;
   assign want_queue = queue_valid && (queue_kind == QUEUE_HOST_READ ? host_tag_free : (queue_write ? data_tag_free : 1'b1));
 
+  assign want_old_read = queue_valid && queue_kind == QUEUE_OLD_READ;
   assign grant_marker = idle && want_marker;
-  assign grant_data = idle && !want_marker && want_data;
-  assign grant_record = idle && !want_marker && !want_data && want_record;
-  assign grant_queue = idle && !want_marker && !want_data && !want_record && want_queue;
+  assign grant_data = idle && !want_marker && !want_old_read && want_data;
+  assign grant_record = idle && !want_marker && !want_old_read && !want_data && want_record;
+  assign grant_queue = idle && !want_marker && (want_old_read || (!want_data && !want_record && want_queue));
 
   assign entry_index = want_data ? data_index : record_index;
 
@@ -266,17 +269,19 @@ module ule_arbiter
   assign stage_read = beat_issue && next_kind == BEAT_STAGE;
   assign stage_read_row = {next_entry, next_high};
 
-  // the last beat of a data write frees its slot, and a first store's entry
+  // the last beat of a data write frees its slot
   assign slot_release = more_valid && port_space && !more_record;
   assign slot_release_index = more_slot;
-  assign data_free = slot_release && more_first;
-  assign data_free_index = more_entry;
+
+  // A first store's entry is free once its data write starts, because the second beat
+  // needs only the request registers and the hold slot.
+  assign data_free = grant_data;
+  assign data_free_index = data_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       more_valid <= 1'b0;
       more_record <= 1'b0;
-      more_first <= 1'b0;
       more_beat <= '0;
     end else begin
       if (more_valid && port_space) begin
@@ -287,7 +292,6 @@ module ule_arbiter
       end else if (grant_data || grant_record || (grant_queue && queue_write)) begin
         more_valid <= 1'b1;
         more_record <= grant_record;
-        more_first <= grant_data;
         more_beat <= 2'd1;
       end
     end
