@@ -177,8 +177,9 @@ Offset Name             Mode Reset Fields
 ====== ================ ==== ===== =======================================================
 
 A beat is 32 bytes. Every entry of a slice's ring lies from RING_BASE to
-RING_BASE + RING_SIZE - 1. A write of RING_BASE_LO, RING_BASE_HI or
-RING_SIZE sets the slice's head to 0, so RING_HEAD reads 0 after it.
+RING_BASE + RING_SIZE - 1. A write that changes RING_BASE_LO, RING_BASE_HI
+or RING_SIZE sets the slice's head to 0, so RING_HEAD reads 0 after it. A
+write of the value already held leaves the head as it is.
 
 Base and size change only while every TID is idle and the ring's tail equals
 its head, and software then writes RING_TAIL to the head (0) before logging
