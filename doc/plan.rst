@@ -162,8 +162,10 @@ A request passes these stages in the slice.
    persists when it and every earlier entry are acknowledged, because
    recovery stops at the first entry that did not persist. The record's
    persistence queues the entry's data write, which reads the two halves from
-   the hold slot with their strobes. The entry is freed when its second beat
-   is issued. With acknowledgements in order, persistence comes in the cycle
+   the hold slot with their strobes. The entry is freed in the cycle in which
+   the arbiter grants its data write, because the second beat needs only the
+   request registers and the hold slot, and the slot is released with the
+   last beat. With acknowledgements in order, persistence comes in the cycle
    of the acknowledgement.
 
 7. Markers. A commit's marker is queued once all writes in its snapshot are
@@ -171,10 +173,16 @@ A request passes these stages in the slice.
    report is made when the marker persists.
 
 The arbiter's order is free as long as no source waits indefinitely. The
-slice serves markers first, then first-store data writes, then records, then
-the issue queue, which frees entries soonest. At the full first-store rate the
-port is busy in every cycle, and this order keeps the waits for the port
-within the spare of the entry lifetime below.
+slice serves markers first, then an old-line read at the head of the issue
+queue, then first-store data writes, then records, then the rest of the issue
+queue. Every cycle that a first store's request waits for the port lengthens
+its entry's lifetime by one, whichever request it waits behind, so the
+shortest request goes first: a read of one beat, a data write of two and a
+record of three. Old-line reads cannot hold the others off for long, because
+each comes from an entry's allocation and at most ``SB_ENTRIES`` are in
+flight. With the longer requests first, entries came free and were taken
+again in bursts, their reads, records and data writes met at the port
+together, and the waits exceeded the spare of the entry lifetime below.
 
 Memories
 --------
@@ -217,10 +225,12 @@ sustains one every 2 cycles. A first store puts six beats on it (one read
 beat, three log beats and two data beats), so the port is fully busy at one
 first store every 6 cycles.
 
-The DRAM latencies in these budgets count from the cycle after a request's
-last beat is on the port to the cycle in which its second read beat, or its
-acknowledgement, is on the slice's inputs. The testbenches' DRAM model
-answers at 64 cycles.
+The DRAM latencies in these budgets are counted in rising edges, from the
+edge that takes a request's last beat to the edge at which the slice samples
+the second read beat or the acknowledgement, as in the interface
+specification. The sustained workload measures first stores at several pairs
+of read and acknowledgement latencies up to 64, with reads faster than
+acknowledgements among them.
 
 First-store entry lifetime
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,16 +253,14 @@ Acknowledgement                                          64
 Data write queue                                         1
 Hold read                                                1
 Registered read data                                     1
-Arbiter                                                  1
-Port register, first data beat on the port               1
-Second data beat                                         1
-Total                                                    143
+Arbiter, which grants the data write and frees the entry 1
+Total                                                    141
 ======================================================== ======
 
-The slice's own stages take 15 cycles, which leaves one spare cycle of the
+The slice's own stages take 13 cycles, which leaves three spare cycles of the
 144 for waits for the port. The count starts at the input register, but the
 entry is allocated only in the decision cycle, so the input and lookup cycles
-are a further margin of two. Waits beyond these three cycles lower the rate.
+are a further margin of two. Waits beyond these five cycles lower the rate.
 
 At other entry counts the interval is 6 x 24 / ``SB_ENTRIES`` cycles, and
 never below 6 because of the port: 9 cycles at 16 entries, 6 at 24 and 32.
