@@ -85,7 +85,9 @@
       "+test=resets",
       "+test=powerfail +seed=1",
       "+test=powerfail +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=ring_change",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/plan.rst",

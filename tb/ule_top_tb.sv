@@ -2422,6 +2422,254 @@ module ule_top_tb;
       finish_checks();
     endtask
 
+    // rings changed while every TID is idle
+
+    bit bounds_watch;
+    int unsigned bounds_checked;
+    beat_addr_t former_base [4][$];
+    int unsigned former_size [4][$];
+
+    function void check_log_bounds(int n, beat_addr_t addr, int beats);
+      bounds_checked++;
+      if (ring_size[n] == 0 || addr < ring_base[n] || addr + beats > ring_base[n] + ring_size[n])
+        fail($sformatf("ring %0d: %s of %0d beats at %h, offset %0d, lies outside the ring of %0d beats from %h",
+                       n, beats == 1 ? "marker" : "log write", beats, addr,
+                       longint'(addr) - longint'(ring_base[n]), ring_size[n], ring_base[n]));
+    endfunction
+
+    // Sampled at the falling edge, where the port and its ready hold what the next
+    // rising edge takes. Every write other than a two-beat data write is a log write.
+    task watch_log_bounds();
+      beat_addr_t first [4];
+      int beats [4];
+      bit burst [4];
+      for (int n = 0; n < 4; n++) begin
+        burst[n] = 0;
+        beats[n] = 0;
+      end
+      while (bounds_watch) begin
+        @(negedge clk);
+        for (int n = 0; n < 4; n++)
+          if (rst_n === 1'b1 && dram_req_valid[n] === 1'b1 && dram_req_ready[n] === 1'b1
+              && dram_req_op[n] === DRAM_WRITE) begin
+            if (!burst[n]) begin
+              first[n] = dram_req_addr[n];
+              beats[n] = 0;
+            end
+            beats[n]++;
+            burst[n] = dram_req_last[n] !== 1'b1;
+            if (!burst[n] && beats[n] != 2)
+              check_log_bounds(n, first[n], beats[n]);
+          end
+      end
+    endtask
+
+    // every tail to its head, once the ring is idle
+    task retire_to_heads();
+      logic [31:0] head;
+      for (int n = 0; n < 4; n++) begin
+        ring_progress(n);
+        reg_read(slice_reg(n, SLICE_HEAD), head);
+        if (head !== check_offset[n])
+          fail($sformatf("RING_HEAD of slice %0d reads %0d, entries end at %0d", n, head, check_offset[n]));
+        sw_tail[n] = head;
+        sw_seq[n] = check_seq[n];
+        reg_write(slice_reg(n, SLICE_TAIL), head);
+      end
+    endtask
+
+    // a write of RING_BASE_LO, RING_BASE_HI or RING_SIZE returns the head to 0, and
+    // software then writes the tail with the head it reads
+    task change_ring(int n, logic [11:0] offset, logic [31:0] value);
+      logic [31:0] head;
+      former_base[n].push_back(ring_base[n]);
+      former_size[n].push_back(ring_size[n]);
+      ring_progress(n);
+      reg_write(slice_reg(n, offset), value);
+      case (offset)
+        SLICE_BASE_LO: ring_base[n][31:0] = value;
+        SLICE_BASE_HI: ring_base[n][40:32] = value[8:0];
+        default: ring_size[n] = value;
+      endcase
+      drams[n].set_ring(ring_base[n], ring_size[n], logging_on);
+      check_offset[n] = 0;
+      reg_read(slice_reg(n, SLICE_HEAD), head);
+      if (head !== 32'h0)
+        fail($sformatf("RING_HEAD of slice %0d reads %0d after a write of %h to %h (0 expected)",
+                       n, head, value, slice_reg(n, offset)));
+      sw_tail[n] = head;
+      sw_seq[n] = check_seq[n];
+      reg_write(slice_reg(n, SLICE_TAIL), head);
+    endtask
+
+    // transactions of first stores to one channel, each retired once committed
+    task ring_laps(int channel, int count, ref int index);
+      logic [TID_W-1:0] tid;
+      for (int t = 0; t < count; t++) begin
+        tid = TID_W'(40 + t % 8);
+        for (int i = 0; i < 2 + t % 4; i++)
+          push_write(pool_line(15, tid, index++, channel), tid, random_be(), rng.line());
+        if (t % 5 == 4)
+          push_write(pool_line(15, tid, index++, (channel + 1) % 4), tid, random_be(), rng.line());
+        push_commit(tid);
+        wait_quiet();
+        advance_tails();
+      end
+    endtask
+
+    function bit in_former_ring(int n, beat_addr_t addr);
+      foreach (former_base[n][i])
+        if (addr >= former_base[n][i] && addr < former_base[n][i] + former_size[n][i])
+          return 1;
+      return 0;
+    endfunction
+
+    // the image checks, with the rings that a slice used before counted as log space
+    function void check_images_moved();
+      line_t expected;
+      line_t seen;
+      line_addr_t line;
+      mem_image image;
+      foreach (model.lines[addr]) begin
+        if (!model.line_certain(addr))
+          continue;
+        expected = model.line_value(addr);
+        for (int p = 0; p < 2; p++) begin
+          seen = dram_image(addr[1:0], p).get_line(addr);
+          if (seen !== expected)
+            fail($sformatf("%s image of line %h holds %h, expected %h", p ? "persistent" : "visible", addr, seen, expected));
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        image = dram_image(n, 0);
+        foreach (image.beats[beat]) begin
+          if (in_ring(n, beat) || in_former_ring(n, beat))
+            continue;
+          line = beat[BEAT_ADDR_W-1:1];
+          if (image.beats[beat] !== initial_beat(beat) && (line[1:0] != n[1:0] || !model.lines.exists(line)))
+            fail($sformatf("channel %0d beat %h was written outside every ring, but no host write of this channel reached line %h",
+                           n, beat, line));
+        end
+      end
+    endfunction
+
+    task test_ring_change();
+      logic [TID_W-1:0] tid;
+      txn_info txn;
+      int index;
+      start(16'h000E, 1, 256);
+      for (int n = 0; n < 4; n++)
+        drams[n].set_latency_range(8, 40);
+      bounds_checked = 0;
+      bounds_watch = 1;
+      fork
+        watch_log_bounds();
+      join_none
+      index = 0;
+
+      // ring 0 filled to offset 91
+      tid = 8'd5;
+      for (int i = 0; i < 30; i++)
+        push_write(pool_line(15, tid, index++, 0), tid, '1, rng.line());
+      drain();
+      txn = model.current[tid];
+      push_commit(tid);
+      wait_quiet();
+      if (txn == null || txn.result != RSP_COMMIT_OK)
+        fail($sformatf("commit of TID 5 after 30 first stores did not complete with kind %0d", RSP_COMMIT_OK));
+      reg_expect(slice_reg(0, SLICE_HEAD), 32'd91, "RING_HEAD of slice 0 after 30 records and a marker");
+      retire_to_heads();
+
+      // ring 0 made smaller than its head
+      change_ring(0, SLICE_SIZE, 64);
+      push_write(pool_line(15, tid, index++, 1), tid, '1, rng.line());
+      push_commit(tid);
+      wait_quiet();
+      ring_laps(0, 24, index);
+
+      // ring 1 made smaller, then moved by its low base word
+      retire_to_heads();
+      change_ring(1, SLICE_SIZE, 64);
+      ring_laps(1, 6, index);
+      retire_to_heads();
+      change_ring(1, SLICE_BASE_LO, ring_base[1][31:0] + 32'h0004_0000);
+      ring_laps(1, 20, index);
+
+      // ring 2 made smaller, then moved by its high base word
+      retire_to_heads();
+      change_ring(2, SLICE_SIZE, 64);
+      ring_laps(2, 6, index);
+      retire_to_heads();
+      change_ring(2, SLICE_BASE_HI, {23'h0, ring_base[2][40:32] + 9'h001});
+      ring_laps(2, 20, index);
+
+      close_all();
+      check_registers();
+      check_transactions();
+      check_images_moved();
+      bounds_watch = 0;
+      $display("%0d log writes checked against their rings", bounds_checked);
+      if (bounds_checked == 0)
+        fail("no log write was seen");
+    endtask
+
+    // APB reads cut by the core reset
+
+    // rst_n falls the given number of clk cycles after the setup phase and is held
+    // low 128 cycles
+    task read_across_reset(logic [11:0] addr, int at, output logic [31:0] rdata, output bit error);
+      fork
+        begin
+          bit cut;
+          apb_access(0, addr, '0, rdata, error, cut);
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (at) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          repeat (128) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+        end
+      join
+    endtask
+
+    task test_reset_crossing();
+      logic [31:0] caps;
+      logic [31:0] data;
+      logic [11:0] targets [2];
+      bit error;
+      int span;
+      start(16'h000F, 0, 256);
+      caps = {26'h0, 6'(SB_ENTRIES)};
+      targets = '{REG_CAPS, 12'h3C0};
+
+      // from the setup phase to 7 apb_pclk cycles after it, one clk cycle at a time
+      span = int'($ceil(7.0 * 10.03 / period_ns));
+      foreach (targets[r]) begin
+        int wrong [$];
+        int errors;
+        errors = 0;
+        for (int at = 0; at <= span; at++) begin
+          read_across_reset(targets[r], at, data, error);
+          errors += error;
+          if (targets[r] == REG_CAPS ? !(error && data === 32'h0) && !(!error && data === caps)
+                                     : !error || data !== 32'h0) begin
+            wrong.push_back(at);
+            fail($sformatf("read of %h with rst_n falling %0d clk cycles after its setup phase: pslverr %0d prdata %h (%s expected)",
+                           targets[r], at, error, data,
+                           targets[r] == REG_CAPS ? $sformatf("1 and 0, or 0 and %h", caps) : "1 and 0"));
+          end
+          wait_ready();
+          reg_expect(REG_CAPS, caps, "CAPS after the core reset");
+        end
+        $display("reads of %h across the core reset: %0d positions, %0d with pslverr, %0d wrong%s",
+                 targets[r], span + 1, errors, wrong.size(),
+                 wrong.size() > 0 ? $sformatf(" (%0d to %0d clk cycles after the setup phase)", wrong[0], wrong[wrong.size() - 1]) : "");
+      end
+    endtask
+
     task main();
       cycle = 0;
       last_progress = 0;
@@ -2504,6 +2752,8 @@ module ule_top_tb;
         "resets": test_resets();
         "powerfail": test_powerfail();
         "cases": test_cases();
+        "ring_change": test_ring_change();
+        "reset_crossing": test_reset_crossing();
         default: fatal($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
