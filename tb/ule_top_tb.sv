@@ -2426,15 +2426,18 @@ module ule_top_tb;
 
     bit bounds_watch;
     int unsigned bounds_checked;
+    int unsigned bounds_outside;
     beat_addr_t former_base [4][$];
     int unsigned former_size [4][$];
 
     function void check_log_bounds(int n, beat_addr_t addr, int beats);
       bounds_checked++;
-      if (ring_size[n] == 0 || addr < ring_base[n] || addr + beats > ring_base[n] + ring_size[n])
-        fail($sformatf("ring %0d: %s of %0d beats at %h, offset %0d, lies outside the ring of %0d beats from %h",
-                       n, beats == 1 ? "marker" : "log write", beats, addr,
+      if (ring_size[n] == 0 || addr < ring_base[n] || addr + beats > ring_base[n] + ring_size[n]) begin
+        bounds_outside++;
+        fail($sformatf("ring %0d: %s at %h (offset %0d) lies outside the ring of %0d beats from %h",
+                       n, beats == 1 ? "marker" : beats == 3 ? "record" : $sformatf("log write of %0d beats", beats), addr,
                        longint'(addr) - longint'(ring_base[n]), ring_size[n], ring_base[n]));
+      end
     endfunction
 
     // Sampled at the falling edge, where the port and its ready hold what the next
@@ -2561,6 +2564,7 @@ module ule_top_tb;
       for (int n = 0; n < 4; n++)
         drams[n].set_latency_range(8, 40);
       bounds_checked = 0;
+      bounds_outside = 0;
       bounds_watch = 1;
       fork
         watch_log_bounds();
@@ -2608,7 +2612,7 @@ module ule_top_tb;
       check_transactions();
       check_images_moved();
       bounds_watch = 0;
-      $display("%0d log writes checked against their rings", bounds_checked);
+      $display("%0d log writes checked against their rings, %0d outside", bounds_checked, bounds_outside);
       if (bounds_checked == 0)
         fail("no log write was seen");
     endtask
