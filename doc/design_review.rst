@@ -219,3 +219,53 @@ follow, and the plan was changed for each.
 The reader also found that the plan's Memories section reserved three
 staging rows per record where its pipeline section gives each scoreboard
 entry two fixed rows. The Memories section now says two.
+
+DRAM-port arbitration
+---------------------
+
+The change to the slice's DRAM-port arbiter (the shortest request first) and
+to the freeing of a first store's entry (when its data write is granted) was
+reviewed in the same way by a reader who had only the requirements, the plan
+and the interface specification. The reader worked starvation and the
+interface's ordering and write-ahead rules under the new order, every request
+that can meet a line from three cycles before the grant of its data write to
+two cycles after, and the lifetime table at 16, 24 and 32 entries, checked
+with a cycle model of the table. No source was found to wait indefinitely and
+no rule was found broken. Six findings follow.
+
+== ============================================= ======== ============================================ ============================================
+#  Failing case                                  Severity Fix                                          Covered by
+== ============================================= ======== ============================================ ============================================
+1  The plan said that a record's beats are       medium   The design asks for the port only once the   Slice run ``random``, with idle cycles
+   forwarded to the port as they arrive. With             second beat has been written, and reads the  between the read beats of 30% of reads. No
+   idle cycles between the two read beats, a              record from the staging rows. The plan's     rate figure is taken with such gaps.
+   record granted on the first beat would hold            Pipeline section now says so.
+   the port until the second, about 50 port
+   cycles a first store.
+2  The new order names no place for a read       medium   None in the design. Decisions already wait   Slice case ``read_parked_merge`` (a parked
+   released from the read wait buffer. Served             while a released read is still to enter the  read and a same-TID write behind it), top
+   below the issue queue, it could wait behind            issue queue, so the read goes in ahead of    run ``parked``. No run parks a read behind
+   repeat stores indefinitely, or a same-TID              anything decided after it. The Pipeline      repeat stores at the full rate.
+   write released with it could pass it.                  section now says so.
+3  A read decided in the cycle in which its      low      None in the design. The read wait buffer     Slice case ``write_after_data_start`` (a
+   entry is freed parks, and if the free only             marks a read pushed in the free cycle of its write and a read of the line at every
+   released reads parked before it, the read              entry as released at once. The Pipeline      spacing across its data write)
+   would never be issued.                                 section now says so.
+4  The line stops being pending when its data    low      The interface specification says that a      Conflict-count checks of both testbenches
+   write is granted, possibly before its beats            write that arrives around the other TID's
+   are taken (``dram_req_ready`` low), so a               data write may or may not be counted. The
+   conflicting write near that time may not be            plan says "granted" where it said "issued".
+   counted in CONFLICT_COUNT, which no port
+   shows.
+5  The workload measures the rate at fixed pairs low      None. The rate is measured at fixed pairs of Sustained workload at fixed pairs only. The
+   of latencies, with acknowledgements in order           read and acknowledgement latencies up to 64, random-latency runs check function and give
+   and read beats back to back, where the rate            reads faster than acknowledgements among     no rate figure.
+   is promised for any latencies within 64.               them. The reader's cycle model held the rate
+                                                          with random latencies.
+6  The arbiter paragraph reported a past result  low      Reworded in the present tense, with old-line None
+   and said that old-line reads "cannot hold the          reads delaying the others for a bounded
+   others off for long", while at 32 entries the          time.
+   reader's model had records wait up to 100
+   cycles behind them (with the rate
+   unaffected).
+== ============================================= ======== ============================================ ============================================

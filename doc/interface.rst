@@ -243,6 +243,10 @@ committing TID has written                 CONFLICT_COUNT when it meets the othe
                                            line, performs it after that line's data write,
                                            and the memory ends with the later bytes. Undo of
                                            either transaction may erase the other's bytes.
+                                           The line is pending until its data write is
+                                           granted the DRAM port, which can be before the
+                                           write's beats are taken, so a write that arrives
+                                           around that data write may or may not be counted.
 Commit behind writes of the same TID       The completion follows persistence of every
                                            earlier write, repeat stores included.
 Write after a commit of the same TID       Write error 2 until the completion is taken, and

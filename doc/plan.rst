@@ -39,7 +39,7 @@ once. A first store parks its new line in the hold buffer, reads the old line
 and appends it to the ring as a three-beat undo record. Its data write is
 released when the record is acknowledged. A read is issued in decision order
 with the writes before it, except that a read of a line with a pending first
-store waits until that line's data write has been issued.
+store waits until that line's data write has been granted the port.
 
 A commit is broadcast to all four slices in the same request stream, so it
 stays behind every earlier write. Each slice writes a one-beat marker once
@@ -111,7 +111,10 @@ A request passes these stages in the slice.
    scoreboard takes precedence over the filter.
 
    - A read that matches a pending entry is parked in the read wait buffer
-     and issued after that entry's data write. The input stalls only while the
+     and issued after that entry's data write. A read parked in the cycle in
+     which the entry is freed is released at once. A released read enters the
+     issue queue ahead of any later decision, which waits for it, so nothing
+     decided after it can pass it. The input stalls only while the
      wait buffer is full. A read parks only with an egress credit in hand,
      the credit that its response will use, and the top grants each slice
      ``EGRESS_LINES`` (2) credits. No more than two reads can therefore wait at
@@ -130,7 +133,7 @@ A request passes these stages in the slice.
      the read must return the line as it was when the read was taken.
    - A write that matches a pending entry of another TID is counted in
      ``CONFLICT_COUNT``, waits at the input until that entry's data write has
-     been issued, and is then looked up again.
+     been granted the port, and is then looked up again.
    - A write that hits in the filter (valid, tag, TID and epoch equal) is a
      repeat store. Its data write enters the issue queue at once.
    - A write that misses is a first store. It is admitted when the ring's
@@ -152,11 +155,12 @@ A request passes these stages in the slice.
    credit, which is taken before it is issued or decided.
 
 5. Record. The old line returns in two beats and is written into its reserved
-   staging rows. The beats are forwarded to the port as they arrive, and the
-   header (line address, TID, epoch, run number, sequence number, CRC-32)
-   follows as the third beat. The record is one three-beat write with one
-   acknowledgement. The staging rows keep the line until its beats have
-   left, for when the port is busy.
+   staging rows. The record asks for the port once the second beat has been
+   written, so idle cycles between the read beats never hold the port. Its
+   beats are read from the staging rows, and the header (line address, TID,
+   epoch, run number, sequence number, CRC-32) follows as the third beat. The
+   record is one three-beat write with one acknowledgement. The staging rows
+   keep the line until its beats have left.
 
 6. Data write. The ring keeps its entries in order of issue, and an entry
    persists when it and every earlier entry are acknowledged, because
@@ -178,11 +182,11 @@ queue, then first-store data writes, then records, then the rest of the issue
 queue. Every cycle that a first store's request waits for the port lengthens
 its entry's lifetime by one, whichever request it waits behind, so the
 shortest request goes first: a read of one beat, a data write of two and a
-record of three. Old-line reads cannot hold the others off for long, because
+record of three. Old-line reads delay the others for a bounded time, because
 each comes from an entry's allocation and at most ``SB_ENTRIES`` are in
-flight. With the longer requests first, entries came free and were taken
-again in bursts, their reads, records and data writes met at the port
-together, and the waits exceeded the spare of the entry lifetime below.
+flight. With the longer requests first, entries come free and are taken
+again in bursts, so that their reads, records and data writes meet at the
+port together and the waits exceed the spare of the entry lifetime below.
 
 Memories
 --------

@@ -12,7 +12,7 @@ module ule_wait_buffer
   input  logic [4:0]        push_entry,
   output logic              full,
 
-  // the entry's last data beat has been issued
+  // the entry's data write has been granted the port
   input  logic              free_event,
   input  logic [4:0]        free_index,
 
