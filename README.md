@@ -138,11 +138,13 @@ releases 1.1 and 1.0.
 Open items:
 
 - The slice's mutant check catches 24 of 30 drawn mutants (85% needed); 19
-  of 20 in control logic. The draw is release 1.1's except for the queue's
-  own mutant, which is caught, and the six survivors are the same. No input
-  that the slice's interface allows at 16 scoreboard entries kills them
-  (`signoff/pending` gives each). The top's `levels` check stays open with
-  it. The benches are locked, so no test was added.
+  of 20 in control logic. Five survivors are release 1.2's faults under new
+  numbers, and the sixth inverts the test enable of a register file's
+  write-clock gate. No input that the slice's interface allows at 16
+  scoreboard entries makes one of them break a behaviour that the interface
+  specification states, so no test was added (`signoff/pending` gives each,
+  and the run record Slice mutant survivors the probe of their ports). The
+  top's `levels` check stays open with it.
 - Release 1.3 misses three of its bounds, each with positive slack at
   sign-off. The top's setup at SS (+35.5 ps) and flat setup (+28.0 ps) are
   0.2 ps under their bounds (35.7 and 28.2 ps), on one host input path
