@@ -45,6 +45,7 @@ module ule_dram_model
 
   always @(posedge clk) begin
     state.channel = channel;
+    state.sample(dram_rd_valid, dram_rd_tag, dram_rd_last, dram_ack_valid, dram_ack_tag);
     state.clock(rst_n, dram_req_valid, dram_req_op, dram_req_addr, dram_req_tag, dram_req_data,
                 dram_req_strb, dram_req_last);
     dram_req_ready <= state.req_ready;
@@ -69,6 +70,10 @@ module ule_dram_model
 
   function automatic void set_latency_range(int low, int high);
     state.set_latency_range(low, high);
+  endfunction
+
+  function automatic void set_latencies(int read, int ack);
+    state.set_latencies(read, ack);
   endfunction
 
   function automatic void set_ready(int percent);

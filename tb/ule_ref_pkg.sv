@@ -399,6 +399,9 @@ package ule_ref_pkg;
     longint order;
     longint due;
     bit held;
+    int latency;
+    longint deadline;
+    bit shifted;
   endclass
 
   class dram_channel;
@@ -415,8 +418,12 @@ package ule_ref_pkg;
     bit stopped;
 
     // latency and flow control
-    int latency_min;
-    int latency_max;
+    // A latency counts rising edges from the edge that takes the request's last beat to the
+    // edge at which the slice samples the read's second beat or the acknowledgement.
+    int read_min;
+    int read_max;
+    int ack_min;
+    int ack_max;
     int ready_percent;
     bit ready_low;
     bit acks_held;
@@ -442,8 +449,9 @@ package ule_ref_pkg;
     bit prefix_rule;
 
     // requests in flight
+    // writes by the edge of their acknowledgement, reads not yet started
     dram_request by_due[longint][$];
-    dram_request reads_ready[$];
+    dram_request reads_waiting[$];
     dram_request acks_ready[$];
     dram_request held[$];
     dram_request burst;
@@ -467,6 +475,19 @@ package ule_ref_pkg;
     int unsigned beat_count;
     int unsigned protocol_errors;
 
+    // answers as the slice samples them
+    bit answer_owed[256];
+    bit answer_write[256];
+    bit answer_shifted[256];
+    longint answer_taken[256];
+    int answer_latency[256];
+    int unsigned answers_sampled;
+    int unsigned answers_sooner;
+    int unsigned answers_later;
+    int read_edges_min;
+    int read_edges_max;
+    int ack_edges_max;
+
     function new(int number);
       channel = number;
       visible = new();
@@ -477,8 +498,10 @@ package ule_ref_pkg;
       cycle = 0;
       order = 0;
       stopped = 0;
-      latency_min = 64;
-      latency_max = 64;
+      read_min = 64;
+      read_max = 64;
+      ack_min = 64;
+      ack_max = 64;
       ready_percent = 100;
       ready_low = 0;
       acks_held = 0;
@@ -497,8 +520,11 @@ package ule_ref_pkg;
       protocol_errors = 0;
       prefix_seq = -1;
       prefix_rule = 1;
-      for (int t = 0; t < 256; t++)
+      for (int t = 0; t < 256; t++) begin
         tag_busy[t] = 0;
+        answer_owed[t] = 0;
+      end
+      clear_answer_counts();
       req_ready = 0;
       rd_valid = 0;
       rd_tag = '0;
@@ -516,13 +542,30 @@ package ule_ref_pkg;
     endfunction
 
     function void set_latency(int cycles);
-      latency_min = cycles;
-      latency_max = cycles;
+      set_latency_range(cycles, cycles);
     endfunction
 
     function void set_latency_range(int low, int high);
-      latency_min = low;
-      latency_max = high;
+      read_min = low;
+      read_max = high;
+      ack_min = low;
+      ack_max = high;
+    endfunction
+
+    function void set_latencies(int read, int ack);
+      read_min = read;
+      read_max = read;
+      ack_min = ack;
+      ack_max = ack;
+    endfunction
+
+    function void clear_answer_counts();
+      answers_sampled = 0;
+      answers_sooner = 0;
+      answers_later = 0;
+      read_edges_min = 0;
+      read_edges_max = 0;
+      ack_edges_max = 0;
     endfunction
 
     // percent of cycles with ready high; 100 keeps it high
@@ -626,8 +669,59 @@ package ule_ref_pkg;
       report_error($sformatf("dram%0d cycle %0d: %s", channel, cycle, text));
     endfunction
 
-    function int pick_latency();
-      return rng.range(latency_min, latency_max);
+    // a read's two beats take two edges, so no read is answered in fewer
+    function int pick_latency(bit write);
+      int cycles;
+      if (write)
+        return rng.range(ack_min, ack_max);
+      cycles = rng.range(read_min, read_max);
+      return cycles < 2 ? 2 : cycles;
+    endfunction
+
+    // the answer is on the pins until the next edge, which samples it
+    function void owe_answer(dram_request request);
+      answer_owed[request.tag] = 1;
+      answer_write[request.tag] = request.write;
+      answer_shifted[request.tag] = request.shifted;
+      answer_taken[request.tag] = request.taken;
+      answer_latency[request.tag] = request.latency;
+    endfunction
+
+    // The port's outputs at a rising edge, before the model moves on. An answer that
+    // neither waited nor was moved ahead for a later read must come exactly its latency
+    // after the edge that took its request.
+    function void sample(logic rd_valid_pin, logic [DRAM_TAG_W-1:0] rd_tag_pin, logic rd_last_pin,
+                         logic ack_valid_pin, logic [DRAM_TAG_W-1:0] ack_tag_pin);
+      if (rd_valid_pin === 1'b1 && rd_last_pin === 1'b1)
+        sample_answer(0, rd_tag_pin);
+      if (ack_valid_pin === 1'b1)
+        sample_answer(1, ack_tag_pin);
+    endfunction
+
+    function void sample_answer(bit write, logic [DRAM_TAG_W-1:0] tag);
+      longint edges;
+      string kind;
+      kind = write ? "acknowledgement" : "read's second beat";
+      if (!answer_owed[tag] || answer_write[tag] != write) begin
+        fail($sformatf("%s with tag %h on the pins with no such answer owed", kind, tag));
+        return;
+      end
+      answer_owed[tag] = 0;
+      edges = cycle + 1 - answer_taken[tag];
+      answers_sampled++;
+      if (!answer_shifted[tag] && edges != answer_latency[tag])
+        fail($sformatf("%s with tag %h sampled %0d edges after its request was taken, %0d set",
+                       kind, tag, edges, answer_latency[tag]));
+      if (edges < answer_latency[tag])
+        answers_sooner++;
+      if (edges > answer_latency[tag])
+        answers_later++;
+      if (write && edges > ack_edges_max)
+        ack_edges_max = int'(edges);
+      if (!write && edges > read_edges_max)
+        read_edges_max = int'(edges);
+      if (!write && (read_edges_min == 0 || edges < read_edges_min))
+        read_edges_min = int'(edges);
     endfunction
 
     function void apply_persistent(dram_request request);
@@ -648,15 +742,17 @@ package ule_ref_pkg;
           apply_persistent(held[i]);
       end
       by_due.delete();
-      reads_ready.delete();
+      reads_waiting.delete();
       acks_ready.delete();
       held.delete();
       ack_due.delete();
       burst = null;
       reading = null;
       in_flight = 0;
-      for (int t = 0; t < 256; t++)
+      for (int t = 0; t < 256; t++) begin
         tag_busy[t] = 0;
+        answer_owed[t] = 0;
+      end
     endfunction
 
     // an acknowledged log write: its record or marker counts for the write-ahead check
@@ -767,6 +863,7 @@ package ule_ref_pkg;
         request.data[0] = data;
         request.strb[0] = strb;
         request.held = 0;
+        request.shifted = 0;
         if (tag_busy[tag])
           fail($sformatf("tag %h reused while outstanding", tag));
         tag_busy[tag] = 1;
@@ -793,12 +890,16 @@ package ule_ref_pkg;
         check_write_shape(request);
         for (int b = 0; b < request.beats; b++)
           visible.put_beat(request.addr + b, request.data[b], request.strb[b]);
-        request.due = cycle + pick_latency() - 1;
+        request.latency = pick_latency(1);
+        request.due = cycle + request.latency - 1;
         for (int b = 0; b < request.beats; b++)
-          if (ack_due.exists(request.addr + b) && ack_due[request.addr + b] >= request.due)
+          if (ack_due.exists(request.addr + b) && ack_due[request.addr + b] >= request.due) begin
             request.due = ack_due[request.addr + b] + 1;
+            request.shifted = 1;
+          end
         if (acks_held) begin
           request.held = 1;
+          request.shifted = 1;
           held.push_back(request);
         end else begin
           for (int b = 0; b < request.beats; b++)
@@ -809,9 +910,33 @@ package ule_ref_pkg;
         read_count++;
         request.data[0] = visible.get_beat(request.addr);
         request.data[1] = visible.get_beat(request.addr + 1);
-        request.due = cycle + pick_latency() - 1;
-        by_due[request.due].push_back(request);
+        request.latency = pick_latency(0);
+        request.deadline = cycle + request.latency;
+        queue_read(request);
       end
+    endfunction
+
+    // reads wait in the order of their deadlines, the earliest first
+    function void queue_read(dram_request request);
+      int place;
+      place = reads_waiting.size();
+      while (place > 0 && reads_waiting[place - 1].deadline > request.deadline)
+        place--;
+      reads_waiting.insert(place, request);
+    endfunction
+
+    // The read port carries one beat an edge, so a read must start two edges before its
+    // second beat is sampled. The head starts as late as that allows, unless a read
+    // behind it would then miss its own deadline, in which case the head goes sooner.
+    function longint read_start();
+      longint latest;
+      latest = reads_waiting[reads_waiting.size() - 1].deadline;
+      for (int i = reads_waiting.size() - 2; i >= 0; i--)
+        if (reads_waiting[i].deadline < latest - 2)
+          latest = reads_waiting[i].deadline;
+        else
+          latest = latest - 2;
+      return latest - 2;
     endfunction
 
     // one rising edge: the port's inputs as sampled; the outputs change after it
@@ -858,14 +983,14 @@ package ule_ref_pkg;
 
       if (by_due.exists(cycle)) begin
         for (int i = 0; i < by_due[cycle].size(); i++)
-          if (by_due[cycle][i].write)
-            acks_ready.push_back(by_due[cycle][i]);
-          else
-            reads_ready.push_back(by_due[cycle][i]);
+          acks_ready.push_back(by_due[cycle][i]);
         by_due.delete(cycle);
       end
 
+      if (reads_waiting.size() > 0 && reads_waiting[0].deadline - 2 <= cycle && reading != null)
+        reads_waiting[0].shifted = 1;
       if (reading != null && gap_percent > 0 && rng.chance(gap_percent)) begin
+        reading.shifted = 1;
         rd_valid = 0;
         rd_tag = DRAM_TAG_W'(junk.next());
         rd_data = junk.beat();
@@ -875,11 +1000,14 @@ package ule_ref_pkg;
         rd_tag = reading.tag;
         rd_data = reading.data[1];
         rd_last = 1;
+        owe_answer(reading);
         tag_busy[reading.tag] = 0;
         in_flight--;
         reading = null;
-      end else if (reads_ready.size() > 0) begin
-        reading = reads_ready.pop_front();
+      end else if (reads_waiting.size() > 0 && read_start() <= cycle) begin
+        if (reads_waiting[0].deadline - 2 > cycle)
+          reads_waiting[0].shifted = 1;
+        reading = reads_waiting.pop_front();
         rd_valid = 1;
         rd_tag = reading.tag;
         rd_data = reading.data[0];
@@ -896,6 +1024,7 @@ package ule_ref_pkg;
         request = acks_ready.pop_front();
         ack_valid = 1;
         ack_tag = request.tag;
+        owe_answer(request);
         apply_persistent(request);
         note_log_write(request);
         tag_busy[request.tag] = 0;
@@ -904,6 +1033,8 @@ package ule_ref_pkg;
         ack_valid = 0;
         ack_tag = DRAM_TAG_W'(junk.next());
       end
+      foreach (acks_ready[i])
+        acks_ready[i].shifted = 1;
 
       if (!init_done) begin
         init_count++;

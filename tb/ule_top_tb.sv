@@ -309,7 +309,11 @@ module ule_top_tb;
     bit measuring;
     longint write_times [4][$];
     longint read_times [4][$];
+    longint record_times [4][$];
     bit in_burst [4];
+    bit burst_log [4];
+    longint burst_start [4];
+    int burst_beats [4];
 
     // last write taken at the host port and last data write on each channel
     longint write_taken [4];
@@ -606,6 +610,14 @@ module ule_top_tb;
             data_end[n] = cycle;
             data_end_line[n] = burst_line[n];
           end
+          if (!in_burst[n]) begin
+            burst_log[n] = dram_req_op[n] == DRAM_WRITE && in_ring(n, dram_req_addr[n]);
+            burst_start[n] = cycle;
+            burst_beats[n] = 0;
+          end
+          burst_beats[n]++;
+          if (measuring && burst_log[n] && dram_req_last[n] === 1'b1 && burst_beats[n] == 3)
+            record_times[n].push_back(burst_start[n]);
           in_burst[n] = dram_req_op[n] == DRAM_WRITE && !dram_req_last[n];
         end
         if (rst_n !== 1'b1)
@@ -1238,9 +1250,23 @@ module ule_top_tb;
       return real'(times[last] - times[first]) / real'(last - first);
     endfunction
 
+    // mean interval of every run of the given number of events, so that neither end
+    // of one run decides the figure when the events come in bursts
+    function real window_interval(longint times[$], int window);
+      real sum;
+      if (window < 2 || times.size() < window)
+        return -1.0;
+      sum = 0.0;
+      for (int i = 0; i + window <= times.size(); i++)
+        sum += real'(times[i + window - 1] - times[i]) / real'(window - 1);
+      return sum / real'(times.size() - window + 1);
+    endfunction
+
     // runs
 
     task test_workload();
+      localparam int FIRST_STORE_WINDOW = 900;
+      localparam int READ_WINDOW = 200;
       logic [31:0] caps;
       int entries;
       real worst_repeat;
@@ -1255,6 +1281,9 @@ module ule_top_tb;
       real rate;
       real worst_rate;
       real loop;
+      int timings [4][2];
+      real worst_timing;
+      int worst_slice;
       start(16'h0001, 1, 32'h0010_0000);
       reg_read(REG_CAPS, caps);
       entries = caps[5:0];
@@ -1313,45 +1342,70 @@ module ule_top_tb;
         push_commit(8'(10 + n));
       wait_quiet();
 
-      // first stores alone, to all four channels
-      for (int n = 0; n < 4; n++) begin
-        write_times[n].delete();
-        read_times[n].delete();
-      end
-      stores = 160;
-      measuring = 1;
-      for (int k = 0; k < stores; k++)
-        for (int n = 0; n < 4; n++)
-          push_write(pool_line(2, 20 + n, k, n), 8'(20 + n), '1, rng.line());
-      wait_quiet();
-      measuring = 0;
+      // first stores alone at fixed DRAM timings, each to a new line, channels in turn
+      timings = '{'{64, 64}, '{56, 64}, '{52, 64}, '{40, 64}};
+      stores = 2000;
       worst_first = 0.0;
-      for (int n = 0; n < 4; n++) begin
-        interval = steady_interval(read_times[n], stores / 4);
-        if (read_times[n].size() != stores)
-          fail($sformatf("channel %0d read %0d old lines for %0d first stores", n, read_times[n].size(), stores));
-        $display("first stores: slice %0d every %.3f cycles", n, interval);
-        if (interval > worst_first)
-          worst_first = interval;
+      foreach (timings[t]) begin
+        if (timings[t][0] > 64 || timings[t][1] > 64)
+          fail($sformatf("DRAM timing %0d / %0d is outside the 64-cycle budget", timings[t][0], timings[t][1]));
+        for (int n = 0; n < 4; n++) begin
+          drams[n].set_latencies(timings[t][0], timings[t][1]);
+          drams[n].clear_answer_counts();
+          write_times[n].delete();
+          read_times[n].delete();
+          record_times[n].delete();
+        end
+        measuring = 1;
+        for (int k = 0; k < stores; k++)
+          for (int n = 0; n < 4; n++)
+            push_write(pool_line(2, 20 + t, k, n), 8'(20 + k % 8), random_be(), rng.line());
+        wait_quiet();
+        measuring = 0;
+        worst_timing = 0.0;
+        worst_slice = 0;
+        for (int n = 0; n < 4; n++) begin
+          if (record_times[n].size() != stores || read_times[n].size() != stores || write_times[n].size() != stores)
+            fail($sformatf("channel %0d took %0d reads, %0d records and %0d data writes for %0d first stores",
+                           n, read_times[n].size(), record_times[n].size(), write_times[n].size(), stores));
+          if (drams[n].answers_sampled != 3 * stores)
+            fail($sformatf("channel %0d answered %0d requests for %0d first stores", n, drams[n].answers_sampled, stores));
+          if (drams[n].answers_later > 0 || drams[n].read_edges_max > 64 || drams[n].ack_edges_max > 64)
+            fail($sformatf("channel %0d answered %0d requests later than set, reads at up to %0d and acknowledgements at up to %0d edges",
+                           n, drams[n].answers_later, drams[n].read_edges_max, drams[n].ack_edges_max));
+          interval = window_interval(record_times[n], FIRST_STORE_WINDOW);
+          $display("first stores at %0d / %0d: slice %0d every %.3f cycles, %0d reads answered sooner for a read behind them (at %0d edges or more)",
+                   timings[t][0], timings[t][1], n, interval, drams[n].answers_sooner, drams[n].read_edges_min);
+          if (interval > worst_timing) begin
+            worst_timing = interval;
+            worst_slice = n;
+          end
+        end
+        $display("first stores at %0d / %0d: worst slice %0d every %.3f cycles", timings[t][0], timings[t][1],
+                 worst_slice, worst_timing);
+        if (worst_timing > worst_first)
+          worst_first = worst_timing;
+        for (int i = 0; i < 8; i++)
+          push_commit(8'(20 + i));
+        wait_quiet();
       end
       for (int n = 0; n < 4; n++)
-        push_commit(8'(20 + n));
-      wait_quiet();
+        drams[n].set_latencies(64, 64);
 
       // host reads alone, to all four channels
       for (int n = 0; n < 4; n++)
         read_times[n].delete();
-      reads = 48;
+      reads = 240;
       measuring = 1;
       for (int k = 0; k < reads; k++)
         for (int n = 0; n < 4; n++)
-          push_read(pool_line(2, 20 + n, k, n), rng.next());
+          push_read(pool_line(2, 20, k, n), rng.next());
       wait_quiet();
       measuring = 0;
       worst_rate = 1000.0;
       loop = 0.0;
       for (int n = 0; n < 4; n++) begin
-        interval = steady_interval(read_times[n], reads / 4);
+        interval = window_interval(read_times[n], READ_WINDOW);
         if (read_times[n].size() != reads || interval <= 0.0) begin
           fail($sformatf("channel %0d issued %0d reads for %0d host reads", n, read_times[n].size(), reads));
           continue;
