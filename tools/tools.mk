@@ -36,3 +36,5 @@ endef
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 SIM_NETLIST_OPTIONS := -nospecify
 SIM_LINT_OPTIONS := --verilator-lints
+SIM_DEFINE = -D$(1)
+SIM_INCLUDE = -I$(1)
