@@ -109,3 +109,23 @@ fourstate-slice-rtl fourstate-slice-netlist fourstate-top-rtl fourstate-top-netl
 	  || { grep -E '^(fourstate|ERROR|FATAL)|: error:' $(FOURSTATE_OUT)/$(FOURSTATE_RUN).log | grep -v 'unknown in 0 ' | tail -30; \
 	       echo "fourstate: FAIL the simulation of $(FOURSTATE_RUN) ended in an error or ran out of time"; exit 1; }
 	@python3 flow/fourstate.py judge --log $(FOURSTATE_OUT)/$(FOURSTATE_RUN).log --label $(FOURSTATE_RUN)
+
+# the top testbench's workload built at other scoreboard sizes, outside CI
+WORKLOAD_ENTRIES ?= 24 32
+WORKLOAD_OUT ?= $(SIM_CHECKS)/workload
+TOP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_JSON))
+
+.PHONY: workload-entries
+workload-entries: $(GATE_CELLS)
+	@mkdir -p $(WORKLOAD_OUT)
+	@{ printf '%s\n' $(TOP_MACRO_MODELS); cat $(GATE_CELLS); printf '%s\n' $(TOP_FILES) $(TOP_BENCH_FILES); } > $(WORKLOAD_OUT)/files.f
+	@for entries in $(WORKLOAD_ENTRIES); do \
+	  timeout $(SIM_CHECK_SECONDS) $(call SIM_RUN,$(WORKLOAD_OUT)/files.f,ule_top_tb) \
+	    $(call SIM_DEFINE,ULE_SB_ENTRIES=$$entries) $(call SIM_INCLUDE,.) $(call SIM_INCLUDE,tests/cases/top) +test=workload \
+	    > $(WORKLOAD_OUT)/entries_$$entries.log 2>&1 \
+	    || { grep -E '^(ERROR|FATAL)|: error:' $(WORKLOAD_OUT)/entries_$$entries.log | tail -20; \
+	         echo "workload: FAIL at $$entries scoreboard entries"; exit 1; }; \
+	  echo "workload at $$entries scoreboard entries:"; \
+	  grep -E '^(FIGURE|first stores at .* worst slice|host reads: slice 0|BENCH)' $(WORKLOAD_OUT)/entries_$$entries.log; \
+	  grep -q '^BENCH PASS' $(WORKLOAD_OUT)/entries_$$entries.log || { echo "workload: FAIL at $$entries scoreboard entries"; exit 1; }; \
+	done

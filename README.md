@@ -233,6 +233,7 @@ them (`build/ule_slice/views/`), as `make signoff` does.
 | `make views` | the hand-off views of both levels in `build/views/` (`doc/integration.rst`) |
 | `make pictures` | the small pictures of the routed slice and top, the top on the slice's routed views as `make signoff` lays it out (`make picture-top-routed` alone lays the top out on the placed slice's views) |
 | `make model` | the two protocol models (outside CI) |
+| `make workload-entries` | the top testbench's workload built with 24 and 32 scoreboard entries (`ULE_SB_ENTRIES`), printing its figures (outside CI) |
 | `make scan-flush-slice scan-flush-top fourstate-slice fourstate-top` | scan flush and four-state reset checks |
 | `make flat-timing clock-tree-slice clock-tree-top ir-split` | flat timing, clock skew, insertion and slew, IR split |
 | `make flat-reference` | one flat output path at SS (setup) and FF (hold) in the router's timer and in OpenSTA, with the register that its budget counts from in each |
