@@ -418,8 +418,8 @@ package ule_ref_pkg;
     bit stopped;
 
     // latency and flow control
-    // A latency counts rising edges from the edge that takes the request's last beat to the
-    // edge at which the slice samples the read's second beat or the acknowledgement.
+    // a latency counts rising edges from the edge that takes the request's last beat to the
+    // edge at which the slice samples the read's second beat or the acknowledgement
     int read_min;
     int read_max;
     int ack_min;
@@ -687,9 +687,9 @@ package ule_ref_pkg;
       answer_latency[request.tag] = request.latency;
     endfunction
 
-    // The port's outputs at a rising edge, before the model moves on. An answer that
+    // the port's outputs at a rising edge, before the model moves on: an answer that
     // neither waited nor was moved ahead for a later read must come exactly its latency
-    // after the edge that took its request.
+    // after the edge that took its request
     function void sample(logic rd_valid_pin, logic [DRAM_TAG_W-1:0] rd_tag_pin, logic rd_last_pin,
                          logic ack_valid_pin, logic [DRAM_TAG_W-1:0] ack_tag_pin);
       if (rd_valid_pin === 1'b1 && rd_last_pin === 1'b1)
@@ -925,9 +925,9 @@ package ule_ref_pkg;
       reads_waiting.insert(place, request);
     endfunction
 
-    // The read port carries one beat an edge, so a read must start two edges before its
-    // second beat is sampled. The head starts as late as that allows, unless a read
-    // behind it would then miss its own deadline, in which case the head goes sooner.
+    // the read port carries one beat an edge, so a read starts two edges before its second
+    // beat is sampled; the head starts as late as that allows, unless a read behind it
+    // would then miss its own deadline, and then it goes sooner
     function longint read_start();
       longint latest;
       latest = reads_waiting[reads_waiting.size() - 1].deadline;
