@@ -1,0 +1,140 @@
+Workload rates
+==============
+
+The top's goal ``first_store_cycles_scaled`` reads the top testbench's
+``first_store_cycles``. Up to commit 7b802bf that figure and the host-read
+figure beside it were taken in ways that made them better than the design
+sustains, and the DRAM model answered reads one edge beyond the budget.
+
+Cause
+-----
+
+The first-store phase offered 160 first stores per slice and took the
+interval between the 40th and the 120th old-line read. The stream comes in
+bursts of one scoreboard's worth (16 stores within about 35 cycles, then a
+gap of about 100), so a window of five bursts moved by about a cycle with
+where its two ends fell, and the window gave 8.937 cycles, 5.96 scaled. The
+host-read phase took 48 reads per slice with 12 skipped at each end. Reads
+come in pairs two cycles apart, so the 23 intervals of that window gave 36.5
+cycles where the stream sustains 38.
+
+The model had one latency for both answers. Set to 64, it put a read's
+second beat at the slice's pins 65 edges after the edge that took the read,
+and an acknowledgement 64 edges after, so no run tried reads at the budget,
+or reads faster than acknowledgements.
+
+The README's first-store row at 24 entries was the 16-entry figure scaled by
+16/24, not a measurement.
+
+Fix
+---
+
+The model (commit 26a968f) takes separate read and acknowledgement
+latencies, counted to the edge at which the slice samples the answer, and
+checks each answer at its own pins. The first-store phase runs 2,000 first
+stores per slice at four fixed timings and averages each slice's interval
+between records over every window of 900 records. The host-read phase
+averages 240 reads per slice over every window of 200. ``make
+workload-entries`` (commit 2a55cf3) builds the workload at 24 and 32
+entries.
+
+The slices issue some old-line reads on successive edges. A read port that
+carries two beats a read in order cannot answer two such reads at one
+latency. A first version of the model answered the later read late, which
+put reads at up to 67 edges at 64 / 64 (and gave 8.948, 9.655, 9.665 and
+9.078 cycles at the four timings). The model now starts each read as late as
+its deadline allows unless a read behind it would miss its own, so no answer
+is later than set. At 64 / 64 about 445 of a slice's 2,000 reads come up to
+5 edges sooner, at 40 / 64 up to 1,282, at most 7 edges sooner.
+
+Figures
+-------
+
+Cycles per first store, worst slice, 16 entries unless given:
+
+======================= =========== ========== ========== ==========
+Read / acknowledgement  Before (16) After (16) After (24) After (32)
+======================= =========== ========== ========== ==========
+65 / 64 (the old model) 8.937
+64 / 64                             9.089      6.647      6.202
+56 / 64                             9.753      6.764      6.000
+52 / 64                             9.333      6.937      6.000
+40 / 64                             9.059      6.892      6.222
+Worst                   8.937       9.753      6.937      6.222
+Scaled goal (bound 6.0) 5.96        **6.50**   **6.94**   **6.22**
+======================= =========== ========== ========== ==========
+
+The figure before is the interval over 80 of 160 first stores per slice.
+
+Host reads per slice went from 27.4 to 26.3 lines per 1,000 cycles (one
+every 36.5 to 38.0 cycles), and the egress credit's round trip from 73 to
+76 cycles. Repeat store (2.000) and its latency (8) are unchanged. The slice
+testbench's own first-store figure, still 960 stores at 64 / 64, went from
+9.000 to 8.938 with the model's new read count.
+
+For a cross-check, another testbench measured 9.03, 9.76, 9.11 and 9.06 at
+16 entries, 6.69 at 24 entries (64 / 64), and 6.40 and 6.22 at 32 entries
+(64 / 64 and 40 / 64). The figures agree within 0.01 cycles at 56 / 64 and
+40 / 64 at 16 entries and at 40 / 64 at 32 entries, within 0.06 at 64 / 64
+at 16 and 24 entries, and differ by 0.22 at 52 / 64 and by 0.20 at 32
+entries at 64 / 64. The two testbenches' streams and their answers to reads
+on successive edges were not compared.
+
+Checks
+------
+
+The model's answer check was seen to fail on a deliberately wrong setting.
+With the read deadline one edge late it reported
+
+::
+
+   ERROR: dram0 cycle 3918: read's second beat with tag 00 sampled 65 edges after its request was taken, 64 set
+
+and with the acknowledgement one edge late
+
+::
+
+   ERROR: dram0 cycle 3988: acknowledgement with tag 00 sampled 65 edges after its request was taken, 64 set
+
+With the first timing set to 65 / 64 and the answer count compared against
+one more than three per store, the phase reported
+
+::
+
+   ERROR: cycle 13011: DRAM timing 65 / 64 is outside the 64-cycle budget
+   ERROR: cycle 31237: channel 0 answered 6000 requests for 2000 first stores
+   ERROR: cycle 31237: channel 0 answered 0 requests later than set, reads at up to 65 and acknowledgements at up to 64 edges
+
+Runs
+----
+
+========================= ========= ===========================================================
+Run                       Commit    Result
+========================= ========= ===========================================================
+bench-rate-1              2a55cf3   top ``--only design,bench,coverage,mutants``: every check
+                                    passes, lines 98.7%, branches 97.4%, mutants 29 of 30 and
+                                    control 18 of 20, as in release 1.3
+bench-rate-2              26a968f   slice ``--only bench``: 14 of 14 items, first store 8.938
+workload-entries-1        277ee91   ``make workload-entries``: 24 and 32 entries, both pass
+bench-rate-3              277ee91   top ``--only bench,goals`` with the goal's pending row:
+                                    ``first_store_cycles_scaled`` 6.502 fails and is open
+========================= ========= ===========================================================
+
+Each run of bench-rate-1 against the 40 s that every plusarg set is allowed
+(Verilator's wall time, four runs at once):
+
+==================== ===== ==================== =====
+Plusargs             s     Plusargs             s
+==================== ===== ==================== =====
+workload             8.0   random, seed 1       1.6
+collisions           1.0   random, seed 2       2.0
+commits              1.8   resets               2.3
+overflow             2.1   powerfail, seed 1    1.7
+stalls               1.1   powerfail, seed 2    1.7
+parked               0.3   cases                0.3
+==================== ===== ==================== =====
+
+The workload now runs 120,169 cycles, where it ran 36,448. In bench-rate-3
+the goals check also reports ``die_area_um2`` without a figure, because no
+layout was run. The lock check passes with every locked file equal. No
+netlist or layout run was made with this testbench.

@@ -41,7 +41,9 @@ how far timing may fall from release 1.2's, are missed narrowly, with
 positive slack at sign-off: the top's setup at SS (+35.5 ps) and flat setup
 (+28.0 ps) are 0.2 ps under release 1.2 less 10 ps, and the top's hold at FF
 in `shift` (+5.0 ps) is 1.8 ps under release 1.2 less 3 ps (second table,
-open items and `signoff/pending`).
+open items and `signoff/pending`). The top's goal `first_store_cycles_scaled`
+is missed on release 1.3's RTL, 6.50 against 6.0, as measured by the
+workload's long first-store phase (Throughput below).
 
 Release 1.3 is power recovery on release 1.2. Every memory clock pin is
 gated by its own access, and the top's transaction table is read only when
@@ -88,7 +90,7 @@ releases 1.1 and 1.0.
 | Clock insertion at SS: own sinks / across | 230 / 400 ps (plan) | 197.8 to 211.9 ps | 342.8 to 364.5 / 342.8 to 368.8 ps | 218.4 / 391.2 / 391.5 ps at most | 216.7 / 357.9 / 361.6 ps at most | as above |
 | Clock-path transition at SS | <= 60 ps | 53.9 ps | 55.7 ps | 50.2 / 52.4 ps | 48.6 / 50.9 ps | as above |
 | Repeat store | 2 cycles | 2.000 | 2.000 | 2.000 / 2.000 | 2.000 / 2.000 | make-signoff-7, benches |
-| First store, scaled to 24 entries | <= 6 cycles | 9.000 x 16/24 = 6.00 | 8.937 x 16/24 = 5.96 | 6.00 / 5.96 | 6.00 / 5.96 | make-signoff-7, benches |
+| First store | Throughput below | | | | | |
 | Repeat-store latency, slice entry to last beat | <= 10 cycles | 8 | 8 | 8 / 8 | 8 / 8 | make-signoff-7, benches |
 | Placed cells, taps and macros aside | top at most 34,000 (`make cell-count`) | 42,887 each | 31,831 | 43,013 / 33,899 | 42,701 / 41,141 | make-signoff-7 (`make cell-count`) |
 | Repair buffers / hold cells / port buffers | | 3,817 / 3,212 / 826 | 4,806 / 1,575 / 3,766 | 4,239 / 3,510 / 144, top 5,008 / 2,688 / 3,770 | 3,322 / 3,400 / 144, top 11,850 / 3,489 / 3,769 | as above |
@@ -117,7 +119,8 @@ releases 1.1 and 1.0.
 | Clock skew at SS: slice own / top own / across | 15 / 30 / 60 ps | 12.0 / 10.7 / 23.8 ps | yes | 20.1 / 18.6 / 25.9 ps |
 | Insertion at SS: slice / across | 230 / 400 ps | 212.5 / 345.0 ps | yes | 220.1 / 370.4 ps |
 | Clock-path slew | 60 ps | 54.6 / 54.9 ps | yes | 50.2 / 56.2 ps |
-| Throughput and latency | 2.000, 9.000 (8.937 at the top), 8 cycles | the same | yes | the same |
+| Repeat store and its latency | 2.000, 8 cycles | the same | yes | the same |
+| First store at 16 entries, top | 9 cycles | **9.753** (bench-rate-1, Throughput below) | **no** | not measured |
 | SLVT, routed | 32% | 4.2% / 6.9% | yes | 4.2% / 9.6% |
 | IR drop, slice / top / sum | 1% / 2% / 3% | VDD 0.576 / 0.704 / 1.280%, VSS 0.627 / 0.729 / 1.355% | yes | VDD 0.832 / 0.700 / 1.532%, VSS 0.502 / 0.724 / 1.227% |
 | DRC, LVS, router and sign-off routing markers | clean | 0, pass, 0, 0 | yes | 0, pass, 0, 0 |
@@ -137,6 +140,9 @@ releases 1.1 and 1.0.
 
 Open items:
 
+- The first-store rate misses its bound at every scoreboard size (Throughput
+  above): 9.753 cycles at 16 entries, worst at 56 / 64, so
+  `first_store_cycles_scaled` is 6.50 against 6.0 (`signoff/pending`).
 - The slice's mutant check catches 24 of 30 drawn mutants (85% needed); 19
   of 20 in control logic. Five survivors are release 1.2's faults under new
   numbers, and the sixth inverts the test enable of a register file's
@@ -212,6 +218,43 @@ Open items:
   and the release's flat figures in `func` are the lower of the two on each
   side (`runs/release-1.2.rst`, Worst paths). `shift` was not timed flat in
   OpenSTA, and the helper's choice was not examined further.
+
+## Throughput
+
+The top testbench's workload measures the first-store rate in a phase of
+2,000 first stores per slice, each to a new line, offered one a cycle to
+channels 0 to 3 in turn from eight TIDs with random byte enables. Every DRAM
+model is ready in every cycle and answers in order at a fixed read and
+acknowledgement latency, counted in rising edges from the edge that takes the
+request's last beat to the edge at which the slice samples the read's second
+beat or the acknowledgement. The phase runs at four such timings. Each
+slice's figure is its mean interval between log records at the DRAM port,
+averaged over every window of 900 records, and `first_store_cycles` is the
+worst slice at the worst timing. The slices issue some old-line reads on
+successive edges, which no in-order port with two beats a read can answer at
+one latency, so the model then answers the earlier read sooner (at 64 / 64
+about 445 of a slice's 2,000 reads, at most 5 edges sooner). Host reads are
+measured over 240 reads per slice at 64 / 64, averaged over every window of
+200 reads.
+
+| Figure | Bound | 16 entries | 24 entries | 32 entries |
+|---|---|---|---|---|
+| First store, read / acknowledgement latency 64 / 64 | | 9.089 | 6.647 | 6.202 |
+| First store, 56 / 64 | | 9.753 | 6.764 | 6.000 |
+| First store, 52 / 64 | | 9.333 | 6.937 | 6.000 |
+| First store, 40 / 64 | | 9.059 | 6.892 | 6.222 |
+| `first_store_cycles`, worst of the four | 6 x 24 / entries, never below 6 | **9.753** | **6.937** | **6.222** |
+| `first_store_cycles_scaled` (goal) | 6.0 | **6.50** | **6.94** | **6.22** |
+| Repeat store / repeat-store latency | 2 / 10 cycles | 2.000 / 8 | 2.000 / 8 | 2.000 / 8 |
+| Host reads per slice, 64 / 64 | | 26.3 lines per 1,000 cycles (one every 38.0) | the same | the same |
+| Run | | bench-rate-1 | workload-entries-1 | workload-entries-1 |
+
+All figures are taken on release 1.3's RTL with the testbench of commit
+26a968f, and 24 and 32 entries come from `make workload-entries`
+(`runs/workload_rates.rst`). The goal is
+missed at every size and is listed in `signoff/pending`. The slice
+testbench's own workload takes its first-store figure from 960 first stores
+at 64 / 64 alone and gives 8.938 cycles at 16 entries (bench-rate-2).
 
 ## Building
 
