@@ -67,6 +67,6 @@ dev-topsetup-2,2026-12-27,uncommitted,both,dev,0.0253,0,0.0122,,,,32904,"as dev-
 make-signoff-11,2026-12-27,7ec3e07,both,release,0.0355,0,0.0050,,0,,32845,"release run of release 1.3, fresh clone, empty build, 09:41:50 to 12:29:59: all 24 steps pass; slice SIGNOFF OPEN (mutants 24/30) setup +55.8 hold +11.1 36.26 mW skew 12.0 ps; top SIGNOFF OPEN (levels) setup +35.5 hold +10.8 func +5.0 shift 159.1 mW, own skew 10.7, across 23.8 ps; flat +28.0 / +10.7 / +10.7; top 32,845 cells; misses: top and flat setup by 0.2 ps, top shift hold by 1.8 ps"
 dev-shifthold-1,2026-12-27,uncommitted,ule_top,dev,0.0212,0,-0.0035,,,,33680,"top of b5d226a with the shift stage's hold repairs taking the scan inputs as arriving 5 ps earlier: signoff --only slack FAIL, hold in shift at FF -3.5 ps at scan_in[39] into the pclk chain's head, setup +21.2 ps; the top's tree came out 50 ps later on average (mean register arrival 377.4 against 327.0 ps at SS in the layout flow), 33,680 placed cells; the trial's wrapper read the constraints again inside each shift stage, and the later tree was not explained, so the attempt is weak; not taken"
 bench-rate-1,2026-12-27,2a55cf3,ule_top,bench,,,,,,,,"signoff --only design,bench,coverage,mutants with the workload's long first-store phase at four DRAM timings: all pass; first_store_cycles 9.753 (56 / 64; 9.089 at 64 / 64, 9.333 at 52 / 64, 9.059 at 40 / 64), host reads 26.3 lines per 1,000 cycles, repeat store 2.000, latency 8; lines 98.7%, branches 97.4%, mutants 29/30, control 18/20; workload 8.0 s of 40; runs/workload_rates.rst"
-bench-rate-2,2026-12-27,26a968f,ule_slice,bench,,,,,,,,"signoff --only bench with the DRAM model's new latency count: 14 of 14 items; first store 8.938 (960 stores at 64 / 64), repeat store 2.000, latency 8"
+bench-rate-2,2026-12-27,801a0cf,ule_slice,bench,,,,,,,,"signoff --only design,bench,coverage,mutants with the DRAM model's new latency count: bench 14 of 14 items; first store 8.938 (960 stores at 64 / 64), repeat store 2.000, latency 8; lines and branches 100%; mutants 24/30 OPEN with the same six survivors, control 19/20"
 workload-entries-1,2026-12-27,277ee91,ule_top,bench,,,,,,,,"make workload-entries: first_store_cycles 6.937 at 24 entries (52 / 64; 6.647 at 64 / 64), 6.222 at 32 entries (40 / 64; 6.202 at 64 / 64); both BENCH PASS"
 bench-rate-3,2026-12-27,277ee91,ule_top,bench,,,,,,,,"signoff --only bench,goals with the goal's pending row: first_store_cycles_scaled 6.502 against 6.0 fails and is marked open; die_area_um2 has no figure without a layout"

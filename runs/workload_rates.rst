@@ -114,7 +114,10 @@ Run                       Commit    Result
 bench-rate-1              2a55cf3   top ``--only design,bench,coverage,mutants``: every check
                                     passes, lines 98.7%, branches 97.4%, mutants 29 of 30 and
                                     control 18 of 20, as in release 1.3
-bench-rate-2              26a968f   slice ``--only bench``: 14 of 14 items, first store 8.938
+bench-rate-2              801a0cf   slice ``--only design,bench,coverage,mutants``: bench 14 of
+                                    14 items, first store 8.938, lines and branches 100%,
+                                    mutants 24 of 30 (open, the same six survivors) and
+                                    control 19 of 20, as in release 1.3
 workload-entries-1        277ee91   ``make workload-entries``: 24 and 32 entries, both pass
 bench-rate-3              277ee91   top ``--only bench,goals`` with the goal's pending row:
                                     ``first_store_cycles_scaled`` 6.502 fails and is open
