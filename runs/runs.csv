@@ -66,7 +66,9 @@ dev-topsetup-1,2026-12-27,uncommitted,ule_top,dev,0.0348,0,0.0109,,,,32938,"top 
 dev-topsetup-2,2026-12-27,uncommitted,both,dev,0.0253,0,0.0122,,,,32904,"as dev-topsetup-1 with dram_req_ready left out of the slice's DRAM hold reserve (its setup requirement at SS in the slice's view 320.0 ps at most, 207.5 without the reserve, 212.7 in make-signoff-9): top's layout flow final setup +25.3 ps on host_req_data[412]; slice hold +8.9 ps at FF in the flow; not taken"
 make-signoff-11,2026-12-27,7ec3e07,both,release,0.0355,0,0.0050,,0,,32845,"release run of release 1.3, fresh clone, empty build, 09:41:50 to 12:29:59: all 24 steps pass; slice SIGNOFF OPEN (mutants 24/30) setup +55.8 hold +11.1 36.26 mW skew 12.0 ps; top SIGNOFF OPEN (levels) setup +35.5 hold +10.8 func +5.0 shift 159.1 mW, own skew 10.7, across 23.8 ps; flat +28.0 / +10.7 / +10.7; top 32,845 cells; misses: top and flat setup by 0.2 ps, top shift hold by 1.8 ps"
 dev-shifthold-1,2026-12-27,uncommitted,ule_top,dev,0.0212,0,-0.0035,,,,33680,"top of b5d226a with the shift stage's hold repairs taking the scan inputs as arriving 5 ps earlier: signoff --only slack FAIL, hold in shift at FF -3.5 ps at scan_in[39] into the pclk chain's head, setup +21.2 ps; the top's tree came out 50 ps later on average (mean register arrival 377.4 against 327.0 ps at SS in the layout flow), 33,680 placed cells; the trial's wrapper read the constraints again inside each shift stage, and the later tree was not explained, so the attempt is weak; not taken"
-bench-rate-1,2026-12-27,2a55cf3,ule_top,bench,,,,,,,,"signoff --only design,bench,coverage,mutants with the workload's long first-store phase at four DRAM timings: all pass; first_store_cycles 9.753 (56 / 64; 9.089 at 64 / 64, 9.333 at 52 / 64, 9.059 at 40 / 64), host reads 26.3 lines per 1,000 cycles, repeat store 2.000, latency 8; lines 98.7%, branches 97.4%, mutants 29/30, control 18/20; workload 8.0 s of 40; runs/workload_rates.rst"
-bench-rate-2,2026-12-27,801a0cf,ule_slice,bench,,,,,,,,"signoff --only design,bench,coverage,mutants with the DRAM model's new latency count: bench 14 of 14 items; first store 8.938 (960 stores at 64 / 64), repeat store 2.000, latency 8; lines and branches 100%; mutants 24/30 OPEN with the same six survivors, control 19/20"
-workload-entries-1,2026-12-27,277ee91,ule_top,bench,,,,,,,,"make workload-entries: first_store_cycles 6.937 at 24 entries (52 / 64; 6.647 at 64 / 64), 6.222 at 32 entries (40 / 64; 6.202 at 64 / 64); both BENCH PASS"
-bench-rate-3,2026-12-27,277ee91,ule_top,bench,,,,,,,,"signoff --only bench,goals with the goal's pending row: first_store_cycles_scaled 6.502 against 6.0 fails and is marked open; die_area_um2 has no figure without a layout"
+bench-rate-1,2026-12-27,60ef5c1,ule_top,bench,,,,,,,,"testbench of 60ef5c1 on release 1.3's RTL: signoff --only design,bench,coverage,mutants with the workload's long first-store phase at four DRAM timings: all pass; first_store_cycles 9.753 (56 / 64; 9.089 at 64 / 64, 9.333 at 52 / 64, 9.059 at 40 / 64), host reads 26.3 lines per 1,000 cycles, repeat store 2.000, latency 8; lines 98.7%, branches 97.4%, mutants 29/30, control 18/20; workload 8.0 s of 40; runs/workload_rates.rst"
+bench-rate-2,2026-12-27,46bc0ea,ule_slice,bench,,,,,,,,"testbench of 46bc0ea on release 1.3's RTL: signoff --only design,bench,coverage,mutants with the DRAM model's new latency count: bench 14 of 14 items; first store 8.938 (960 stores at 64 / 64), repeat store 2.000, latency 8; lines and branches 100%; mutants 24/30 OPEN with the same six survivors, control 19/20"
+workload-entries-1,2026-12-27,28c4c19,ule_top,bench,,,,,,,,"testbench of 28c4c19 on release 1.3's RTL: make workload-entries: first_store_cycles 6.937 at 24 entries (52 / 64; 6.647 at 64 / 64), 6.222 at 32 entries (40 / 64; 6.202 at 64 / 64); both BENCH PASS"
+bench-rate-3,2026-12-27,28c4c19,ule_top,bench,,,,,,,,"testbench of 28c4c19 on release 1.3's RTL: signoff --only bench,goals with the goal's pending row: first_store_cycles_scaled 6.502 against 6.0 fails and is marked open; die_area_um2 has no figure without a layout"
+bench-rate-4,2026-12-27,0558b3d,both,bench,,,,,,,,"signoff --only bench on the repaired arbiter (shortest request first, entry freed at the data write's grant): top 18 of 18 items, first_store_cycles 8.750 (8.750 / 8.312 / 8.125 / 7.500 at 64, 56, 52 and 40 / 64), host reads 26.3, repeat store 2, latency 8; slice 14 of 14, first store 8.75"
+workload-entries-2,2026-12-27,0558b3d,ule_top,bench,,,,,,,,"make workload-entries on the repaired arbiter: first_store_cycles 6.000 at 24 and at 32 entries at every timing; both BENCH PASS"

@@ -5,6 +5,8 @@ The top's goal ``first_store_cycles_scaled`` reads the top testbench's
 ``first_store_cycles``. Up to commit 7b802bf that figure and the host-read
 figure beside it were taken in ways that made them better than the design
 sustains, and the DRAM model answered reads one edge beyond the budget.
+Measured over long phases, release 1.3's RTL missed the goal, and the slice's
+DRAM-port arbiter was changed (commit c48f80a).
 
 Cause
 -----
@@ -29,13 +31,13 @@ The README's first-store row at 24 entries was the 16-entry figure scaled by
 Fix
 ---
 
-The model (commit 26a968f) takes separate read and acknowledgement
+The model (commit 904c1ac) takes separate read and acknowledgement
 latencies, counted to the edge at which the slice samples the answer, and
 checks each answer at its own pins. The first-store phase runs 2,000 first
 stores per slice at four fixed timings and averages each slice's interval
 between records over every window of 900 records. The host-read phase
 averages 240 reads per slice over every window of 200. ``make
-workload-entries`` (commit 2a55cf3) builds the workload at 24 and 32
+workload-entries`` (commit 60ef5c1) builds the workload at 24 and 32
 entries.
 
 The slices issue some old-line reads on successive edges. A read port that
@@ -50,27 +52,32 @@ is later than set. At 64 / 64 about 445 of a slice's 2,000 reads come up to
 Figures
 -------
 
-Cycles per first store, worst slice, 16 entries unless given:
+Cycles per first store, worst slice. "1.3" is release 1.3's RTL with the new
+phases, "repaired" the RTL of commit c48f80a, whose arbiter serves the
+shortest request first and frees a first store's entry as its data write is
+granted (the run record of the arbitration is in the commit message and the
+design review's DRAM-port arbitration section):
 
-======================= =========== ========== ========== ==========
-Read / acknowledgement  Before (16) After (16) After (24) After (32)
-======================= =========== ========== ========== ==========
-65 / 64 (the old model) 8.937
-64 / 64                             9.089      6.647      6.202
-56 / 64                             9.753      6.764      6.000
-52 / 64                             9.333      6.937      6.000
-40 / 64                             9.059      6.892      6.222
-Worst                   8.937       9.753      6.937      6.222
-Scaled goal (bound 6.0) 5.96        **6.50**   **6.94**   **6.22**
-======================= =========== ========== ========== ==========
+======================= ======= ======== ======== ======== ======== ========
+Read / acknowledgement  16, 1.3 16,      24, 1.3  24,      32, 1.3  32,
+                                repaired          repaired          repaired
+======================= ======= ======== ======== ======== ======== ========
+64 / 64                 9.089   8.750    6.647    6.000    6.202    6.000
+56 / 64                 9.753   8.312    6.764    6.000    6.000    6.000
+52 / 64                 9.333   8.125    6.937    6.000    6.000    6.000
+40 / 64                 9.059   7.500    6.892    6.000    6.222    6.000
+Worst                   9.753   8.750    6.937    6.000    6.222    6.000
+Bound                   9.0     9.0      6.0      6.0      6.0      6.0
+Scaled goal (bound 6.0) 6.50    5.83     6.94     6.00     6.22     6.00
+======================= ======= ======== ======== ======== ======== ========
 
-The figure before is the interval over 80 of 160 first stores per slice.
-
-Host reads per slice went from 27.4 to 26.3 lines per 1,000 cycles (one
-every 36.5 to 38.0 cycles), and the egress credit's round trip from 73 to
-76 cycles. Repeat store (2.000) and its latency (8) are unchanged. The slice
-testbench's own first-store figure, still 960 stores at 64 / 64, went from
-9.000 to 8.938 with the model's new read count.
+The old phase (160 first stores per slice, the interval over the middle 80,
+the old model's reads at 65 edges) gave 8.937 on release 1.3's RTL. With the
+repaired arbiter every slice gives the same figure at each timing, so the
+four channels no longer fall into step through the ingress, and four
+channels are as fast as one (8.750 against 8.842 for channel 0 alone at
+64 / 64, in a development run of a like phase that timed old-line reads in
+place of records).
 
 For a cross-check, another testbench measured 9.03, 9.76, 9.11 and 9.06 at
 16 entries, 6.69 at 24 entries (64 / 64), and 6.40 and 6.22 at 32 entries
@@ -108,19 +115,30 @@ one more than three per store, the phase reported
 Runs
 ----
 
+Runs bench-rate-1 to -3 and workload-entries-1 used the new testbench (from
+commit 904c1ac to 28c4c19) on release 1.3's RTL, in a separate tree. Runs
+bench-rate-4 and workload-entries-2 are the repaired RTL.
+
 ========================= ========= ===========================================================
 Run                       Commit    Result
 ========================= ========= ===========================================================
-bench-rate-1              2a55cf3   top ``--only design,bench,coverage,mutants``: every check
-                                    passes, lines 98.7%, branches 97.4%, mutants 29 of 30 and
+bench-rate-1              60ef5c1   top ``--only design,bench,coverage,mutants``: every check
+                          (tb)      passes, lines 98.7%, branches 97.4%, mutants 29 of 30 and
                                     control 18 of 20, as in release 1.3
-bench-rate-2              801a0cf   slice ``--only design,bench,coverage,mutants``: bench 14 of
-                                    14 items, first store 8.938, lines and branches 100%,
+bench-rate-2              46bc0ea   slice ``--only design,bench,coverage,mutants``: bench 14 of
+                          (tb)      14 items, first store 8.938, lines and branches 100%,
                                     mutants 24 of 30 (open, the same six survivors) and
                                     control 19 of 20, as in release 1.3
-workload-entries-1        277ee91   ``make workload-entries``: 24 and 32 entries, both pass
-bench-rate-3              277ee91   top ``--only bench,goals`` with the goal's pending row:
-                                    ``first_store_cycles_scaled`` 6.502 fails and is open
+workload-entries-1        28c4c19   ``make workload-entries``: 24 and 32 entries, both pass
+                          (tb)
+bench-rate-3              28c4c19   top ``--only bench,goals`` with the goal's pending row:
+                          (tb)      ``first_store_cycles_scaled`` 6.502 fails and is open
+bench-rate-4              0558b3d   top ``--only bench``: 18 of 18 items, first_store_cycles
+                                    8.750, host reads 26.3 lines per 1,000 cycles, repeat
+                                    store 2, latency 8; slice ``--only bench``: 14 of 14,
+                                    first store 8.75
+workload-entries-2        0558b3d   ``make workload-entries``: 6.000 at 24 and at 32 entries,
+                                    both pass
 ========================= ========= ===========================================================
 
 Each run of bench-rate-1 against the 40 s that every plusarg set is allowed
