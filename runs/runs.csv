@@ -72,3 +72,4 @@ workload-entries-1,2026-12-27,28c4c19,ule_top,bench,,,,,,,,"testbench of 28c4c19
 bench-rate-3,2026-12-27,28c4c19,ule_top,bench,,,,,,,,"testbench of 28c4c19 on release 1.3's RTL: signoff --only bench,goals with the goal's pending row: first_store_cycles_scaled 6.502 against 6.0 fails and is marked open; die_area_um2 has no figure without a layout"
 bench-rate-4,2026-12-27,0558b3d,both,bench,,,,,,,,"signoff --only bench on the repaired arbiter (shortest request first, entry freed at the data write's grant): top 18 of 18 items, first_store_cycles 8.750 (8.750 / 8.312 / 8.125 / 7.500 at 64, 56, 52 and 40 / 64), host reads 26.3, repeat store 2, latency 8; slice 14 of 14, first store 8.75"
 workload-entries-2,2026-12-27,0558b3d,ule_top,bench,,,,,,,,"make workload-entries on the repaired arbiter: first_store_cycles 6.000 at 24 and at 32 entries at every timing; both BENCH PASS"
+dev-arb-1,2026-12-27,0fa6cab,both,dev,0.0419,0,0.0097,,,,,"development build of the RTL repairs (ring head, APB read data, shortest-request arbiter) before the release run: backend-slice and backend-top on the routed slice views, then signoff --only slack,electrical: slice setup +51.8 ps SS, hold +11.6 ps FF; top setup +41.9 ps SS, hold +11.4 ps FF func, +9.7 ps FF shift; signoff --only crossings on the top: pass, shift mode still not searched"
