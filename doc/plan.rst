@@ -120,17 +120,17 @@ A request passes these stages in the slice.
      ``EGRESS_LINES`` (2) credits. No more than two reads can therefore wait at
      once, and the buffer has two entries (``WAIT_ENTRIES`` =
      ``EGRESS_LINES``). A third entry could never be filled.
-   - A write that matches a pending entry of the same TID, whose data write
-     has not started its first hold-buffer read, merges its bytes into the
-     entry's hold slot with two masked writes and ORs its byte enables into the
-     slot's strobes. The entry's data write is held until both masked writes
-     are done, and the input stalls for them.
-   - A write that matches a pending entry of the same TID whose data write has
-     started its first hold-buffer read does not merge, because that beat has
-     already left with the old bytes. It waits at the input until the entry is
-     freed and is then looked up again, when it is a repeat store. A write
-     that matches an entry with a parked read waits in the same way, because
-     the read must return the line as it was when the read was taken.
+   - A write that matches a pending entry of the same TID merges its bytes
+     into the entry's hold slot with two masked writes and ORs its byte
+     enables into the slot's strobes. The entry's data write is held while
+     such a write is being decided and until both masked writes are done, and
+     the input stalls for them. The entry is freed when its data write starts
+     with its first hold-buffer read, so a later write of the same TID finds
+     no entry and is decided by the filter, normally as a repeat store whose
+     data write follows the entry's on the port.
+   - A write that matches an entry with a parked read waits at the input
+     until the entry is freed and is then looked up again, because the read
+     must return the line as it was when the read was taken.
    - A write that matches a pending entry of another TID is counted in
      ``CONFLICT_COUNT``, waits at the input until that entry's data write has
      been granted the port, and is then looked up again.

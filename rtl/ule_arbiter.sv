@@ -18,8 +18,6 @@ module ule_arbiter
   input  logic [SB_ENTRIES-1:0] data_ready,
   output logic                  record_start,
   output logic [4:0]            record_index,
-  output logic                  data_start,
-  output logic [4:0]            data_start_index,
   output logic                  data_free,
   output logic [4:0]            data_free_index,
   output logic [4:0]            entry_index,
@@ -178,8 +176,6 @@ module ule_arbiter
 
   assign marker_issue = grant_marker;
   assign record_start = grant_record;
-  assign data_start = grant_data;
-  assign data_start_index = data_index;
   assign queue_pop = grant_queue;
   assign host_tag_take = grant_queue && queue_kind == QUEUE_HOST_READ;
   assign host_tag_tid = queue_tid;

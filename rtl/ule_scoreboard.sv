@@ -46,8 +46,6 @@ module ule_scoreboard
 
   // data write
   output logic [SB_ENTRIES-1:0] data_ready,
-  input  logic                  data_start,
-  input  logic [4:0]            data_start_index,
   input  logic                  data_free,
   input  logic [4:0]            data_free_index,
 
@@ -63,7 +61,6 @@ module ule_scoreboard
   localparam int E = SB_ENTRIES;
 
   logic [E-1:0]       valid;
-  logic [E-1:0]       started;
   logic [E-1:0]       parked;
   logic [E-1:0]       merge_busy;
   logic [E-1:0]       line_ready;
@@ -83,7 +80,6 @@ module ule_scoreboard
   logic [E-1:0] alloc_one;
   logic [E-1:0] line_one;
   logic [E-1:0] record_one;
-  logic [E-1:0] start_one;
   logic [E-1:0] free_one;
 
   // compare against every pending line
@@ -108,7 +104,7 @@ module ule_scoreboard
   assign current = match_seen & valid;
   assign match = |current;
   assign match_same_tid = |(current & same_seen);
-  assign match_locked = |(current & (started | parked));
+  assign match_locked = |(current & parked);
 
   always_comb begin
     match_index = '0;
@@ -145,7 +141,6 @@ module ule_scoreboard
     assign alloc_one[e] = alloc & (free_index == 5'(e));
     assign line_one[e] = line_done & (line_index == 5'(e));
     assign record_one[e] = record_start & (record_index == 5'(e));
-    assign start_one[e] = data_start & (data_start_index == 5'(e));
     assign free_one[e] = data_free & (data_free_index == 5'(e));
   end
 
@@ -157,7 +152,6 @@ module ule_scoreboard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      started <= '0;
       parked <= '0;
       merge_busy <= '0;
       line_ready <= '0;
@@ -166,7 +160,6 @@ module ule_scoreboard
       for (int e = 0; e < E; e++) begin
         if (alloc_one[e]) begin
           valid[e] <= 1'b1;
-          started[e] <= 1'b0;
           parked[e] <= 1'b0;
           merge_busy[e] <= 1'b0;
           line_ready[e] <= 1'b0;
@@ -174,9 +167,6 @@ module ule_scoreboard
         end else begin
           if (free_one[e]) begin
             valid[e] <= 1'b0;
-          end
-          if (start_one[e]) begin
-            started[e] <= 1'b1;
           end
           if (free_one[e]) begin
             parked[e] <= 1'b0;
@@ -189,7 +179,7 @@ module ule_scoreboard
             merge_busy[e] <= 1'b0;
           end
           line_ready[e] <= (line_ready[e] | line_one[e]) & !record_one[e];
-          acked[e] <= (acked[e] | record_persist[e]) & !start_one[e];
+          acked[e] <= (acked[e] | record_persist[e]) & !free_one[e];
         end
       end
     end

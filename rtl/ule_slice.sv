@@ -194,8 +194,6 @@ module ule_slice
   logic                   port_space;
   logic                   record_start;
   logic [4:0]             record_index;
-  logic                   data_start;
-  logic [4:0]             data_start_index;
   logic                   data_free;
   logic [4:0]             data_free_index;
   logic                   host_tag_free;
@@ -438,8 +436,6 @@ module ule_slice
     .record_ack_group (record_ack_group),
     .record_persist   (record_persist),
     .data_ready       (data_ready),
-    .data_start       (data_start),
-    .data_start_index (data_start_index),
     .data_free        (data_free),
     .data_free_index  (data_free_index),
     .read_index       (entry_index),
@@ -601,8 +597,6 @@ module ule_slice
     .data_ready         (data_ready),
     .record_start       (record_start),
     .record_index       (record_index),
-    .data_start         (data_start),
-    .data_start_index   (data_start_index),
     .data_free          (data_free),
     .data_free_index    (data_free_index),
     .entry_index        (entry_index),
