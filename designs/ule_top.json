@@ -85,9 +85,7 @@
       "+test=resets",
       "+test=powerfail +seed=1",
       "+test=powerfail +seed=2",
-      "+test=cases",
-      "+test=ring_change",
-      "+test=reset_crossing"
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

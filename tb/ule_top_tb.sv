@@ -2803,15 +2803,21 @@ module ule_top_tb;
         "workload": test_workload();
         "collisions": test_collisions();
         "commits": test_commits();
-        "overflow": test_overflow();
+        "overflow": begin
+          test_overflow();
+          core_reset(128);
+          test_ring_change();
+        end
         "stalls": test_stalls();
         "parked": test_parked();
         "random": test_random();
-        "resets": test_resets();
+        "resets": begin
+          test_resets();
+          core_reset(128);
+          test_reset_crossing();
+        end
         "powerfail": test_powerfail();
         "cases": test_cases();
-        "ring_change": test_ring_change();
-        "reset_crossing": test_reset_crossing();
         default: fatal($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
