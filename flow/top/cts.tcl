@@ -62,6 +62,9 @@ dict for {memory gate} $memory_gates {
   lassign [box_centre [[[$block findInst $memory] findITerm $memory_clock_pin] getBBox]] x y
   set near [nearest_leaves $leaves $x $y $memory_leaf_choices]
   replace_cell [$gate getName] $memory_gate_cell
+  # The gate drives the memory's pin alone, and placement may leave it tens of microns away
+  # (33 um for the table in one build, which put 68 ps of slew on the pin), so it goes to the pin.
+  $gate setLocation $x $y
   [$gate findITerm CLK] connect [[lindex $near 0] getNet]
   insert_buffer -buffer_cell [lindex $memory_feed_cells 0] -load_pins [get_pins [$gate getName]/CLK] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock -net_name memory_clock
