@@ -73,3 +73,6 @@ bench-rate-3,2026-12-27,28c4c19,ule_top,bench,,,,,,,,"testbench of 28c4c19 on re
 bench-rate-4,2026-12-27,0558b3d,both,bench,,,,,,,,"signoff --only bench on the repaired arbiter (shortest request first, entry freed at the data write's grant): top 18 of 18 items, first_store_cycles 8.750 (8.750 / 8.312 / 8.125 / 7.500 at 64, 56, 52 and 40 / 64), host reads 26.3, repeat store 2, latency 8; slice 14 of 14, first store 8.75"
 workload-entries-2,2026-12-27,0558b3d,ule_top,bench,,,,,,,,"make workload-entries on the repaired arbiter: first_store_cycles 6.000 at 24 and at 32 entries at every timing; both BENCH PASS"
 dev-arb-1,2026-12-27,0fa6cab,both,dev,0.0419,0,0.0097,,,,,"development build of the RTL repairs (ring head, APB read data, shortest-request arbiter) before the release run: backend-slice and backend-top on the routed slice views, then signoff --only slack,electrical: slice setup +51.8 ps SS, hold +11.6 ps FF; top setup +41.9 ps SS, hold +11.4 ps FF func, +9.7 ps FF shift; signoff --only crossings on the top: pass, shift mode still not searched"
+make-signoff-12,2026-12-27,0558b3d,both,release,,,,,,,,"release run of the RTL repairs, fresh clone, empty build, from 20:25:33: stopped at 21:23 in signoff-slice, because the top bench had 14 runs where sign-off allows 12 (seen in a CI run of the same tree) and the scoreboard's started lock had been left without effect by the earlier free"
+make-signoff-13,2026-12-27,5f3465e,both,release,,,,,,,,"release run, fresh clone, empty build, from 21:32:53: backend-slice and signoff-slice pass (SIGNOFF OPEN, mutants 24/30; setup +50.0 ps, hold +12.1 ps, 35.94 mW, first_store_cycles_scaled 5.83); backend-top failed at 22:34 in the tree stage: no feed of u_table.u_ram.u_macro kept the clock slew within 50 ps, because placement had left the table's clock gate 33 um from the macro's clock pin (68 to 74 ps at the pin for every feed); stopped"
+dev-gate-1,2026-12-27,0a45199,ule_top,dev,,,,,,,,"make-signoff-13's slice and placed top with the top's memory gates moved to their memory clock pins before the feed search: the table's pin behind a BUFx2 from clknet_6_0_0_clk, +0.8 ps from its aim at SS, pin slew about 30 ps"
