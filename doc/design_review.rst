@@ -102,10 +102,10 @@ levels. The run names are those of ``runs/runs.csv``.
 == =================================================================================================
 #  Run and result
 == =================================================================================================
-9  In the release run make-signoff-7, the top's gate simulation of the workload on the routed
+9  In the release run make-signoff-14, the top's gate simulation of the workload on the routed
    netlist (cells without delay) passes from all four starts, the workload gives one first store
-   every 8.937 cycles in each slice at 16 entries, as the RTL does, and setup is met at SS on the
-   same layout (+45.7 ps).
+   every 8.750 cycles in the slowest slice at 16 entries, as the RTL does, and setup is met at SS
+   on the same layout (+41.9 ps).
 14 The host ports meet setup and hold at every corner in both modes in make-signoff-7, with the
    650 ps budget counted from the top's registers' mean clock arrival. Flat timing of the four
    slices inside the top, which counts from a register that the sign-off helper takes at the mean

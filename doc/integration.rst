@@ -126,18 +126,18 @@ clock-tree-top`` fails on any figure over them.
 =================== ====== ================= ============ ===== ============
 Level               Corner Insertion (ps)    Skew (ps)    Limit Run
 =================== ====== ================= ============ ===== ============
-ule_slice           SS     200.5 to 212.5    12.0         230   make-signoff-11
-ule_slice           FF     128.1 to 147.5    19.4         230   make-signoff-11
-ule_top, own sinks  SS     321.1 to 331.9    10.7         400   make-signoff-11
-ule_top, own sinks  FF     213.4 to 231.6    18.2         400   make-signoff-11
-across the levels   SS     321.1 to 345.0    23.8         400   make-signoff-11
-across the levels   FF     213.4 to 241.7    28.3         400   make-signoff-11
+ule_slice           SS     193.2 to 207.6    14.4         230   make-signoff-14
+ule_slice           FF     124.3 to 143.0    18.7         230   make-signoff-14
+ule_top, own sinks  SS     317.1 to 334.8    17.7         400   make-signoff-14
+ule_top, own sinks  FF     211.7 to 229.5    17.8         400   make-signoff-14
+across the levels   SS     317.1 to 345.9    28.8         400   make-signoff-14
+across the levels   FF     211.7 to 241.7    30.0         400   make-signoff-14
 =================== ====== ================= ============ ===== ============
 
 The figures are read with the sign-off command's extraction. The skew
 limits are 30 ps for each level and 60 ps across the levels. The worst
-transition on any pin of the clock networks was 54.9 ps at SS in the top
-and 54.6 ps in the slice, against the limit of 60 ps. The slice's sign-off
+transition on any pin of the clock networks was 53.7 ps at SS in the top
+and 50.3 ps in the slice, against the limit of 60 ps. The slice's sign-off
 run gives a mean register arrival of 205.9 ps at SS, 160.7 ps at TT and
 137.3 ps at FF.
 
@@ -320,8 +320,8 @@ The block has 40 scan chains, all on its east edge (``scan_in[39:0]``,
 ``k`` of ``u_slice<n>``), chains 32 to 38 hold the top's ``clk`` registers and
 chain 39 its ``apb_pclk`` registers. No chain mixes clocks. To shift,
 ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at up to
-100 MHz. The routed top holds 57,410 scan flops, and its longest chain 1,474
-(make-signoff-11). The chains of both levels are ordered by clock leaf after
+100 MHz. The routed top holds 57,634 scan flops, and its longest chain 1,481
+(make-signoff-14). The chains of both levels are ordered by clock leaf after
 the tree, so the order differs between layouts. The chain order is in
 ``scan_chains.txt`` of each level's build folder.
 
