@@ -75,4 +75,4 @@ workload-entries-2,2026-12-27,0558b3d,ule_top,bench,,,,,,,,"make workload-entrie
 dev-arb-1,2026-12-27,0fa6cab,both,dev,0.0419,0,0.0097,,,,,"development build of the RTL repairs (ring head, APB read data, shortest-request arbiter) before the release run: backend-slice and backend-top on the routed slice views, then signoff --only slack,electrical: slice setup +51.8 ps SS, hold +11.6 ps FF; top setup +41.9 ps SS, hold +11.4 ps FF func, +9.7 ps FF shift; signoff --only crossings on the top: pass, shift mode still not searched"
 make-signoff-12,2026-12-27,0558b3d,both,release,,,,,,,,"release run of the RTL repairs, fresh clone, empty build, from 20:25:33: stopped at 21:23 in signoff-slice, because the top bench had 14 runs where sign-off allows 12 (seen in a CI run of the same tree) and the scoreboard's started lock had been left without effect by the earlier free"
 make-signoff-13,2026-12-27,5f3465e,both,release,,,,,,,,"release run, fresh clone, empty build, from 21:32:53: backend-slice and signoff-slice pass (SIGNOFF OPEN, mutants 24/30; setup +50.0 ps, hold +12.1 ps, 35.94 mW, first_store_cycles_scaled 5.83); backend-top failed at 22:34 in the tree stage: no feed of u_table.u_ram.u_macro kept the clock slew within 50 ps, because placement had left the table's clock gate 33 um from the macro's clock pin (68 to 74 ps at the pin for every feed); stopped"
-dev-gate-1,2026-12-27,0a45199,ule_top,dev,,,,,,,,"make-signoff-13's slice and placed top with the top's memory gates moved to their memory clock pins before the feed search: the table's pin behind a BUFx2 from clknet_6_0_0_clk, +0.8 ps from its aim at SS, pin slew about 30 ps"
+dev-gate-1,2026-12-27,0a45199,ule_top,dev,0.0419,0,0.0091,,,,,"make-signoff-13's slice and placed top with the top's memory gates moved to their memory clock pins before the feed search: the table's pin behind a BUFx2 from clknet_6_0_0_clk, +0.8 ps from its aim at SS, pin slew about 30 ps; the rest of backend-top passes; signoff --only slack,electrical: setup +41.9 ps SS, hold +10.6 ps FF func, +9.1 ps FF shift"
