@@ -42,11 +42,26 @@ aim at SS, with about 30 ps of slew.
 Figures
 -------
 
-The slice's figures are sign-off's (make-signoff-14, signoff-slice). The
-top's slack figures are sign-off's ``--only slack`` on the identical layout of
-dev-gate-1. The flat-timing, clock-tree, cell, SLVT, scan-flush and
-four-state figures come from the project's steps run on a copy of
-make-signoff-14's build, while its top's sign-off was still in DRC.
+Verdicts
+--------
+
+========= ================================================================== ======
+Level     Verdict                                                            Time
+========= ================================================================== ======
+ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught, 85%   45 min
+          needed, control 95%), which ``signoff/pending`` lists
+ule_top   SIGNOFF OPEN: 28 checks pass; ``levels`` open, because the         166 min
+          slice's run is OPEN. Electrical, routing, DRC and LVS pass.
+========= ================================================================== ======
+
+The top's sign-off took 62 minutes longer than release 1.3's, in its
+mutants (102 minutes, with the workload now 120,169 cycles long) and DRC.
+
+The slack, power, IR, coverage and mutant figures are sign-off's
+(make-signoff-14). The top's slack equals dev-gate-1's. The flat-timing,
+clock-tree, cell, SLVT, scan-flush and four-state figures come from the
+project's steps run on a copy of make-signoff-14's build, while its top's
+sign-off was still in DRC.
 
 =================================== ================ ================ ======================
 Figure                              Release 1.3      Release 1.4      Bound
@@ -70,8 +85,11 @@ first_store_cycles_scaled           6.50 (long       5.83             6.0
                                     phases)
 =================================== ================ ================ ======================
 
-Slack, skew, insertion and slew are in ps. The slice's power at the workload
-is 35.94 mW (36.26 mW in release 1.3), and its static IR drop 0.737%.
+Slack, skew, insertion and slew are in ps. The power at the workload is
+35.94 mW in each slice (36.26 mW in release 1.3) and 160.9 mW for the whole
+design (159.1 mW). Sign-off's static IR drop is 0.74% in the slice and
+0.72% in the top on the worse rail. The top's coverage is 98.7% of lines
+and 97.3% of branches, its mutants 29 of 30 and control 18 of 20.
 Release 1.3 missed three bounds on how far its timing could fall from
 release 1.2's (top setup 35.7 ps, flat setup 28.2 ps, top hold in ``shift``
 6.8 ps); release 1.4 is above all three. The slice's skew, 14.4 ps, is

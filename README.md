@@ -29,9 +29,9 @@ closure work in `runs/closure.rst` and the release runs in
 `make signoff` from a fresh clone with an empty build folder (run
 make-signoff-14, `runs/release-1.4.rst`). The slice's whole run ends in
 SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed),
-which `signoff/pending` lists. At the time of this record the top's sign-off had passed every
-check but DRC, `levels` and those after them, and DRC was still running;
-`levels` stays open while the slice's run is OPEN. Chip integration should
+and the top's in SIGNOFF OPEN, with every check passed but `levels`, which
+stays open because the slice's run is OPEN and not PASS. Both open items are
+listed in `signoff/pending`. STEPS_STATE Chip integration should
 take release 1.4. Release 1.3 is commit 7ec3e07 (make-signoff-11,
 `runs/release-1.3.rst`), release 1.2 commit 3764cf2 (make-signoff-7),
 release 1.1 commit 1b42b02 (make-signoff-3) and release 1.0 commit 4390db4
@@ -55,7 +55,8 @@ The table gives release 1.4 (make-signoff-14) against its targets, with
 release 1.3 (make-signoff-11). Figures from the project's own steps of
 make-signoff-14 (flat timing, clock trees, cells, SLVT, scan flush, four-state
 reset) were read from a run of those steps on a copy of its build, started
-while its top's sign-off was still in DRC (`runs/release-1.4.rst`).
+while its top's sign-off was still in DRC (`runs/release-1.4.rst`); the
+others are sign-off's own.
 
 | Target | Limit | ule_slice 1.4 | ule_top 1.4 | Release 1.3 (slice / top) |
 |---|---|---|---|---|
@@ -65,17 +66,17 @@ while its top's sign-off was still in DRC (`runs/release-1.4.rst`).
 | Clock skew at SS: own sinks / across | 30 / 60 ps | 14.4 ps | 17.7 / 28.8 ps | 12.0 / 10.7 / 23.8 ps |
 | Clock insertion at SS: own sinks / across | 230 / 400 ps | 193.2 to 207.6 ps | 317.1 to 334.8 / 317.1 to 345.9 ps | 200.5 to 212.5 / 321.1 to 345.0 ps |
 | Clock-path slew | 60 ps | 50.3 ps | 53.7 ps | 54.6 / 54.9 ps |
-| Port-register skew | 50 ps | 6.7 ps | see `runs/release-1.4.rst` | 7.2 / 6.4 ps |
+| Port-register skew | 50 ps | 6.7 ps | 8.9 ps | 7.2 / 6.4 ps |
 | First store, `first_store_cycles_scaled` | 6.0 | 5.83 (8.750 cycles) | 5.83 (8.750 cycles) | 6.50 (9.753) under the long phases |
 | Repeat store and its latency | 2 and 10 cycles | 2.000, 8 | 2.000, 8 | the same |
 | Placed cells, taps and blocks aside | top at most 34,000 | 44,028 | 33,148 | 43,273 / 32,845 |
 | SLVT, routed | 32% | 3.9% | 5.6% | 4.2% / 6.9% |
 | Utilization, slice | 53% | 52.2% routed | | 51.9% |
-| Static IR drop, slice / top | 1% / 2% | 0.737% | see `runs/release-1.4.rst` | VDD 0.576 / 0.704%, VSS 0.627 / 0.729% |
-| Power at the workload (estimate, typical-only macros) | | 35.94 mW | see `runs/release-1.4.rst` | 36.26 / 159.1 mW |
-| DRC, LVS, router markers | clean | 0, pass, 0 | see `runs/release-1.4.rst` | clean |
-| Coverage, lines and branches | >= 90% | 100%, 100% | see `runs/release-1.4.rst` | 100, 100 / 98.7, 97.4% |
-| Mutants caught, all and control | >= 85%, >= 70% | **80%**, 95% | see `runs/release-1.4.rst` | 80%, 95% / 96.7%, 90% |
+| Static IR drop, slice / top, worst rail | 1% / 2% | 0.737% | 0.722% | VDD 0.576 / 0.704%, VSS 0.627 / 0.729% |
+| Power at the workload (estimate, typical-only macros) | | 35.94 mW | 160.9 mW with the four slices | 36.26 / 159.1 mW |
+| DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | clean |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.3% | 100, 100 / 98.7, 97.4% |
+| Mutants caught, all and control | >= 85%, >= 70% | **80%**, 95% | 96.7%, 90% | 80%, 95% / 96.7%, 90% |
 | Gate simulation, synthesized and final netlists | pass | 22 of 22 | 24 of 24 | 22 of 22 / 24 of 24 |
 | Scan flush of every chain, routed netlists | pass | 8 chains, 11,846 flops | 40 chains, 57,634 flops, longest 1,481 | 8 / 40 chains |
 | Four-state reset, RTL and netlist | no unknown control output | pass | pass | pass |
