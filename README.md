@@ -31,7 +31,7 @@ make-signoff-14, `runs/release-1.4.rst`). The slice's whole run ends in
 SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed),
 and the top's in SIGNOFF OPEN, with every check passed but `levels`, which
 stays open because the slice's run is OPEN and not PASS. Both open items are
-listed in `signoff/pending`. STEPS_STATE Chip integration should
+listed in `signoff/pending`. The four layout and sign-off steps of the run pass; its later steps were still running when this record was written, and their figures below come from the same steps run on a copy of its build. Chip integration should
 take release 1.4. Release 1.3 is commit 7ec3e07 (make-signoff-11,
 `runs/release-1.3.rst`), release 1.2 commit 3764cf2 (make-signoff-7),
 release 1.1 commit 1b42b02 (make-signoff-3) and release 1.0 commit 4390db4
