@@ -288,8 +288,8 @@ shapes, and count each slice copy with the power of the slice's own run.
 ========= ============ ============ ====== ================================
 Rail      Slice        Top          Sum    Runs
 ========= ============ ============ ====== ================================
-VDD       0.576%       0.704%       1.280% make-signoff-11
-VSS       0.627%       0.729%       1.355% make-signoff-11
+VDD       0.634%       0.698%       1.332% make-signoff-14
+VSS       0.737%       0.722%       1.459% make-signoff-14
 ========= ============ ============ ====== ================================
 
 The analysis takes these figures for the memories, which have no power data
@@ -306,10 +306,9 @@ Memory                Level Count  Power
 
 That is 16 mW of memories in each slice and 5 mW in the top. The power at
 the sustained workload was 75.5 mW for one slice and 321.0 mW for the top
-with its four slices in release 1.2 (make-signoff-7). In release 1.3
-(make-signoff-11, commit 7ec3e07), with the memory clocks gated, it is
-36.26 mW for one slice and 159.1 mW for the top with its slices, of which
-the memory clock pins draw 6.47 mW in each slice and 0.54 mW in the top.
+with its four slices in release 1.2 (make-signoff-7). In release 1.4
+(make-signoff-14, commit 0a45199), with the memory clocks gated, it is
+35.94 mW for one slice and 160.9 mW for the top with its slices.
 All are estimates, since the memories' power is the figure above.
 
 Scan

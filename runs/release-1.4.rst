@@ -16,7 +16,9 @@ memories' clock pins before the tree's feeds are chosen).
 Release 1.4 is commit 0a45199, built by the release run make-signoff-14:
 one ``make signoff`` from a fresh clone and an empty build folder, with four
 threads (``make signoff THREADS=4``) and ``FLOW_HOME``, ``PDK_ROOT`` and
-``TMPDIR`` as ``.ci/run`` sets them. It started at 22:42:12 on 2026-12-27.
+``TMPDIR`` as ``.ci/run`` sets them. It started at 22:42:12 on 2026-12-27
+and ended at 02:59:08 (4 h 17 min). All 24 steps passed. ``signoff lock``
+passes.
 
 Two release runs came before it. make-signoff-12 (commit 0558b3d) was
 stopped in signoff-slice, once a run of ``make test`` on the same tree had
@@ -59,9 +61,10 @@ mutants (102 minutes, with the workload now 120,169 cycles long) and DRC.
 
 The slack, power, IR, coverage and mutant figures are sign-off's
 (make-signoff-14). The top's slack equals dev-gate-1's. The flat-timing,
-clock-tree, cell, SLVT, scan-flush and four-state figures come from the
-project's steps run on a copy of make-signoff-14's build, while its top's
-sign-off was still in DRC.
+clock-tree, cell, SLVT, scan-flush and four-state figures are those of the
+run's own steps. The same steps were also run on a copy of its build while
+its top's sign-off was still in DRC, which gave the same figures, the
+pictures and the worst-path tables.
 
 =================================== ================ ================ ======================
 Figure                              Release 1.3      Release 1.4      Bound

@@ -31,7 +31,7 @@ make-signoff-14, `runs/release-1.4.rst`). The slice's whole run ends in
 SIGNOFF OPEN, with every check passed but mutants (24 of 30, 85% needed),
 and the top's in SIGNOFF OPEN, with every check passed but `levels`, which
 stays open because the slice's run is OPEN and not PASS. Both open items are
-listed in `signoff/pending`. The four layout and sign-off steps of the run pass; its later steps were still running when this record was written, and their figures below come from the same steps run on a copy of its build. Chip integration should
+listed in `signoff/pending`. All 24 steps of the run pass (22:42:12 to 02:59:08). Chip integration should
 take release 1.4. Release 1.3 is commit 7ec3e07 (make-signoff-11,
 `runs/release-1.3.rst`), release 1.2 commit 3764cf2 (make-signoff-7),
 release 1.1 commit 1b42b02 (make-signoff-3) and release 1.0 commit 4390db4
@@ -52,11 +52,9 @@ each memory clock gate to its memory's clock pin before choosing its feed,
 after the second release run stopped there (`runs/release-1.4.rst`).
 
 The table gives release 1.4 (make-signoff-14) against its targets, with
-release 1.3 (make-signoff-11). Figures from the project's own steps of
-make-signoff-14 (flat timing, clock trees, cells, SLVT, scan flush, four-state
-reset) were read from a run of those steps on a copy of its build, started
-while its top's sign-off was still in DRC (`runs/release-1.4.rst`); the
-others are sign-off's own.
+release 1.3 (make-signoff-11). Slack, power, DRC, LVS, coverage and mutants
+are sign-off's figures, the rest come from the project's own steps of the
+same run (`runs/release-1.4.rst`).
 
 | Target | Limit | ule_slice 1.4 | ule_top 1.4 | Release 1.3 (slice / top) |
 |---|---|---|---|---|
@@ -72,7 +70,7 @@ others are sign-off's own.
 | Placed cells, taps and blocks aside | top at most 34,000 | 44,028 | 33,148 | 43,273 / 32,845 |
 | SLVT, routed | 32% | 3.9% | 5.6% | 4.2% / 6.9% |
 | Utilization, slice | 53% | 52.2% routed | | 51.9% |
-| Static IR drop, slice / top, worst rail | 1% / 2% | 0.737% | 0.722% | VDD 0.576 / 0.704%, VSS 0.627 / 0.729% |
+| Static IR drop, slice / top / sum | 1% / 2% / 3% | VDD 0.634%, VSS 0.737% | VDD 0.698%, VSS 0.722% | sums VDD 1.332%, VSS 1.459% (1.3: 1.280%, 1.355%) |
 | Power at the workload (estimate, typical-only macros) | | 35.94 mW | 160.9 mW with the four slices | 36.26 / 159.1 mW |
 | DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | clean |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 98.7%, 97.3% | 100, 100 / 98.7, 97.4% |
