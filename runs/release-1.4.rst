@@ -52,12 +52,13 @@ Level     Verdict                                                            Tim
 ========= ================================================================== ======
 ule_slice SIGNOFF OPEN: 27 checks pass; mutants open (24 of 30 caught, 85%   45 min
           needed, control 95%), which ``signoff/pending`` lists
-ule_top   SIGNOFF OPEN: 28 checks pass; ``levels`` open, because the         166 min
+ule_top   SIGNOFF OPEN: 28 checks pass; ``levels`` open, because the         165 min
           slice's run is OPEN. Electrical, routing, DRC and LVS pass.
 ========= ================================================================== ======
 
-The top's sign-off took 62 minutes longer than release 1.3's, in its
-mutants (102 minutes, with the workload now 120,169 cycles long) and DRC.
+The top's sign-off took 165 minutes, where release 1.3's took 104. Its
+mutant check alone took 102 minutes, with the workload now 120,169 cycles
+long; the other checks' times against release 1.3's were not compared.
 
 The slack, power, IR, coverage and mutant figures are sign-off's
 (make-signoff-14). The top's slack equals dev-gate-1's. The flat-timing,

@@ -77,3 +77,4 @@ make-signoff-12,2026-12-27,0558b3d,both,release,,,,,,,,"release run of the RTL r
 make-signoff-13,2026-12-27,5f3465e,both,release,,,,,,,,"release run, fresh clone, empty build, from 21:32:53: backend-slice and signoff-slice pass (SIGNOFF OPEN, mutants 24/30; setup +50.0 ps, hold +12.1 ps, 35.94 mW, first_store_cycles_scaled 5.83); backend-top failed at 22:34 in the tree stage: no feed of u_table.u_ram.u_macro kept the clock slew within 50 ps, because placement had left the table's clock gate 33 um from the macro's clock pin (68 to 74 ps at the pin for every feed); stopped"
 dev-gate-1,2026-12-27,0a45199,ule_top,dev,0.0419,0,0.0091,,,,,"make-signoff-13's slice and placed top with the top's memory gates moved to their memory clock pins before the feed search: the table's pin behind a BUFx2 from clknet_6_0_0_clk, +0.8 ps from its aim at SS, pin slew about 30 ps; the rest of backend-top passes; signoff --only slack,electrical: setup +41.9 ps SS, hold +10.6 ps FF func, +9.1 ps FF shift"
 make-signoff-14,2026-12-27,0a45199,both,release,0.0419,0,0.0091,,0,,33148,"release run of release 1.4, fresh clone, empty build, 22:42:12 to 02:59:08: all 24 steps pass; slice SIGNOFF OPEN (mutants 24/30) setup +50.0 hold +12.1 35.94 mW skew 14.4 ps; top SIGNOFF OPEN (levels) setup +41.9 hold +10.6 func +9.1 shift 160.9 mW, own skew 17.7, across 28.8 ps; flat +35.4 / +10.7 / +9.1; IR sums VDD 1.332% VSS 1.459%; first_store_cycles_scaled 5.83; top 33,148 cells"
+workload-entries-3,2026-12-28,8403460,ule_top,bench,,,,,,,,"make workload-entries on release 1.4's RTL (the scoreboard lock removed): first_store_cycles 6.000 at 24 and at 32 entries at every timing (64, 56, 52 and 40 / 64); both BENCH PASS"

@@ -139,6 +139,8 @@ bench-rate-4              0558b3d   top ``--only bench``: 18 of 18 items, first_
                                     first store 8.75
 workload-entries-2        0558b3d   ``make workload-entries``: 6.000 at 24 and at 32 entries,
                                     both pass
+workload-entries-3        8403460   the same on release 1.4's RTL, the scoreboard's dead lock
+                                    removed: 6.000 at 24 and at 32 entries, both pass
 ========================= ========= ===========================================================
 
 Each run of bench-rate-1 against the 40 s that every plusarg set is allowed

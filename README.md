@@ -61,7 +61,7 @@ same run (`runs/release-1.4.rst`).
 | Setup at SS, 1.0 GHz, extracted | >= 0 | +50.0 ps | +41.9 ps | +55.8 / +35.5 ps |
 | Hold at FF, extracted, func / shift | >= 0 | +12.1 / +12.1 ps | +10.6 / +9.1 ps | +11.1, +11.1 / +10.8, +5.0 ps |
 | Flat timing: setup at SS / hold at FF, func and shift | >= 0 | | +35.4 / +10.7 and +9.1 ps | +28.0 / +10.7 and +10.7 ps |
-| Clock skew at SS: own sinks / across | 30 / 60 ps | 14.4 ps | 17.7 / 28.8 ps | 12.0 / 10.7 / 23.8 ps |
+| Clock skew at SS: own sinks / across | 30 / 60 ps | 14.4 ps | 17.7 / 28.8 ps | slice 12.0, top 10.7 / 23.8 ps |
 | Clock insertion at SS: own sinks / across | 230 / 400 ps | 193.2 to 207.6 ps | 317.1 to 334.8 / 317.1 to 345.9 ps | 200.5 to 212.5 / 321.1 to 345.0 ps |
 | Clock-path slew | 60 ps | 50.3 ps | 53.7 ps | 54.6 / 54.9 ps |
 | Port-register skew | 50 ps | 6.7 ps | 8.9 ps | 7.2 / 6.4 ps |
@@ -144,11 +144,14 @@ measured over 240 reads per slice at 64 / 64, averaged over every window of
 | `first_store_cycles_scaled` (goal) | 6.0 | 5.83 | 6.00 | 6.00 |
 | Repeat store / repeat-store latency | 2 / 10 cycles | 2.000 / 8 | 2.000 / 8 | 2.000 / 8 |
 | Host reads per slice, 64 / 64 | | 26.3 lines per 1,000 cycles (one every 38.0) | the same | the same |
-| Run | | bench-rate-4 | workload-entries-2 | workload-entries-2 |
+| Run | | make-signoff-14 (bench-rate-4 the same) | workload-entries-3 | workload-entries-3 |
 
-All figures are taken at commit 0558b3d, whose slice arbiter serves the
-shortest DRAM request first and frees a first store's entry when its data
-write is granted, and 24 and 32 entries come from `make workload-entries`
+The 16-entry figures are sign-off's bench run of make-signoff-14 (commit
+0a45199), whose slice arbiter serves the shortest DRAM request first and
+frees a first store's entry when its data write is granted; bench-rate-4 at
+commit 0558b3d, before the scoreboard's dead lock was removed, gave the same.
+The 24 and 32 entries come from `make workload-entries` on commit 8403460,
+with release 1.4's RTL (workload-entries-3)
 (`runs/workload_rates.rst`, which also gives release 1.3's RTL under the same
 phases: 9.753, 6.937 and 6.222 cycles). The slice testbench's own workload
 takes its first-store figure from 960 first stores at 64 / 64 alone and gives
